@@ -284,8 +284,11 @@ The engine keeps per-slot state in STATE and reads records from EPOCH, one
 word per cycle from each. It works in passes that start on frame boundaries.
 
 * Clearing pass: after reset, before anything else, the engine writes word 3
-  of every slot as zero (free) and sets n = 0. It lasts CLEAR_FRAMES = 5
-  frames. A strobe that comes meanwhile is held pending.
+  of every slot as zero (free) and sets n = 0. It starts at the first frame
+  boundary after the clk_smp reset ends (the frame counter runs before lock)
+  and lasts CLEAR_FRAMES = 5 frames. A strobe that comes meanwhile is held
+  pending. Tap files and lane_live are reset flops, so the output is silent
+  until the first activation.
 * Tick counter (ungated): counts frames. Activation restarts it at the binding
   pass's first frame F_b. Update passes start at frames F_b + 5 + 64*i
   (i = 0, 1, ...); pass i uses n = min(i, 511) (n is 9 bits, saturating).
@@ -332,7 +335,11 @@ word per cycle from each. It works in passes that start on frame boundaries.
 
   Then the tap of the slot is computed (see "Rendering") from the new state.
   The pass raises ``tap_commit`` in frame cycle 0 of frame start + 17.
-* ``lane_live[L]`` is updated at the end of each binding and update pass.
+* ``lane_live[L]`` (some slot of lane L not free) changes only in the cycle of
+  tap_commit and then gives the state after that update pass. It is 0 after
+  reset.
+* A binding pass that becomes due at the same frame boundary as a tick's update
+  pass wins; the tick schedule restarts from F_b, so that tick is dropped.
 * Parser stall: from the activation pulse until the end of the n = 0 update
   pass (and of any pass running at the strobe), tap-set payload writes are held
   (``engine_stall``), so no pass reads a buffer that the host is writing.
@@ -372,7 +379,10 @@ bits   header field
   (in the length field) is 1 to 4 and every address in the map. The answer on
   m_axis is {3, count, address} and count register words, tlast on the last.
 * Status packet at every strobe when CONTROL.status_enable = 1: header
-  {4, 2, ep_num}, word 1 STATUS, word 2 COUNTERS.
+  {4, 2, ep_num}, word 1 STATUS, word 2 COUNTERS, as they stand in the cycle
+  of the strobe decision, after that decision's own effect (missing_set and
+  the missing-set count of this strobe are included; pending births are those
+  left from earlier binding passes).
 * Any other packet is dropped whole up to its tlast and counted as malformed.
 * s_axis_tready falls when the inbound FIFO is full. An answer or status
   packet that does not fit whole in the outbound FIFO is dropped and counted.
