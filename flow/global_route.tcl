@@ -1,0 +1,112 @@
+# Global route with timing and antenna repair: 4_cts.odb to 5_1_grt.odb.
+set_thread_count $::env(THREADS)
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(FLOW_DIR)/4_cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(DESIGN_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# routing layers
+# Signals stay on met1 to met4, met5 carries power only. The adjustments
+# keep a share of each layer free for detailed routing; these values routed a
+# flat sky130hd block with six SRAMs without overflow.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# SRAM pin antennas
+# The SRAM LEF states no gate area, so the antenna checker would pass any
+# wire into an SRAM input. Each input without a model gets 0.06 um2, as in the
+# run-time LEF copy, so that repair protects it.
+foreach master [[ord::get_db] getLibs] {
+    foreach cell [$master getMasters] {
+        if {![$cell isBlock]} continue
+        foreach pin [$cell getMTerms] {
+            if {[$pin getIoType] ne "INPUT" || [$pin getSigType] in {POWER GROUND}} continue
+            if {[$pin hasDefaultAntennaModel]} continue
+            $pin createDefaultAntennaModel
+            [$pin getDefaultAntennaModel] addGateAreaEntry 0.06
+        }
+    }
+}
+
+# route
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_initial.rpt -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# electrical repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+# timing repair
+# The SRAM inputs keep their extra 0.1 ns of hold margin as in the tree step.
+set hold_margin 0.05
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend sram_clock_pins $pin }
+}
+repair_timing -setup -repair_tns 100 -verbose
+set_clock_uncertainty -setup 1.0 $sram_clock_pins
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin -verbose
+unset_clock_uncertainty -setup -hold $sram_clock_pins
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/antennas_global_route.rpt
+
+# congestion map
+# Usage over capacity of each routing layer in every global-routing cell, as
+# CSV, from the grid that the router leaves in the database.
+set grid [$block getGCellGrid]
+set layers [lmap name {met1 met2 met3 met4} { [ord::get_db_tech] findLayer $name }]
+set xs [$grid getGridX]
+set ys [$grid getGridY]
+set map [open $reports/congestion_map.csv w]
+puts $map "x_um,y_um,[join [lmap layer $layers { $layer getName }] ,]"
+set full [dict create]
+for {set i 0} {$i < [llength $xs]} {incr i} {
+    for {set j 0} {$j < [llength $ys]} {incr j} {
+        set row [list [expr {[lindex $xs $i] / 1000.0}] [expr {[lindex $ys $j] / 1000.0}]]
+        foreach layer $layers {
+            set capacity [$grid getCapacity $layer $i $j]
+            set usage [$grid getUsage $layer $i $j]
+            lappend row [expr {$capacity > 0 ? round(100.0 * $usage / $capacity) : 0}]
+            if {$usage > $capacity} { dict incr full [$layer getName] }
+        }
+        puts $map [join $row ,]
+    }
+}
+close $map
+foreach layer $layers {
+    set count [expr {[dict exists $full [$layer getName]] ? [dict get $full [$layer getName]] : 0}]
+    puts "congestion: [$layer getName] has $count cells over capacity"
+}
+
+# results
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_guides $::env(FLOW_DIR)/route.guide
+write_db $::env(FLOW_DIR)/5_1_grt.odb

@@ -1,0 +1,112 @@
+# Clock insertion delay and skew per domain and corner; exits 1 over the specification's limits.
+set_thread_count $::env(THREADS)
+
+# limits
+# The specification's limits: 3.5 ns insertion delay and 0.6 ns skew per
+# domain at every corner, and 0.6 ns between clk_ref launch and clk_smp
+# capture registers on crossings.
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.5}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
+set crossings {{clk_ref clk_smp}}
+
+# corners
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set libraries [dict create ss_100C_1v60 $::env(SLOW_LIBS) tt_025C_1v80 $::env(TYPICAL_LIBS) ff_n40C_1v95 $::env(FAST_LIBS)]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [dict get $libraries $corner] { read_liberty -corner $corner $lib }
+}
+read_db $::env(REPORT_DB)
+
+# parasitics
+# Extracted SPEF per corner where a folder of them is given (CORNER.spef),
+# else the placement estimate.
+if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    foreach corner $corners { read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef }
+    set parasitics "extracted ($::env(SPEF_DIR))"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+set ::clock_tree_built 1
+source $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+
+# Late arrival of the clock's rising edge at each register and macro clock pin, in ns.
+proc latencies {clock corner} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock" [$path tag]]} {
+                dict set found [get_full_name $pin] [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# {launch capture} clock pins of every path between two clocks. A propagated
+# path holds the clock network too, so the launch pin is the first register
+# clock pin from its start.
+proc crossing_pairs {from to launch_pins} {
+    set pairs {}
+    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                     -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        foreach pin [lreverse [[$end path] pins]] {
+            set launch [get_full_name $pin]
+            if {[dict exists $launch_pins $launch]} break
+        }
+        set capture [get_full_name [[$end target_clk_path] pin]]
+        lappend pairs [list $launch $capture]
+    }
+    return [lsort -unique $pairs]
+}
+
+# report
+puts "database $::env(REPORT_DB), parasitics $parasitics"
+puts [format "%-10s %-14s %6s %8s %8s %8s %8s" clock corner sinks mean_ns max_ns min_ns skew_ns]
+set failures {}
+foreach corner $corners {
+    set table {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        dict set table $name [latencies $name $corner]
+        set values [dict values [dict get $table $name]]
+        if {![llength $values]} {
+            lappend failures "$name reaches no register at $corner"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set latest [tcl::mathfunc::max {*}$values]
+        set earliest [tcl::mathfunc::min {*}$values]
+        set skew [expr {$latest - $earliest}]
+        puts [format "%-10s %-14s %6d %8.3f %8.3f %8.3f %8.3f" $name $corner [llength $values] $mean $latest $earliest $skew]
+        if {$latest > $insertion_limit} { lappend failures "$name insertion delay $latest ns at $corner" }
+        if {$skew > $skew_limit} { lappend failures "$name skew $skew ns at $corner" }
+    }
+    foreach crossing $crossings {
+        lassign $crossing from to
+        set worst 0.0
+        set pairs [crossing_pairs $from $to [dict get $table $from]]
+        foreach pair $pairs {
+            lassign $pair launch capture
+            set difference [expr {abs([dict get $table $to $capture] - [dict get $table $from $launch])}]
+            set worst [expr {max($worst, $difference)}]
+        }
+        puts [format "crossing %s to %s at %s: %d pairs, worst skew %.3f ns" $from $to $corner [llength $pairs] $worst]
+        if {$worst > $skew_limit} { lappend failures "$from to $to crossing skew $worst ns at $corner" }
+    }
+}
+
+# verdict
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures]} {
+    puts "clock report: [llength $failures] over the limits ($insertion_limit ns insertion, $skew_limit ns skew)"
+    exit 1
+}
+puts "clock report: within $insertion_limit ns insertion and $skew_limit ns skew"
