@@ -20,8 +20,9 @@ module duffel_mpr_tb;
   localparam longint FRAME_CYCLES = 16;
   localparam longint OUT_DELAY = 30;
   localparam longint STROBE_LEAD = 4;
-  localparam longint FIRST_RESET_START = 2;
+  localparam real FIRST_RESET_AT_NS = 0.5;
   localparam longint FIRST_RESET_CYCLES = 64;
+  localparam real HOST_START_NS = 1.0;
   localparam longint LOCK_WAIT_CYCLES = 128;
   localparam longint END_MARGIN_CYCLES = 64;
   localparam longint DRAIN_CYCLES = 8192;
@@ -321,7 +322,7 @@ module duffel_mpr_tb;
 
   initial begin : host_clock
     wait (setup_done);
-    #(host_phase_ps * 1.0e-3);
+    #(HOST_START_NS + host_phase_ps * 1.0e-3);
     forever begin
       clk_host = 1'b1;
       #((host_period_ps / 2) * 1.0e-3);
@@ -331,35 +332,30 @@ module duffel_mpr_tb;
   end
 
   // Resets: the first one, then those of reset.hex
+  // The first reset is asserted before any clock edge, so that it acts before the first edge from any start state.
 
   bit reset_released = 1'b0;
   bit in_reset = 1'b0;
   int reset_index = 0;
-  longint reset_release_at = 0;
 
-  always @(negedge clk_smp) begin
-    if (setup_done && !finished) begin
-      if (!reset_released) begin
-        if (cycle == FIRST_RESET_START) rst_n <= 1'b0;
-        if (cycle == FIRST_RESET_START + FIRST_RESET_CYCLES) begin
-          rst_n <= 1'b1;
-          reset_released = 1'b1;
-          lock_cycle = ((cycle + LOCK_WAIT_CYCLES) / FRAME_CYCLES + 1) * FRAME_CYCLES;
-          grid_known = 1'b1;
-        end
-      end else if (reset_index < reset_length) begin
-        longint start;
-        start = FRAME_CYCLES * longint'(reset_mem[reset_index][47:16]) + longint'(reset_mem[reset_index][15:12]);
-        if (!in_reset && relative_cycle() == start) begin
-          rst_n <= 1'b0;
-          in_reset = 1'b1;
-          reset_release_at = start + longint'(reset_mem[reset_index][11:0]);
-        end else if (in_reset && relative_cycle() == reset_release_at) begin
-          rst_n <= 1'b1;
-          in_reset = 1'b0;
-          reset_index = reset_index + 1;
-        end
-      end
+  initial begin : resets
+    longint start;
+    wait (setup_done);
+    #(FIRST_RESET_AT_NS);
+    rst_n = 1'b0;
+    while (cycle < FIRST_RESET_CYCLES) @(negedge clk_smp);
+    rst_n <= 1'b1;
+    lock_cycle = ((cycle + LOCK_WAIT_CYCLES) / FRAME_CYCLES + 1) * FRAME_CYCLES;
+    reset_released = 1'b1;
+    grid_known = 1'b1;
+    for (reset_index = 0; reset_index < reset_length; reset_index++) begin
+      start = FRAME_CYCLES * longint'(reset_mem[reset_index][47:16]) + longint'(reset_mem[reset_index][15:12]);
+      while (relative_cycle() < start) @(negedge clk_smp);
+      rst_n <= 1'b0;
+      in_reset = 1'b1;
+      while (relative_cycle() < start + longint'(reset_mem[reset_index][11:0])) @(negedge clk_smp);
+      rst_n <= 1'b1;
+      in_reset = 1'b0;
     end
   end
 
