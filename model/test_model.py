@@ -1,0 +1,108 @@
+"""Hand-computed checks of the reference model (python3 model/test_model.py)."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases as gen
+import mpr_model as mpr
+
+
+def single_satellite_run(frames, value, sets, strobes):
+    # satellite 0 carries a constant sample, the others are silent
+    samples = [[value] + [(0, 0)] * (mpr.SATELLITES - 1) for _ in range(frames)]
+    run = gen.Run("test", frames, "", seed=1, samples=samples)
+    gen.epoch_plan(run, 0x0040, strobes, lambda number: sets[number])
+    return run
+
+
+class Tables(unittest.TestCase):
+    def test_coefficients(self):
+        self.assertEqual(mpr.COEFFICIENTS[0], (0, 256, 0, 0))
+        self.assertEqual(mpr.COEFFICIENTS[64], (-14, 210, 70, -10))
+        self.assertEqual(mpr.COEFFICIENTS[128], (-16, 144, 144, -16))
+
+    def test_round_half_up(self):
+        self.assertEqual(mpr.round_ratio(5, 2), 3)
+        self.assertEqual(mpr.round_ratio(-5, 2), -2)
+        self.assertEqual(mpr.round_ratio(-7, 2), -3)
+
+    def test_trig(self):
+        self.assertEqual((mpr.COS[0], mpr.SIN[0]), (2047, 0))
+        self.assertEqual((mpr.COS[256], mpr.SIN[256]), (0, 2047))
+        self.assertEqual((mpr.COS[512], mpr.SIN[768]), (-2047, -2047))
+        self.assertEqual(mpr.SIN[128], 1447)
+
+
+class Rendering(unittest.TestCase):
+    def test_one_tap(self):
+        # D = 1, F = 0, amplitude 0.5, phase 0: gI = 1024, gQ = 0
+        # x = (11, -21): iI = floor(2848/64) = 44, iQ = floor(-5344/64) = -84
+        # pI = 45056, pQ = -86016; out_shift 12: floor(11.5) = 11, floor(-20.5) = -21
+        path = gen.Path(1, 0x0400, 0, 0, 0, 0x4000, 0)
+        run = single_satellite_run(300, (11, -21), [{0: [path, None, None, None]}], [125])
+        result = mpr.Model(run.case()).run()
+        self.assertEqual(result.dac[147], (0, 0))
+        self.assertEqual(result.dac[148], (11, -21))
+        self.assertEqual(result.dac[299], (11, -21))
+        self.assertTrue(result.mark[148])
+        self.assertEqual(result.activations[0]["latency"], 16 * 23 + 30 + 1)
+        self.assertTrue(all(result.check))
+
+    def test_delay_clamp(self):
+        # a start of 63.999 samples loads as 0xE110_0000: D = 56, F = 68
+        path = gen.Path(1, 0xFFFF, 0, 0, 0, 0x4000, 0)
+        run = single_satellite_run(200, (11, -21), [{0: [path, None, None, None]}], [125])
+        model = mpr.Model(run.case())
+        seen = {}
+
+        def probe(frame, block):
+            if frame == 131:
+                seen["delay"] = block.slots[0].delay
+                seen["status"] = block.register(mpr.REG_STATUS)
+
+        model.probe = probe
+        model.run()
+        self.assertEqual(seen["delay"], 0xE110_0000)
+        self.assertEqual(seen["delay"] >> 26, 56)
+        self.assertEqual((seen["delay"] >> 18) & 0xFF, 68)
+        self.assertEqual(seen["status"], mpr.DELAY_CLAMP)
+
+
+class Engine(unittest.TestCase):
+    def test_waiting_birth(self):
+        # path 4 (fade 2) dies at the second set and frees its slot at n = 2;
+        # path 9 waits and is bound at n = 3 (frame 426 + 5 + 3*64 = 623)
+        paths = [gen.Path(number, 0x0800, 0, 0, 0, 0x2000, 0, fade=2 if number == 4 else 0) for number in (1, 2, 3, 4)]
+        birth = gen.Path(9, 0x0400, 1000, 0x1000, 500, 0x4000, -100, fade=1)
+        sets = [{0: list(paths)}, {0: [paths[0], paths[1], paths[2], birth]}]
+        run = single_satellite_run(700, (11, -21), sets, [125, 425])
+        model = mpr.Model(run.case())
+        seen = {}
+
+        def probe(frame, block):
+            slot = block.slots[3]
+            seen[frame] = (slot.path_id, slot.state, slot.delay, slot.phase, slot.word2, slot.fade_count,
+                           slot.fade_length, block.pending_count())
+
+        model.probe = probe
+        model.run()
+        self.assertEqual(seen[622][:2], (4, mpr.FREE))
+        self.assertEqual(seen[622][7], 1)
+        self.assertEqual(seen[623], (9, mpr.LIVE, 0x0400_0BB8, 0x1017_7000, 0x3FFF_ED40, 0, 1, 0))
+
+
+class Vectors(unittest.TestCase):
+    def test_rejects_read_across_strobe(self):
+        # a STATUS read sent in the strobe's frame has no single correct answer
+        path = gen.Path(1, 0x0400, 0, 0, 0, 0x4000, 0)
+        run = single_satellite_run(300, (11, -21), [{0: [path, None, None, None]}], [125])
+        run.read(124, mpr.REG_STATUS, 1)
+        with self.assertRaises(mpr.ModelError):
+            mpr.Model(run.case()).run()
+
+
+if __name__ == "__main__":
+    unittest.main()
