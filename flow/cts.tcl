@@ -1,13 +1,10 @@
 # Clock trees, post-tree timing and hold repair: 3_place.odb to 4_cts.odb.
-set_thread_count $::env(THREADS)
-
-# corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+set here [file dirname [info script]]
 read_db $::env(FLOW_DIR)/3_place.odb
-source $::env(DESIGN_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $here/setup.tcl
+source $here/settings.tcl
+set sdc [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
+source $sdc
 set block [ord::get_db_block]
 
 # legalisation padding
@@ -97,7 +94,9 @@ foreach pin [all_registers -clock_pins] {
 
 # clock trees
 # Only the nets from the ports and after the root muxes get a tree. Each gate
-# copy drives its own leaf of about leaf_size registers directly.
+# copy drives its own leaf of about leaf_size registers directly. No dummy
+# loads: the builder finds no master for them when the Liberty is read after
+# the database (CTS-0118).
 proc is_buffer {inst} {
     set liberty [sta::find_liberty_cell [[$inst getMaster] getName]]
     return [expr {$liberty ne "NULL" && [$liberty is_buffer]}]
@@ -132,6 +131,7 @@ clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -clk_nets [lsort -unique $clock_nets] \
     -sink_clustering_enable \
+    -dont_use_dummy_load \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -144,7 +144,7 @@ proc leaf_nets {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         if {[is_buffer [$iterm getInst]]} {
-            # The tree's dummy loads drive nothing.
+            # A buffer that drives nothing ends the walk.
             set next [output_net [$iterm getInst]]
             if {$next eq "NULL"} continue
             set leaves [concat $leaves [leaf_nets $next]]
@@ -299,7 +299,7 @@ detailed_placement
 # constraints after the tree
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-source $::env(DESIGN_SDC)
+source $sdc
 estimate_parasitics -placement
 
 # setup repair
@@ -328,4 +328,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-write_db $::env(FLOW_DIR)/4_cts.odb
+write_db $flow_dir/4_cts.odb

@@ -1,8 +1,8 @@
 # Detailed route with antenna repair: 5_1_grt.odb to 5_2_route.odb.
-set_thread_count $::env(THREADS)
-set reports $::env(FLOW_DIR)/reports
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
 file mkdir $reports
-read_db $::env(FLOW_DIR)/5_1_grt.odb
+read_db $flow_dir/5_1_grt.odb
 if {![grt::have_routes]} { error "5_1_grt.odb holds no global route" }
 
 # route
@@ -27,4 +27,4 @@ check_antennas -report_file $reports/antennas_detail_route.rpt
 # results
 if {![design_is_routed]} { error "nets are left unrouted" }
 report_design_area
-write_db $::env(FLOW_DIR)/5_2_route.odb
+write_db $flow_dir/5_2_route.odb

@@ -1,17 +1,13 @@
 # Global route with timing and antenna repair: 4_cts.odb to 5_1_grt.odb.
-set_thread_count $::env(THREADS)
-set reports $::env(FLOW_DIR)/reports
-file mkdir $reports
-
-# corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+set here [file dirname [info script]]
 read_db $::env(FLOW_DIR)/4_cts.odb
+source $here/setup.tcl
+source $here/settings.tcl
 set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
 set ::clock_tree_built 1
-source $::env(DESIGN_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # routing layers
@@ -108,5 +104,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-write_guides $::env(FLOW_DIR)/route.guide
-write_db $::env(FLOW_DIR)/5_1_grt.odb
+write_guides $flow_dir/route.guide
+write_db $flow_dir/5_1_grt.odb

@@ -1,5 +1,4 @@
 # Clock insertion delay and skew per domain and corner; exits 1 over the specification's limits.
-set_thread_count $::env(THREADS)
 
 # limits
 # The specification's limits: 3.5 ns insertion delay and 0.6 ns skew per
@@ -10,27 +9,44 @@ set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6
 set crossings {{clk_ref clk_smp}}
 
 # corners
+# The SRAMs have only a typical view: run-time copies at ss and ff, the kit's own at tt.
+set kit_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+set views_dir $::env(VIEWS_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-set libraries [dict create ss_100C_1v60 $::env(SLOW_LIBS) tt_025C_1v80 $::env(TYPICAL_LIBS) ff_n40C_1v95 $::env(FAST_LIBS)]
 define_corners {*}$corners
 foreach corner $corners {
-    foreach lib [dict get $libraries $corner] { read_liberty -corner $corner $lib }
+    read_liberty -corner $corner $kit_lib_dir/sky130_fd_sc_hd__$corner.lib
+}
+foreach sram $srams {
+    read_liberty -corner ss_100C_1v60 $views_dir/${sram}_slow.lib
+    read_liberty -corner tt_025C_1v80 $sram_lib_dir/${sram}_TT_1p8V_25C.lib
+    read_liberty -corner ff_n40C_1v95 $views_dir/${sram}_fast.lib
 }
 read_db $::env(REPORT_DB)
+source [file dirname [info script]]/../flow/settings.tcl
 
 # parasitics
 # Extracted SPEF per corner where a folder of them is given (CORNER.spef),
 # else the placement estimate.
+# A flat layout keeps slashes in its names, so a SPEF may use another divider.
+proc read_parasitics {corner file} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+    read_spef -corner $corner $file
+    sta::set_path_divider /
+}
+
 if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
-    foreach corner $corners { read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef }
+    foreach corner $corners { read_parasitics $corner $::env(SPEF_DIR)/$corner.spef }
     set parasitics "extracted ($::env(SPEF_DIR))"
 } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
 set ::clock_tree_built 1
-source $::env(DESIGN_SDC)
+source [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Late arrival of the clock's rising edge at each register and macro clock pin, in ns.

@@ -1,0 +1,138 @@
+# Back-end stages after placement: clock tree, routing, finish, ECO, hand-off views and clock and hold reports
+
+# Settings shared with the main Makefile, with defaults when this file is used alone
+FLOW_DIR ?= build/flow
+VIEWS_DIR ?= build/views
+THREADS ?= 8
+OPENROAD ?= openroad -no_init -threads $(THREADS) -exit
+OPENROAD_VERSION ?= $(shell openroad -version 2>/dev/null)
+BACKEND_SDC ?= constraints/duffel_mpr.sdc
+BACKEND_STAMPS := $(FLOW_DIR)/stamps
+BACKEND_LOGS := $(FLOW_DIR)/logs
+BACKEND_REPORTS := $(FLOW_DIR)/reports
+BACKEND_ENV := FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) DESIGN_SDC=$(BACKEND_SDC)
+BACKEND_SETTINGS := "$(OPENROAD_VERSION)" threads=$(THREADS)
+SRAM_VIEWS := $(foreach m,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
+                $(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_slow.lib $(VIEWS_DIR)/$(m)_fast.lib)
+STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) $(SRAM_VIEWS)
+
+.PHONY: cts groute droute finish eco views clock-report hold-share FORCE
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
+# change, so a stage reruns on a change of content, not of file dates.
+define backend_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# One OpenROAD session: script, log name, extra environment
+define backend_run
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	$(BACKEND_ENV) $(3) $(OPENROAD) $(1) > $(BACKEND_LOGS)/$(2).log 2>&1 || { tail -30 $(BACKEND_LOGS)/$(2).log; exit 1; }
+endef
+
+# Clock tree, timing and hold repair
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(BACKEND_STAMPS)/cts: $(FLOW_DIR)/3_place.odb $(SRAM_VIEWS) FORCE
+	$(call backend_stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
+
+$(FLOW_DIR)/4_cts.odb: $(BACKEND_STAMPS)/cts
+	$(call backend_run,flow/cts.tcl,4_cts)
+	grep "^leaf gates:\|^macro clock:\|^balance:\|^worst slack\|^tns" $(BACKEND_LOGS)/4_cts.log
+
+# Global route, repair and antennas
+groute: $(FLOW_DIR)/5_1_grt.odb
+
+$(BACKEND_STAMPS)/groute: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call backend_stamp,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
+
+$(FLOW_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/groute
+	$(call backend_run,flow/global_route.tcl,5_1_grt)
+	grep "^congestion:\|^worst slack\|^tns" $(BACKEND_LOGS)/5_1_grt.log
+
+# Detailed route
+droute: $(FLOW_DIR)/5_2_route.odb
+
+$(BACKEND_STAMPS)/droute: $(FLOW_DIR)/5_1_grt.odb FORCE
+	$(call backend_stamp,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl,$(BACKEND_SETTINGS))
+
+$(FLOW_DIR)/5_2_route.odb: $(BACKEND_STAMPS)/droute
+	$(call backend_run,flow/detail_route.tcl,5_2_route)
+	grep "Number of violations" $(BACKEND_LOGS)/5_2_route.log | tail -1
+
+# Fill, final database, DEF, netlist and GDS
+FINAL := $(foreach ext,odb def v gds,$(FLOW_DIR)/6_final.$(ext))
+
+finish: $(FINAL)
+
+$(BACKEND_STAMPS)/finish: $(FLOW_DIR)/5_2_route.odb FORCE
+	$(call backend_stamp,$(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/setup.tcl $(SRAM_VIEWS),$(BACKEND_SETTINGS))
+
+$(FINAL) &: $(BACKEND_STAMPS)/finish
+	$(call backend_run,flow/finish.tcl,6_final)
+
+# ECO round on sign-off's parasitics, then fill and GDS as in finish
+# It needs a sign-off run of 6_final: its SPEF per corner.
+ECO_SPEF_DIR ?= build/signoff/duffel_mpr/parasitics
+ECO_SPEF := $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+ECO_FINAL := $(foreach ext,odb def v gds,$(FLOW_DIR)/7_eco.$(ext))
+
+eco: $(ECO_FINAL)
+
+$(BACKEND_STAMPS)/eco: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) FORCE
+	$(call backend_stamp,$(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/finish.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
+
+$(ECO_FINAL) &: $(BACKEND_STAMPS)/eco
+	$(call backend_run,flow/eco.tcl,7_eco_route,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	grep "^eco:\|^worst slack" $(BACKEND_LOGS)/7_eco_route.log
+	$(call backend_run,flow/finish.tcl,7_eco,FINISH_SOURCE=7_eco_route FINISH_RESULT=7_eco)
+
+# Hand-off views: LEF abstract, Liberty and SPEF per corner, netlist and SDC
+# Each corner is written in a session of its own. VIEW_SOURCE names the database.
+VIEW_SOURCE ?= 7_eco
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF := $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/duffel_mpr_$(c).lib $(HANDOFF_DIR)/duffel_mpr_$(c).spef) \
+           $(foreach ext,lef v sdc,$(HANDOFF_DIR)/duffel_mpr.$(ext))
+
+views: $(HANDOFF)
+
+$(BACKEND_STAMPS)/views: $(FLOW_DIR)/$(VIEW_SOURCE).odb FORCE
+	$(call backend_stamp,$(FLOW_DIR)/$(VIEW_SOURCE).odb flow/views.tcl $(BACKEND_SDC) $(SRAM_VIEWS),$(BACKEND_SETTINGS))
+
+$(HANDOFF) &: $(BACKEND_STAMPS)/views
+	@mkdir -p $(BACKEND_LOGS)
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(BACKEND_LOGS)/views_$$corner.log; \
+	  $(BACKEND_ENV) VIEW_CORNER=$$corner VIEW_DB=$(FLOW_DIR)/$(VIEW_SOURCE).odb VIEWS_OUT=$(HANDOFF_DIR) \
+	    $(OPENROAD) flow/views.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	done
+
+# Clock report: insertion delay and skew per domain and corner
+# REPORT_STAGE names the database; REPORT_SPEF_DIR, where given, holds its SPEF per corner.
+REPORT_STAGE ?= 4_cts
+REPORT_SPEF_DIR ?=
+REPORT_ENV = REPORT_DB=$(FLOW_DIR)/$(REPORT_STAGE).odb SPEF_DIR=$(REPORT_SPEF_DIR)
+
+clock-report: $(BACKEND_REPORTS)/clock_report_$(REPORT_STAGE).txt
+
+$(BACKEND_STAMPS)/clock_report_$(REPORT_STAGE): $(FLOW_DIR)/$(REPORT_STAGE).odb FORCE
+	$(call backend_stamp,$(FLOW_DIR)/$(REPORT_STAGE).odb scripts/clock_report.tcl $(BACKEND_SDC) $(SRAM_VIEWS) $(wildcard $(REPORT_SPEF_DIR)/*.spef),$(BACKEND_SETTINGS))
+
+$(BACKEND_REPORTS)/clock_report_$(REPORT_STAGE).txt: $(BACKEND_STAMPS)/clock_report_$(REPORT_STAGE)
+	$(call backend_run,scripts/clock_report.tcl,clock_report_$(REPORT_STAGE),$(REPORT_ENV))
+	grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components\|^  sky130" $(BACKEND_LOGS)/clock_report_$(REPORT_STAGE).log | tee $@
+
+# Hold share: hold buffers and delay cells over standard-cell area, and tt hold per mode
+hold-share: $(BACKEND_REPORTS)/hold_share_$(REPORT_STAGE).txt
+
+$(BACKEND_STAMPS)/hold_share_$(REPORT_STAGE): $(FLOW_DIR)/$(REPORT_STAGE).odb FORCE
+	$(call backend_stamp,$(FLOW_DIR)/$(REPORT_STAGE).odb scripts/hold_share.tcl $(BACKEND_SDC) $(wildcard $(REPORT_SPEF_DIR)/*.spef),$(BACKEND_SETTINGS))
+
+$(BACKEND_REPORTS)/hold_share_$(REPORT_STAGE).txt: $(BACKEND_STAMPS)/hold_share_$(REPORT_STAGE)
+	$(call backend_run,scripts/hold_share.tcl,hold_share_$(REPORT_STAGE)_func,$(REPORT_ENV) SIGNOFF_MODE=func)
+	$(call backend_run,scripts/hold_share.tcl,hold_share_$(REPORT_STAGE)_shift,$(REPORT_ENV) SIGNOFF_MODE=shift)
+	grep -h "^hold" $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_func.log $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_shift.log | sort -u | tee $@

@@ -1,0 +1,148 @@
+# ECO round against sign-off's parasitics: 6_final.odb to 7_eco_route.odb, finished by finish.tcl.
+set here [file dirname [info script]]
+read_db $::env(FLOW_DIR)/6_final.odb
+source $here/setup.tcl
+source $here/settings.tcl
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# parasitics
+# Sign-off's own extraction of the routed layout, one SPEF per corner. A flat
+# layout keeps slashes in its names, so the SPEF may use another divider.
+set spef_dir $::env(ECO_SPEF_DIR)
+foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    set spef $spef_dir/$name.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+}
+set ::clock_tree_built 1
+source [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# before
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.rpt
+
+# Each net as the sorted list of its pins, to find the nets that the round changes.
+proc net_pins {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+proc placements {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $found
+}
+
+set pins_before [net_pins]
+set places_before [placements]
+
+# open the layout
+# Fill comes out so that new cells find room.
+remove_fillers
+global_route -start_incremental
+
+# slew and capacitance
+repair_design
+
+# setup and hold
+# The SRAM inputs keep their extra 0.1 ns of hold margin as in the tree step.
+set hold_margin 0.05
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend sram_clock_pins $pin }
+}
+repair_timing -setup -repair_tns 100 -verbose
+set_clock_uncertainty -setup 1.0 $sram_clock_pins
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# last hold endpoints
+# repair_timing can leave a few hold endpoints. Each gets a delay cell ahead
+# of its pin, at most hold_rounds times.
+set hold_rounds 3
+set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    set index 0
+    foreach end $ends {
+        set pin [$end pin]
+        set net [get_nets -of_objects $pin]
+        insert_buffer -net [get_name $net] -load_pins [list $pin] -buffer_cell $delay_cell \
+            -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
+        incr index
+    }
+    puts "eco: round $round padded $index hold endpoints"
+}
+unset_clock_uncertainty -setup -hold $sram_clock_pins
+
+# legalise
+# Cells that kept their master are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} continue
+    if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# reroute
+# Nets whose pins changed or whose cells moved lose their wires and are routed
+# again; the rest keep theirs.
+set pins_after [net_pins]
+set places_after [placements]
+set changed {}
+dict for {net pins} $pins_after {
+    if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} { dict set changed $net 1 }
+}
+dict for {inst place} $places_after {
+    if {[dict exists $places_before $inst] && [dict get $places_before $inst] eq $place} continue
+    foreach iterm [[$block findInst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+    }
+}
+foreach net [dict keys $changed] {
+    set wire [[$block findNet $net] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+set_routing_layers -signal met1-met4 -clock met3-met4
+set route_options [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# antennas
+set antenna_rounds 3
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $reports/antennas_eco.rpt
+if {![design_is_routed]} { error "nets are left unrouted" }
+
+# after
+# The numbers below rest on sign-off's parasitics with estimates for the
+# rerouted nets; the next sign-off run gives the true figures.
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+write_db $flow_dir/7_eco_route.odb
