@@ -156,9 +156,10 @@ proc leaf_nets {net} {
     return $leaves
 }
 
-# A pin farther than macro_reach from the nearest leaf driver gets a buffer
-# of its own beside it, fed from that leaf's parent net, so that it keeps the
-# leaf's depth without a long wire on a shared leaf.
+# A pin farther than macro_reach from the nearest leaf driver (clk0 faces the
+# channel, behind the macro) gets a buffer of its own beside it, fed from that
+# leaf's parent net: it keeps the leaf's depth, and the long wire loads no
+# shared leaf.
 set macro_reach 100
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
@@ -175,6 +176,7 @@ foreach entry $macro_clock_pins {
         }
     }
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set reach [format %.0f [expr {$best_distance / 1000.0}]]
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     if {$best_distance > $macro_reach * 1000 && $parent ne "NULL"} {
         set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock
@@ -186,10 +188,10 @@ foreach entry $macro_clock_pins {
         $iterm connect $net
         $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
-        puts "macro clock: $pin_name on its own buffer from [$parent getName]"
+        puts "macro clock: $pin_name on a buffer of its own from [$parent getName], $reach um from the nearest leaf"
     } else {
         $iterm connect $best
-        puts "macro clock: $pin_name on [$best getName], [format %.0f [expr {$best_distance / 1000.0}]] um from its driver"
+        puts "macro clock: $pin_name on [$best getName], $reach um from its driver"
     }
 }
 estimate_parasitics -placement
