@@ -45,7 +45,7 @@ module mpr_lane #(
 
   // Shadow file. It has no reset, so that it maps to enable flops. Every update pass writes
   // all 16 entries before its commit, and lane_live keeps the lane stopped until the first
-  // commit, so a copy of the unwritten file is never rendered.
+  // commit, so a copy of an unwritten entry is never rendered.
   logic [69:0] shadow [16];
 
   always_ff @(posedge clk) begin
@@ -91,35 +91,28 @@ module mpr_lane #(
     end
   end
 
-  // active file: three rotating field groups
+  // Active file: three rotating field groups. Like the shadow file it has no reset, because
+  // lane_live holds the lane stopped until the first commit has loaded every entry.
   logic [5:0]  active_delay [16];
   logic [39:0] active_coef [16];
   logic [23:0] active_gain [16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int position = 0; position < 16; position++) begin
-        active_delay[position] <= 6'd0;
-        active_coef[position] <= 40'd0;
-        active_gain[position] <= 24'd0;
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 16; position++) begin
+      if (copy_delay) begin
+        active_delay[position] <= shadow[position][69:64];
+      end else begin
+        active_delay[position] <= active_delay[(position + 1) % 16];
       end
-    end else begin
-      for (int position = 0; position < 16; position++) begin
-        if (copy_delay) begin
-          active_delay[position] <= shadow[position][69:64];
-        end else begin
-          active_delay[position] <= active_delay[(position + 1) % 16];
-        end
-        if (copy_coef) begin
-          active_coef[position] <= shadow[(position + 3) % 16][63:24];
-        end else begin
-          active_coef[position] <= active_coef[(position + 1) % 16];
-        end
-        if (copy_gain) begin
-          active_gain[position] <= shadow[(position + 5) % 16][23:0];
-        end else begin
-          active_gain[position] <= active_gain[(position + 1) % 16];
-        end
+      if (copy_coef) begin
+        active_coef[position] <= shadow[(position + 3) % 16][63:24];
+      end else begin
+        active_coef[position] <= active_coef[(position + 1) % 16];
+      end
+      if (copy_gain) begin
+        active_gain[position] <= shadow[(position + 5) % 16][23:0];
+      end else begin
+        active_gain[position] <= active_gain[(position + 1) % 16];
       end
     end
   end
