@@ -1,8 +1,8 @@
 // One tap lane: history copies A and B of its satellites, the shadow and active tap files,
-// and the pipeline that renders 16 taps per frame. Tap j of frame k's window reads its
-// four history samples in frame cycle W+j, interpolates them with its cubic coefficients,
-// applies its complex gain and adds the product to the lane's partial sum.
-// The active file rotates once per cycle, so each pipeline step reads a fixed entry.
+// and the pipeline that renders 16 taps per frame. Tap j of frame k's window reads four
+// history samples in frame cycle W+j, interpolates them, applies its complex gain and adds
+// the product to the partial sum. The active file rotates once per cycle, so each pipeline
+// step reads its tap at a fixed position.
 module mpr_lane #(
   parameter int LANES = 4,
   parameter int LANE = 0
@@ -117,7 +117,7 @@ module mpr_lane #(
     end
   end
 
-  // window frame and fill, held for the 16 address cycles of the window
+  // window frame and fill, taken in the cycle before the first address and held for 16 cycles
   logic [5:0] window_index;
   logic [6:0] window_fill;
 
