@@ -119,8 +119,8 @@ Second round
        slots render after reset.
      - high
      - A clearing pass writes every slot free before the first strobe or tick
-       is served. Tap files and lane_live are reset flops, so the output is
-       zero until the first activation.
+       is served. lane_live is a reset flop and masks every lane, so the
+       output is zero until the first activation.
      - bench run ``reset``; gate-level runs start from random memories
      - see README
    * - C2

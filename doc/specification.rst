@@ -228,7 +228,9 @@ Lanes
   file (a rotating register file read in order). ``tap_commit`` from the engine
   copies the shadow file into the active file; the copy takes effect from the
   window of the frame in which tap_commit is raised (tap_commit is raised in
-  frame cycle 0). Both files are on ungated clk_smp and reset to zero.
+  frame cycle 0). Both files are on ungated clk_smp and have no reset: every
+  update pass writes all 16 entries of every lane, and lane_live (reset to 0)
+  keeps a lane from contributing until the first commit has loaded them.
 * Lane clock: the lane datapath (read capture, interpolation, gain,
   accumulator) is behind the lane's clock gate. Its enable ``lane_run`` is
   taken once per frame at window start: CONTROL.lane_enable[L] and the engine's
@@ -287,8 +289,8 @@ word per cycle from each. It works in passes that start on frame boundaries.
   of every slot as zero (free) and sets n = 0. It starts at the first frame
   boundary after the clk_smp reset ends (the frame counter runs before lock)
   and lasts CLEAR_FRAMES = 5 frames. A strobe that comes meanwhile is held
-  pending. Tap files and lane_live are reset flops, so the output is silent
-  until the first activation.
+  pending. lane_live is a reset flop, so the output is silent until the
+  first activation.
 * Tick counter (ungated): counts frames. Activation restarts it at the binding
   pass's first frame F_b. Update passes start at frames F_b + 5 + 64*i
   (i = 0, 1, ...); pass i uses n = min(i, 511) (n is 9 bits, saturating).
