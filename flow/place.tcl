@@ -1,0 +1,64 @@
+# Placement: scan hooks, global placement, repair and detailed placement
+
+set here [file dirname [info script]]
+read_db $::env(FLOW_DIR)/2_floorplan.odb
+source $here/setup.tcl
+source $here/settings.tcl
+read_sdc constraints/duffel_mpr.sdc
+file mkdir $flow_dir/reports
+
+# Scan flops (DFT), on the floorplan
+if {[file exists $here/scan_replace.tcl]} {
+  source $here/scan_replace.tcl
+}
+
+# Global placement
+# Timing-driven, against the slow corner. Cells fill about a fifth of the free rows, and a
+# target density of 0.45 keeps each unit's logic together instead of spreading it over the
+# whole centre band. The placer's trial repairs are undone (keep below an overflow of 0), so
+# that the netlist after this step is the scan netlist whose starting utilization we measure.
+set place_density 0.45
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Scan chains (DFT), stitched by location
+if {[file exists $here/scan_stitch.tcl]} {
+  source $here/scan_stitch.tcl
+}
+
+# Starting utilization is measured on this database, before any repair.
+write_db $flow_dir/3_1_place_gp.odb
+
+# Repair
+# Every switching port gets a buffer (buf_4, the drive that the SDC assumes outside). Slew,
+# capacitance and fanout are repaired at both corners; tie cells get one load each.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+
+# Detailed placement
+# conb_1 next to some cells breaks the kit's npc.2 rule, so it gets a site of padding each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing after placement
+estimate_parasitics -placement
+set report [open $flow_dir/reports/3_place_timing.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach corner {slow fast} side {max min} {
+    set path [find_timing_paths -path_delay $side -corner $corner -to $clock -group_path_count 1]
+    set slack [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
+    puts $report "$name $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack"
+  }
+}
+close $report
+puts [exec cat $flow_dir/reports/3_place_timing.txt]
+report_design_area
+
+write_db $flow_dir/3_place.odb
+write_verilog $flow_dir/3_place.v
+write_def $flow_dir/3_place.def
