@@ -397,9 +397,15 @@ module mpr_engine #(
   logic [LANES-1:0] bound_birth;
   logic [LANES-1:0] bound_waiting;
   logic [LANES-1:0] bound_old_waiting;
+  logic [7:0]       bound_id [LANES];
+  logic [7:0]       bound_length [LANES];
 
+  // The record fields are held here because the write-back of the last slots overlaps the collection of the
+  // satellite two items on, which reuses this bank.
   always_ff @(posedge engine_clk) begin
     if (continue_valid) begin
+      bound_id <= bank_id[birth_bank];
+      bound_length <= bank_length[birth_bank];
       bound_satellite <= continue_satellite;
       bound_continue_pick <= continue_pick;
       bound_continue <= continue_slot;
@@ -450,8 +456,8 @@ module mpr_engine #(
     record_index = '0;
     for (int q = 0; q < LANES; q++) begin
       if (pick[q]) begin
-        record_id = record_id | bank_id[bind_write_bank][q];
-        record_length = record_length | bank_length[bind_write_bank][q];
+        record_id = record_id | bound_id[q];
+        record_length = record_length | bound_length[q];
         record_index = record_index | LANE_BITS'(q);
       end
     end
