@@ -35,7 +35,9 @@ foreach {name value} {
 if {[info exists ::env(SCAN_CHAINS_JSON)]} {
   set ::scan_chains_json $::env(SCAN_CHAINS_JSON)
 } elseif {![info exists ::scan_chains_json]} {
-  if {[info exists ::env(RESULTS_DIR)]} {
+  if {[info exists ::env(FLOW_DIR)]} {
+    set ::scan_chains_json [file join $::env(FLOW_DIR) scan_chains.json]
+  } elseif {[info exists ::env(RESULTS_DIR)]} {
     set ::scan_chains_json [file join $::env(RESULTS_DIR) scan_chains.json]
   } else {
     set ::scan_chains_json scan_chains.json
