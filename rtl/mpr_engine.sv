@@ -580,6 +580,25 @@ module mpr_engine #(
   logic [31:0]          third_word;
   logic [SLOT_BITS-1:0] third_slot;
 
+  // pending flags: a late birth clears its own, a binding rewrites its satellite's. Each flag is decoded on its
+  // own, since Yosys's reading of a variable-index write in this process dropped the clear.
+  logic [SLOTS-1:0] pending_next;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      pending_next[j] = pending[j];
+      if (update_step[4] && first_birth) begin
+        if (first_record[SLOT_BITS-1:0] == SLOT_BITS'(j)) begin
+          pending_next[j] = 1'b0;
+        end
+      end else if (bind_write && bind_write_index == '0) begin
+        if (bound_satellite == 4'(j / LANES)) begin
+          pending_next[j] = bound_waiting[j % LANES];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
@@ -592,11 +611,10 @@ module mpr_engine #(
         live_collect[decide_slot[2 * LANE_BITS - 1:LANE_BITS]] <= 1'b1;
       end
 
+      pending <= pending_next;
       if (update_step[4] && first_birth) begin
-        pending[first_record[SLOT_BITS-1:0]] <= 1'b0;
         pending_births <= pending_births - 8'd1;
       end else if (bind_write && bind_write_index == '0) begin
-        pending[bound_satellite * LANES +: LANES] <= bound_waiting;
         pending_births <= pending_births - flag_count(bound_old_waiting) + flag_count(bound_waiting);
       end
     end
