@@ -24,12 +24,11 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # mapping
-# ABC_AREA selects ORFS's delay-oriented ABC script. With the stock adder map
-# removed and Yosys's own ABC pass skipped (-noabc), adders map through ABC too.
-# This trades about 9% of area for logic that meets the slow corner.
-export ABC_AREA = 1
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# ORFS's stock ABC script and adder map. The pipeline leaves about 5 ns of setup slack at the
+# slow corner per stage (one multiplier or one wide adder each), so area wins: the stock
+# mapping gave 52,114 cells and 2.69 mm2 (macros included), where ABC_AREA = 1 with -noabc
+# and no adder map gave 108,852 cells and 2.81 mm2, which also tripled placement time.
+export ABC_AREA = 0
 
 # ABC's delay target is clk_smp's period in picoseconds, the main clock.
 export ABC_CLOCK_PERIOD_IN_PS = 12218.875
