@@ -63,7 +63,7 @@ module xcheck_tb;
     repeat (24) @(posedge clk_smp);
     repeat (check_cycles) begin
       @(negedge clk_smp);
-      if ($isunknown({dac_valid, s_axis_tready, m_axis_tvalid, m_axis_tlast, scan_out})) begin
+      if ((^{dac_valid, s_axis_tready, m_axis_tvalid, m_axis_tlast, scan_out}) === 1'bx) begin
         if (unknown_count < 10)
           $display("unknown control output at %0t: dac_valid=%b s_axis_tready=%b m_axis_tvalid=%b m_axis_tlast=%b scan_out=%b",
                    $time, dac_valid, s_axis_tready, m_axis_tvalid, m_axis_tlast, scan_out);
