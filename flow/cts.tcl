@@ -228,8 +228,10 @@ set_propagated_clock [all_clocks]
 
 # macro pins onto the register tree
 # Leaf nets are reached from the pin's old net through buffers only, so the
-# pin stays on the ungated clock it had.
-proc leaf_nets {net} {
+# pin stays on the ungated clock it had. Each leaf comes with its depth in
+# buffers, and only the deepest leaves serve, so that no pin hangs high in
+# the tree where the clock is early.
+proc leaf_nets {net {depth 0}} {
     set leaves {}
     set registers 0
     foreach iterm [$net getITerms] {
@@ -238,32 +240,35 @@ proc leaf_nets {net} {
             # A buffer that drives nothing ends the walk.
             set next [output_net [$iterm getInst]]
             if {$next eq "NULL"} continue
-            set leaves [concat $leaves [leaf_nets $next]]
+            set leaves [concat $leaves [leaf_nets $next [expr {$depth + 1}]]]
         } else {
             incr registers
         }
     }
-    if {$registers} { lappend leaves $net }
+    if {$registers} { lappend leaves [list $net $depth] }
     return $leaves
 }
 
 # A pin farther than macro_reach from the nearest leaf driver (clk0 faces the
-# channel, behind the macro) gets a buffer of its own beside it, fed from that
-# leaf's parent net: it keeps the leaf's depth, and the long wire loads no
-# shared leaf.
+# channel, behind the macro) gets a clkbuf_16 of its own beside that driver,
+# fed from the leaf's parent net: it takes the leaf buffer's place in depth,
+# and drives the long wire alone, so no shared net carries it.
 set macro_reach 100
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set leaves [leaf_nets $root]
+    set deepest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
     set best ""
-    foreach net [leaf_nets $root] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [sink_location $driver] x y
+    foreach leaf $leaves {
+        lassign $leaf net depth
+        if {$depth < $deepest} continue
+        lassign [sink_location [$net getFirstOutput]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
+            set best_location [list $x $y]
         }
     }
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -271,15 +276,15 @@ foreach entry $macro_clock_pins {
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     if {$best_distance > $macro_reach * 1000 && $parent ne "NULL"} {
         set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
         set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm X] connect $net
         $iterm connect $net
-        $buffer setLocation $pin_x $pin_y
+        $buffer setLocation {*}$best_location
         $buffer setPlacementStatus PLACED
-        puts "macro clock: $pin_name on a buffer of its own from [$parent getName], $reach um from the nearest leaf"
+        puts "macro clock: $pin_name on a buffer of its own beside [[[$best getFirstOutput] getInst] getName], $reach um away"
     } else {
         $iterm connect $best
         puts "macro clock: $pin_name on [$best getName], $reach um from its driver"
