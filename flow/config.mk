@@ -24,11 +24,15 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # mapping
-# ORFS's stock ABC script and adder map. The pipeline leaves about 5 ns of setup slack at the
-# slow corner per stage (one multiplier or one wide adder each), so area wins: the stock
-# mapping gave 52,114 cells and 2.69 mm2 (macros included), where ABC_AREA = 1 with -noabc
-# and no adder map gave 108,852 cells and 2.81 mm2, which also tripled placement time.
-export ABC_AREA = 0
+# ABC_AREA selects ORFS's delay-oriented ABC script. With the stock adder map removed and
+# Yosys's own ABC pass skipped (-noabc), adders map through ABC too. The stock mapping builds
+# the lanes' products as ripple chains of fa_1 cells (1.06 ns each at ss_100C_1v60): before
+# placement its worst clk_smp stage took 18.75 ns, 7.2 ns over the period at the slow corner.
+# This mapping takes 108,852 cells against 52,200 and 17% more cell area, and its worst stage
+# before placement misses by 1.5 ns on a high-fanout enable that repair buffers.
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
 
 # ABC's delay target is clk_smp's period in picoseconds, the main clock.
 export ABC_CLOCK_PERIOD_IN_PS = 12218.875

@@ -15,10 +15,13 @@ if {[file exists $here/scan_replace.tcl]} {
 # Global placement
 # Timing-driven, against the slow corner. Cells fill about a fifth of the free rows, and a
 # target density of 0.45 keeps each unit's logic together instead of spreading it over the
-# whole centre band. The placer's trial repairs are undone (keep below an overflow of 0), so
-# that the netlist after this step is the scan netlist whose starting utilization we measure.
+# whole centre band. The placer keeps the buffers and sizes of its timing-driven repairs:
+# undoing them (keep below an overflow of 0) took over 40 minutes without finishing a round.
+# Each round of that repair takes about 45 minutes at 110,000 cells, so the nets are weighted
+# once, at 30% overflow, when cells are near their final places.
 set place_density 0.45
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+set reweight_overflow 30
+global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow $reweight_overflow
 
 # Scan chains (DFT), stitched by location
 if {[file exists $here/scan_stitch.tcl]} {
