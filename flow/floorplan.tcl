@@ -144,10 +144,9 @@ set mouth 20.0
 lassign [inst_box_um [dict get $roles B0]] - north_low
 lassign [inst_box_um [dict get $roles EPOCH]] - epoch_low
 set north_low [expr {min($north_low, $epoch_low)}]
-set south_high [expr {$south_top}]
-create_blockage -soft -region [list $core_x0 [expr {$history_top}] $core_x1 $core_y1]
+create_blockage -soft -region [list $core_x0 $history_top $core_x1 $core_y1]
 create_blockage -soft -region [list $core_x0 $core_y0 $core_x1 [expr {$south_top - $height(A0)}]]
-foreach row [list $north_row $south_row] low [list [expr {$north_low - $mouth}] $core_y0] high [list $core_y1 [expr {$south_high + $mouth}]] {
+foreach row [list $north_row $south_row] low [list [expr {$north_low - $mouth}] $core_y0] high [list $core_y1 [expr {$south_top + $mouth}]] {
   set edges [list $core_x0]
   foreach role $row {
     lassign [inst_box_um [dict get $roles $role]] x0 - x1
