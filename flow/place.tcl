@@ -13,15 +13,12 @@ if {[file exists $here/scan_replace.tcl]} {
 }
 
 # Global placement
-# Timing-driven, against the slow corner. Cells fill about a fifth of the free rows, and a
-# target density of 0.45 keeps each unit's logic together instead of spreading it over the
-# whole centre band. The placer keeps the buffers and sizes of its timing-driven repairs:
-# undoing them (keep below an overflow of 0) took over 40 minutes without finishing a round.
-# Each round of that repair takes about 45 minutes at 110,000 cells, so the nets are weighted
-# once, at 30% overflow, when cells are near their final places.
+# Cells fill about a fifth of the free rows, and a target density of 0.45 keeps each unit's
+# logic together instead of spreading it over the whole centre band. Not timing-driven: each
+# stage has about 5 ns of slack at the slow corner, and the placer's timing-driven repair
+# rounds on this netlist did not finish in 20 minutes.
 set place_density 0.45
-set reweight_overflow 30
-global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow $reweight_overflow
+global_placement -density $place_density
 
 # Scan chains (DFT), stitched by location
 if {[file exists $here/scan_stitch.tcl]} {
@@ -30,6 +27,9 @@ if {[file exists $here/scan_stitch.tcl]} {
 
 # Starting utilization is measured on this database, before any repair.
 write_db $flow_dir/3_1_place_gp.odb
+
+# scan_en buffer tree by location, so that repair sees no net of thousands of pins
+source $here/scan_enable_tree.tcl
 
 # Repair
 # Every switching port gets a buffer (buf_4, the drive that the SDC assumes outside). Slew,
