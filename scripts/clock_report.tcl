@@ -49,16 +49,20 @@ set ::clock_tree_built 1
 source [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
 set_propagated_clock [all_clocks]
 
-# Late arrival of the clock's rising edge at each register and macro clock pin, in ns.
+# Late arrival of the clock's rising edge at each register and macro clock
+# pin, in ns, and its slew there.
 proc latencies {clock corner} {
     sta::worst_slack_cmd max
     set found {}
+    set scene [sta::find_scene $corner]
     foreach pin [all_registers -clock_pins] {
-        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator rise max]
         while {[$paths has_next]} {
             set path [$paths next]
             if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock" [$path tag]]} {
-                dict set found [get_full_name $pin] [expr {[$path arrival] * 1e9}]
+                set slew [$vertex slew_scenes_string rise $scene max 0 4]
+                dict set found [get_full_name $pin] [list [expr {[$path arrival] * 1e9}] $slew]
             }
         }
         $paths finish
@@ -85,14 +89,16 @@ proc crossing_pairs {from to launch_pins} {
 
 # report
 puts "database $::env(REPORT_DB), parasitics $parasitics"
-puts [format "%-10s %-14s %6s %8s %8s %8s %8s" clock corner sinks mean_ns max_ns min_ns skew_ns]
+puts [format "%-10s %-14s %6s %8s %8s %8s %8s %9s" clock corner sinks mean_ns max_ns min_ns skew_ns slew_ns]
 set failures {}
 foreach corner $corners {
     set table {}
     foreach clock [all_clocks] {
         set name [get_name $clock]
-        dict set table $name [latencies $name $corner]
+        set pins [latencies $name $corner]
+        dict set table $name [dict map {pin value} $pins { lindex $value 0 }]
         set values [dict values [dict get $table $name]]
+        set slews [lmap value [dict values $pins] { lindex $value 1 }]
         if {![llength $values]} {
             lappend failures "$name reaches no register at $corner"
             continue
@@ -101,7 +107,8 @@ foreach corner $corners {
         set latest [tcl::mathfunc::max {*}$values]
         set earliest [tcl::mathfunc::min {*}$values]
         set skew [expr {$latest - $earliest}]
-        puts [format "%-10s %-14s %6d %8.3f %8.3f %8.3f %8.3f" $name $corner [llength $values] $mean $latest $earliest $skew]
+        puts [format "%-10s %-14s %6d %8.3f %8.3f %8.3f %8.3f %9.3f" $name $corner [llength $values] $mean $latest $earliest $skew \
+                  [tcl::mathfunc::max {*}$slews]]
         if {$latest > $insertion_limit} { lappend failures "$name insertion delay $latest ns at $corner" }
         if {$skew > $skew_limit} { lappend failures "$name skew $skew ns at $corner" }
     }
