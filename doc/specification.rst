@@ -343,8 +343,10 @@ word per cycle from each. It works in passes that start on frame boundaries.
 * A binding pass that becomes due at the same frame boundary as a tick's update
   pass wins; the tick schedule restarts from F_b, so that tick is dropped.
 * Parser stall: from the activation pulse until the end of the n = 0 update
-  pass (and of any pass running at the strobe), tap-set payload writes are held
-  (``engine_stall``), so no pass reads a buffer that the host is writing.
+  pass (and of any pass running at the strobe), tap-set payload writes are held,
+  so no pass reads a buffer that the host is writing. mpr_host holds them in the
+  strobe cycle itself, and ``engine_stall`` (a register, high from the cycle
+  after the activation pulse) holds them after it.
 * Clock gate: the engine datapath runs on a gated clock enabled by
   tick_due | strobe_pending | pass_busy, registered one cycle ahead. The tick
   counter, strobe-pending flag and pass sequencer run on ungated clk_smp.

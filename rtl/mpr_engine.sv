@@ -163,7 +163,9 @@ module mpr_engine #(
     end
   end
 
-  assign engine_stall = activate || stall_hold;
+  // The activation cycle itself is a strobe cycle, which mpr_host holds on its own, so the stall
+  // is the registered flag alone and no path runs from the host's buffer state through here.
+  assign engine_stall = stall_hold;
   assign tap_commit = pass_ending && pass_kind == PASS_UPDATE;
   assign lane_live = tap_commit ? live_collect : lane_live_held;
 
