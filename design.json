@@ -35,7 +35,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=fraction",
+      "+test=fraction +scan_mode=1",
       "+test=epochs",
       "+test=missing",
       "+test=malformed",

@@ -569,23 +569,25 @@ starts (the tick is dropped).
 def missing():
     run = Run("missing", 9000, """
 Sets 0 to 2 are activated at frames 125, 325 and 525. Satellite 5's path 0x52
-is set to a fade length of 128 at set 1 and dies at set 2; set 2's new path
-0x77 waits for the slot and is bound at update pass n = 129 with
-start + 129*rate. From frame 950 every strobe finds no valid set: none sent, a
-late set for the passed epoch (header rejected), a set whose epoch does not
-match the strobe, and a short set. The old set runs on its rates, n counts on,
-and ramps cross the limits: delays through zero and past 56.265625 samples,
-amplitudes through zero and past 1.0 (clamps and status bits, cleared by
-register writes and set again). The set written for the last strobe matches
-and is activated at frame 8950.
+is set to a fade length of 119 at set 1 and dies at set 2; set 2's new path
+0x77 waits for the slot and is bound at update pass n = 120 with
+start + 120*rate. Its three rates are negative and n = 120 sets bits 3 to 6,
+so the engine's carry-save product n*rate adds sign bits from rows that fall
+in two groups of its tree. From frame 950 every strobe finds no valid set:
+none sent, a late set for the passed epoch (header rejected), a set whose
+epoch does not match the strobe, and a short set. The old set runs on its
+rates, n counts on, and ramps cross the limits: delays through zero and past
+56.265625 samples, amplitudes through zero and past 1.0 (clamps and status
+bits, cleared by register writes and set again). The set written for the last
+strobe matches and is activated at frame 8950.
 """, seed=15)
     rng = run.rng
     sets = full_sets(rng, 3, fades_first=(0, 0), fades_later=(0, 1))
     dying = sets[0][5][1]
     sets[1][5] = [moved(rng, path) for path in sets[0][5]]
-    sets[1][5][1] = sets[1][5][1].copy(fade=128, phase_rate=21000, amplitude=0x6000)
+    sets[1][5][1] = sets[1][5][1].copy(fade=119, phase_rate=21000, amplitude=0x6000)
     sets[2][5] = [moved(rng, path) for path in sets[1][5]]
-    sets[2][5][1] = Path(0x77, 20 << 10, 700, 0x1000, 9000, 0x2000, 25, 1)
+    sets[2][5][1] = Path(0x77, 20 << 10, -700, 0x1000, -9000, 0x2000, -25, 1)
     assert dying.path_id == sets[1][5][1].path_id
     # ramps in the set that stays active
     ramps = {

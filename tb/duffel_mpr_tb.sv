@@ -162,6 +162,7 @@ module duffel_mpr_tb;
 
   task automatic read_settings();
     int percent;
+    int mode;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.218875;
     if (!$value$plusargs("host_period_ps=%d", host_period_ps)) host_period_ps = 16000;
@@ -172,6 +173,9 @@ module duffel_mpr_tb;
     // The back-pressure run stalls m_axis in random stretches; every other run keeps it ready.
     if (test_name == "backpressure") tready_percent = 50;
     if ($value$plusargs("tready_percent=%d", percent)) tready_percent = percent;
+    // Capture mode holds scan_mode = 1 with scan_en = 0 for the whole run. It is set before any clock edge, so the
+    // clock root muxes never switch, and the reset synchronisers are bypassed.
+    if ($value$plusargs("scan_mode=%d", mode)) scan_mode = mode != 0;
     random_state = 32'(seed) ^ 32'h2545_F491;
     if (random_state == 32'd0) random_state = 32'h1;
     case_dir = {"tests/cases/", test_name, "/"};
@@ -284,9 +288,9 @@ module duffel_mpr_tb;
     load_vectors();
     scan_vectors();
     plan_run();
-    $display("run %s: %0d generator cycles, %0d frames, %0d strobes, %0d resets, m_axis %s, clk_smp %f ns, clk_host %0d ps",
+    $display("run %s: %0d generator cycles, %0d frames, %0d strobes, %0d resets, m_axis %s, clk_smp %f ns, clk_host %0d ps, scan_mode %0d",
              test_name, gen_length, expect_length, strobe_length, reset_length,
-             have_maxis ? $sformatf("%0d words", maxis_length) : "counter checks", period_ns, host_period_ps);
+             have_maxis ? $sformatf("%0d words", maxis_length) : "counter checks", period_ns, host_period_ps, scan_mode);
     if (error_count > 0) finish_run();
     setup_done = 1'b1;
   end

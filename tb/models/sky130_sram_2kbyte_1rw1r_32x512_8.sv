@@ -1,4 +1,6 @@
-// Simulation model of sky130_sram_2kbyte_1rw1r_32x512_8: zero-delay, cycle-accurate.
+// Simulation model of sky130_sram_2kbyte_1rw1r_32x512_8: cycle-accurate, with no delay but the read data's hold.
+`timescale 1ns / 1ps
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -23,39 +25,42 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic        port1_select;
   logic [8:0]  port1_addr;
 
-  // inputs registered at the rising edge, as in the macro
-  always @(posedge clk0) begin
-    port0_select <= ~csb0;
-    port0_write <= ~web0;
-    port0_mask <= wmask0;
-    port0_addr <= addr0;
-    port0_data <= din0;
-  end
+  // Inputs are registered at the rising edge and the access is made at the falling edge, as in the macro.
+  // Read data turn unknown 1 ns after each rising edge, the kit model's hold time, and stay so until a read at
+  // the falling edge, so only the next rising edge of the same clock can capture them.
 
-  always @(posedge clk1) begin
-    port1_select <= ~csb1;
-    port1_addr <= addr1;
-    assert (csb1 || csb0 || web0 || addr0 != addr1)
-    else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr1);
-  end
-
-  // port 0 write or read at the falling edge
-  always @(negedge clk0) begin
-    if (port0_select && port0_write) begin
-      for (int byte_index = 0; byte_index < 4; byte_index++) begin
-        if (port0_mask[byte_index]) begin
-          memory[port0_addr][byte_index*8 +: 8] <= port0_data[byte_index*8 +: 8];
+  // port 0: write or read
+  always @(posedge clk0 or negedge clk0) begin
+    if (clk0) begin
+      port0_select <= ~csb0;
+      port0_write <= ~web0;
+      port0_mask <= wmask0;
+      port0_addr <= addr0;
+      port0_data <= din0;
+      dout0 <= #1ns 'x;
+    end else begin
+      if (port0_select && port0_write) begin
+        for (int byte_index = 0; byte_index < 4; byte_index++) begin
+          if (port0_mask[byte_index]) begin
+            memory[port0_addr][byte_index*8 +: 8] <= port0_data[byte_index*8 +: 8];
+          end
         end
       end
-    end
-    if (port0_select && !port0_write) begin
-      dout0 <= memory[port0_addr];
+      if (port0_select && !port0_write) begin
+        dout0 <= memory[port0_addr];
+      end
     end
   end
 
-  // port 1 read at the falling edge; dout1 holds until the next read
-  always @(negedge clk1) begin
-    if (port1_select) begin
+  // port 1: read
+  always @(posedge clk1 or negedge clk1) begin
+    if (clk1) begin
+      port1_select <= ~csb1;
+      port1_addr <= addr1;
+      dout1 <= #1ns 'x;
+      assert (csb1 || csb0 || web0 || addr0 != addr1)
+      else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr1);
+    end else if (port1_select) begin
       dout1 <= memory[port1_addr];
     end
   end
