@@ -60,8 +60,11 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/duffel_mpr/base
 
 synth: $(FLOW_DIR)/1_synth.v
 
+# Only the design's top and sources count from design.json; its bench settings do not.
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+
 $(STAMPS)/synth: $(VIEWS) FORCE
-	$(call stamp,$(RTL) design.json flow/config.mk $(VIEWS),"$(YOSYS_VERSION)")
+	$(call stamp,$(RTL) flow/config.mk $(VIEWS),"$(YOSYS_VERSION)" top=$(DESIGN_TOP))
 
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
 	rm -rf $(ORFS_WORK)

@@ -14,22 +14,24 @@ if {[file exists $here/scan_replace.tcl]} {
 
 # Global placement
 # Cells fill about a fifth of the free rows, and a target density of 0.45 keeps each unit's
-# logic together instead of spreading it over the whole centre band. Not timing-driven: each
-# stage has about 5 ns of slack at the slow corner, and the placer's timing-driven repair
-# rounds on this netlist did not finish in 20 minutes.
+# logic together instead of spreading it over the whole centre band. A first pass by
+# wirelength gives scan_en's buffer tree its places; the timing-driven pass then places the
+# design again, weighting the nets once at 30% overflow and keeping that round's repairs.
+# scan_en reaches about 14,400 pins: as one net, every flop that the placer's repair resized
+# rebuilt its Steiner tree, and a round did not finish in 45 minutes.
 set place_density 0.45
+set reweight_overflow 30
 global_placement -density $place_density
+source $here/scan_enable_tree.tcl
+global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow $reweight_overflow
 
 # Scan chains (DFT), stitched by location
 if {[file exists $here/scan_stitch.tcl]} {
   source $here/scan_stitch.tcl
 }
 
-# Starting utilization is measured on this database, before any repair.
+# Starting utilization is measured on this database: scan flops in, before the tree and repair_design.
 write_db $flow_dir/3_1_place_gp.odb
-
-# scan_en buffer tree by location, so that repair sees no net of thousands of pins
-source $here/scan_enable_tree.tcl
 
 # Repair
 # Every switching port gets a buffer (buf_4, the drive that the SDC assumes outside). Slew,
