@@ -20,11 +20,12 @@ STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) $(SRAM_VIEWS)
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
-# change, so a stage reruns on a change of content, not of file dates.
+# change, so a stage reruns on a change of content, not of file dates. The scratch copy is
+# named by process, so that two make runs can share the folder.
 define backend_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' $(2); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # One OpenROAD session: script, log name, extra environment
@@ -41,7 +42,7 @@ $(BACKEND_STAMPS)/cts: $(FLOW_DIR)/3_place.odb $(SRAM_VIEWS) FORCE
 
 $(FLOW_DIR)/4_cts.odb: $(BACKEND_STAMPS)/cts
 	$(call backend_run,flow/cts.tcl,4_cts)
-	grep "^leaf gates:\|^macro clock:\|^balance:\|^worst slack\|^tns" $(BACKEND_LOGS)/4_cts.log
+	grep "^root:\|^trunk:\|^leaf gates:\|^gate copies:\|^macro clock:\|^balance:\|^worst slack\|^tns" $(BACKEND_LOGS)/4_cts.log
 
 # Global route, repair and antennas
 groute: $(FLOW_DIR)/5_1_grt.odb
