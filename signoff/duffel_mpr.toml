@@ -66,8 +66,8 @@ reason = "the SRAM views limit input slew to 0.04 ns, which no kit cell meets; t
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["*write_gray*", "*read_gray*", "*smp_running*"]
-reason = "host FIFO Gray pointers and the clk_smp running flag, each bit through a two-flop synchroniser"
+from = ["*write_gray*", "*read_gray*", "*_fifo.write_binary[4]", "*_fifo.read_binary[4]", "*smp_running*"]
+reason = "host FIFO Gray pointers and the clk_smp running flag, each bit through a two-flop synchroniser; a Gray pointer's top bit equals its binary count's top bit, so synthesis keeps one register (read_binary[4], write_binary[4]) for both"
 
 [[crossing]]
 scheme = "qualified"
