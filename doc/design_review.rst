@@ -28,7 +28,7 @@ First round
        falls. Tap-set writes stall until the n = 0 update pass ends.
      - bench run ``epochs`` (death with a long fade while the next set is
        written)
-     - see README
+     - passes
    * - R2
      - The engine clock gate stops the engine's own tick timer and the EPOCH
        write clock.
@@ -37,20 +37,20 @@ First round
        SRAM clock pin on ungated clk_smp.
      - bench run ``lanes`` (ticks and tap-set writes across gated intervals);
        netlist check that no SRAM clock pin is behind a gate
-     - see README
+     - passes
    * - R3
      - A birth that waits for a slot is bound with the epoch's start values.
      - medium
      - The engine counts n and loads start + n x rate at a late binding.
      - bench run ``epochs``
-     - see README
+     - passes
    * - R4
      - The planned record does not fit in four words.
      - high
      - Four-word record, each quantity's start and rate in one word
        (specification, Epoch memory).
      - model, RTL and bench use the record of the specification
-     - see README
+     - passes
    * - R5
      - A malformed tap set cannot be dropped whole once its words are in the
        buffer.
@@ -59,14 +59,14 @@ First round
        bit, which is set only when tlast comes with the last word. The write
        counter stops at the last word.
      - bench run ``malformed`` (short, long and duplicate sets)
-     - see README
+     - passes
    * - R6
      - clk_ref was not exactly 8 x clk_smp, so STA timed the epoch crossing
        against a 0.2 ps relation.
      - high
      - clk_smp 12.218875 ns and clk_ref 97.751 ns in the SDC.
      - early sign-off run: the ep_* to clk_smp relation is 12.218875 ns
-     - see README
+     - passes
    * - R7
      - Capture entry and exit switch free-running clocks through a plain mux.
      - medium
@@ -74,32 +74,32 @@ First round
        functional clocks low around every scan_en edge.
      - specification (Clocks, resets and modes); integration notes; the flush
        test follows the protocol
-     - see README
+     - written; flush test not run on a final netlist
    * - R8
      - Delay and amplitude wrap below zero when a set is missing.
      - high
      - Every add is one bit wider and clamps, with a status bit. Phase wraps.
      - bench run ``missing`` (ramps through zero and past 11 us)
-     - see README
+     - passes
    * - R9
      - The macros' outer faces cannot be routed when flush with the edge.
      - high
      - No macro flush with an edge. Channels of 60 um over EPOCH and 30 um over
        the other rows. Port 0 fed up each macro's west gap.
      - floorplan; global route congestion map
-     - see README
+     - floorplan built; not routed
    * - R10
      - The planned outline exceeds 48 % once taps count.
      - medium
      - The core is sized at 47 % of post-scan cells, taps and macros.
      - utilization script on the placed database
-     - see README
+     - 47.86 %
    * - R11
      - A stock clock tree gives 3.7 ns of insertion delay at ss.
      - medium
      - Lane and engine gates cloned at the leaves, a designed trunk.
      - clock script after the tree
-     - see README
+     - open: 5.41 ns on a first tree
 
 Second round
 ------------
@@ -122,7 +122,7 @@ Second round
        is served. lane_live is a reset flop and masks every lane, so the
        output is zero until the first activation.
      - bench run ``reset``; gate-level runs start from random memories
-     - see README
+     - passes
    * - C2
      - LANES = 3 is accepted by the hand-off sheet but the whole-satellite
        mapping cannot support it.
@@ -136,14 +136,14 @@ Second round
      - lane_run is taken once per frame at the window start, and mpr_sum adds
        zero for a lane that did not run.
      - bench run ``lanes``
-     - see README
+     - passes
    * - C4
      - A late tap set can be activated one epoch late without an error.
      - high
      - The buffer stores the header's epoch. A strobe activates it only if it is
        valid and its epoch equals ep_num, and clears it otherwise.
      - bench run ``missing``
-     - see README
+     - passes
    * - C5
      - Rebinding a path during its fade-in makes its amplitude jump. An id
        returning while its slot is dying is ambiguous.
@@ -151,10 +151,10 @@ Second round
      - A fade-in in progress keeps its count and length. Only live slots match,
        so a returning id is a birth.
      - bench run ``epochs``
-     - see README
+     - passes
    * - C6
      - The 7-bit tick count wraps while a birth waits.
      - medium
      - n is 9 bits and saturates at 511.
      - bench run ``missing``
-     - see README
+     - passes

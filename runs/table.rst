@@ -1,0 +1,20 @@
+Runs
+====
+
+Every run that reached placement or beyond. Times are setup (worst, total
+negative) at ss_100C_1v60 and hold at ff_n40C_1v95 in mode ``func``, with ideal
+clocks and placement-estimated wires unless the stage says otherwise. Area is
+the synthesised cell area with macros.
+
+=============================  =========  ======  ===========  =========  =========  ========  =====  ===========================
+run                            stage      cells   WNS (ns)     TNS (ns)   hold (ns)  overflow  DRC    record
+=============================  =========  ======  ===========  =========  =========  ========  =====  ===========================
+stock adder map                placed     52,114  -9.856       -2,930.7   0.06       --        --     placement-stock-mapping
+stock map, timing-driven       placement  52,114  --           --         --         --        --     placement-repair-runtime
+delay mapping (13d2bdf)        placed     108,852 -1.141       -1.141     0.06       --        --     placement-engine-stall
+delay mapping (13d2bdf)        tree       108,852 see record   --         --         --        --     first-clock-tree
+delay mapping (eec05dc)        placed     108,506 +1.151       0.000      0.06       --        --     placed-design
+=============================  =========  ======  ===========  =========  =========  ========  =====  ===========================
+
+Areas: 2.69 mm2 (stock adder map) and 2.81 mm2 (delay mapping), macros
+included. The second row was stopped in repair; it decided the scan_en tree.
