@@ -446,10 +446,20 @@ Measurement definitions
 * Hold-buffer share: area of hold buffers and delay cells (``dlygate*``,
   ``dlymetal*``, and buffers that hold repair inserted) over standard-cell area.
 
+Review table
+------------
+
+The findings of both reviews of the plan, with the fix taken, the test or run
+that shows it and its state, are in the design review page (Design review,
+First round and Second round).
+
 Open items
 ----------
 
 * LANES = 3 is refused; the hand-off sheet accepts 2 to 4 lanes.
+* The synthesised netlist has about 108,500 cells against the plan's 38,000
+  instances; LANES = 4 is kept because the specification asks for 64 live
+  taps.
 
 Units and their interfaces
 --------------------------
