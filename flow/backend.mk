@@ -14,7 +14,7 @@ BACKEND_ENV := FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) DESIGN_SDC=$(BACKEND_
 BACKEND_SETTINGS := "$(OPENROAD_VERSION)" threads=$(THREADS)
 SRAM_VIEWS := $(foreach m,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
                 $(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_slow.lib $(VIEWS_DIR)/$(m)_fast.lib)
-STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) $(SRAM_VIEWS)
+STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) constraints/flow_lockups.sdc $(SRAM_VIEWS)
 
 .PHONY: cts groute droute finish eco views clock-report hold-share FORCE
 

@@ -5,6 +5,7 @@ source $here/setup.tcl
 source $here/settings.tcl
 set sdc [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
 source $sdc
+source $here/../constraints/flow_lockups.sdc
 set block [ord::get_db_block]
 
 # legalisation padding
@@ -42,10 +43,15 @@ foreach clock [all_clocks] {
 }
 
 # leaf clock gates
-# Each lane and engine gate is cloned so that one copy drives about leaf_size
-# registers that lie together; the clones share CLK, GATE and SCE, so they are
-# logically one gate. The tree then reaches the gates at leaf level.
-set leaf_size 30
+# Each lane and engine gate is cloned so that one copy drives about
+# gate_fanout registers that lie within leaf_span of each other; the clones
+# share CLK, GATE and SCE, so they are logically one gate. The tree then
+# reaches the gates at leaf level. A group wider than leaf_span (a lane's
+# product registers lie apart) is halved again: with 12 registers spread over
+# 400 um, a sdlclkp_4 gave 0.70 ns of slew at ss, and with 12 within 150 um
+# still 0.30 ns, over the 0.26 ns that keeps tt within sign-off's 150 ps.
+set gate_fanout 8
+set leaf_span 120000
 
 proc sink_location {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -67,6 +73,31 @@ proc split_by_location {sinks count} {
                 [split_by_location [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
+# Halve a group along its longer side while its width plus height exceeds span.
+proc split_by_span {sinks span} {
+    if {[llength $sinks] <= 1} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span} { return [list $sinks] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut [expr {[llength $sinks] / 2}]
+    return [concat [split_by_span [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+                [split_by_span [lrange $sorted $cut end] $span]]
+}
+
+# Groups of at most size items by location, none wider than span.
+proc leaf_groups {sinks size span} {
+    set count [expr {int(ceil([llength $sinks] / double($size)))}]
+    set groups {}
+    foreach group [split_by_location $sinks $count] {
+        set groups [concat $groups [split_by_span $group $span]]
+    }
+    return $groups
+}
+
 set gates [lmap inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
     set inst
@@ -78,8 +109,8 @@ foreach gate $gates {
         if {[$iterm isOutputSignal]} continue
         concat [list $iterm] [sink_location $iterm]
     }]
-    set count [expr {int(ceil([llength $sinks] / double($leaf_size)))}]
-    set groups [split_by_location $sinks $count]
+    set groups [leaf_groups $sinks $gate_fanout $leaf_span]
+    set count [llength $groups]
     set index 0
     foreach group $groups {
         if {$index == 0} {
@@ -111,19 +142,33 @@ foreach gate $gates {
 detailed_placement
 foreach {clock inst} $roots { $inst setPlacementStatus LOCKED }
 
-# macro clock pins
-# The tree builder gives macros a tree of their own, which clocks the SRAMs
-# well before their registers. Their clock pins are taken off the tree here
-# and joined to the nearest register leaf after it.
-set macro_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock]} continue
-    lappend macro_clock_pins [list $iterm [$iterm getNet] $pin]
-    $iterm disconnect
-}
+# clock trees
+# Each domain gets a tree of uniform depth, built here by location, so that
+# every register and macro clock pin sits behind the same number of stages:
+#   level 0: register clock pins, in leaf groups of leaf_fanout by location,
+#            each driven by a leaf_cell at its centre;
+#   level 1: those leaf buffers, the gate copies (each drives about
+#            gate_fanout registers) and one macro_cell beside each SRAM clock
+#            pin, so that a macro is clocked at leaf depth;
+#   level 2 and up: groups of the fanouts in branch_fanouts, each driven by a
+#            branch_cell at its centre, until one cell remains;
+#   then a trunk of trunk_cell from the root mux to that cell.
+# The tree builder's own trees spread the clk_smp registers over 1.3 ns at ss
+# on this placement (3.98 to 5.30 ns on the ungated leaves alone), since it
+# balances gated, free and macro branches coarsely.
+# At ss a clkbuf_16 costs 0.40 to 0.73 ns a level and a clkinv_16 0.22 to
+# 0.51, with a sharper edge, so branches and trunk are inverters.
+# Leaf loads are kept small for sign-off's 150 ps clock-pin slew at tt: a
+# clkbuf_8 with 20 registers and a sdlclkp_4 with 12 both give about 0.45 ns
+# and 0.24 ns of slew at ss, so gated and free leaves also match in delay.
+set leaf_fanout 20
+set leaf_cell sky130_fd_sc_hd__clkbuf_8
+set macro_cell sky130_fd_sc_hd__clkbuf_4
+set branch_fanouts {10 4 4 4 2 2 2}
+set branch_cell sky130_fd_sc_hd__clkinv_16
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set trunk_step 1600
 
-# clock nets
 proc is_buffer {inst} {
     set liberty [sta::find_liberty_cell [[$inst getMaster] getName]]
     return [expr {$liberty ne "NULL" && [$liberty is_buffer]}]
@@ -133,6 +178,54 @@ proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
     }
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { return [sink_location $iterm] }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# One clock buffer at x y, its input on no net yet, its output on a new clock
+# net. The net's name differs from the cell's: a Verilog reader refuses a
+# cell that has a wire's name.
+proc new_clock_buffer {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centre {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# Drive each group of {iterm x y} items from a new buffer at its centre; return the buffers' inputs as items.
+proc drive_groups {groups master prefix} {
+    set inputs {}
+    set index 0
+    foreach group $groups {
+        lassign [centre $group] x y
+        set inst [new_clock_buffer $master ${prefix}_$index $x $y]
+        set net [output_net $inst]
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend inputs [list [$inst findITerm A] $x $y]
+        incr index
+    }
+    return $inputs
 }
 
 # The net after the domain's root mux, or the port's net where there is none.
@@ -147,152 +240,216 @@ proc mux_output_net {clock} {
     }
 }
 
-# The first net from the port with more than one load: the tree's root.
-proc tree_net {clock} {
-    set net [[[ord::get_db_block] findBTerm $clock] getNet]
-    while {1} {
-        set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-        if {[llength $loads] != 1} { return $net }
-        set net [output_net [[lindex $loads 0] getInst]]
-    }
-}
+# The last cell of each chain from a pin is the domain's root mux. scan_clk's
+# chain ends at a port buffer that drives the three muxes: it gets no tree.
+set tree_roots {}
+foreach {name inst} $roots { dict set tree_roots $name $inst }
+set tree_roots [dict filter $tree_roots script {name inst} { expr {![is_buffer $inst]} }]
 
-# trunks
-# A root mux at the pin cannot drive the wire to its registers' centre, so a
-# trunk of clkbuf_16, one every trunk_step, carries the clock there and the
-# tree builder starts from its end. Each stage costs about 0.4 ns at ss, so
-# the step is as long as one clkbuf_16 drives with a sharp edge. The trunk is
-# locked through the tree builder, which would move it to the sinks' centre.
-set trunk_step 1500
-set trunks {}
-foreach {name root} $roots {
-    set net [output_net $root]
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-    set xs [lmap iterm $loads { lindex [sink_location $iterm] 0 }]
-    set ys [lmap iterm $loads { lindex [sink_location $iterm] 1 }]
-    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+foreach {name root} $tree_roots {
+    set root_net [output_net $root]
+    set registers {}
+    set level1 {}
+    set macros 0
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [pin_location $iterm] x y
+            set buffer [new_clock_buffer $macro_cell ${name}_macro_$macros $x $y]
+            set net [output_net $buffer]
+            $iterm disconnect
+            $iterm connect $net
+            lappend level1 [list [$buffer findITerm A] $x $y]
+            incr macros
+        } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            lappend level1 [concat [list $iterm] [sink_location $iterm]]
+        } else {
+            lappend registers [concat [list $iterm] [sink_location $iterm]]
+        }
+    }
+    set gates [expr {[llength $level1] - $macros}]
+    set groups [leaf_groups $registers $leaf_fanout $leaf_span]
+    set count [llength $groups]
+    set items [concat $level1 [drive_groups $groups $leaf_cell ${name}_leaf]]
+    puts "tree: $name has [llength $registers] registers in $count leaves, $gates gate copies and $macros macro pins at level 1"
+    # Branch levels are inverters; the trunk is too, and it takes one more
+    # cell where that makes the count of inverting stages even, so that every
+    # register sees the rising edge.
+    set levels 0
+    set count [llength $items]
+    foreach fanout $branch_fanouts {
+        if {$count <= 1} break
+        set count [expr {int(ceil($count / double($fanout)))}]
+        incr levels
+    }
+    if {$count != 1} { error "tree: $name ends with $count cells at the top" }
+    set level 2
+    foreach fanout [lrange $branch_fanouts 0 [expr {$levels - 1}]] {
+        set count [expr {int(ceil([llength $items] / double($fanout)))}]
+        set items [drive_groups [split_by_location $items $count] $branch_cell ${name}_level$level]
+        puts "tree: $name level $level has $count cells"
+        incr level
+    }
+
+    # trunk from the root mux to the top cell
+    # Its first cell stands beside the mux, whose mux2_4 drives a long wire slowly.
+    lassign [lindex $items 0] top_input top_x top_y
     lassign [$root getLocation] root_x root_y
-    set distance [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+    set distance [expr {abs($top_x - $root_x) + abs($top_y - $root_y)}]
     set count [expr {max(1, int(ceil($distance / ($trunk_step * 1000.0))))}]
+    if {($count + $levels) % 2} { incr count }
+    set net $root_net
     for {set k 0} {$k < $count} {incr k} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_trunk$k]
-        set next [odb::dbNet_create $block ${name}_trunk$k]
-        $next setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $next
-        $buffer setLocation [expr {round($root_x + ($centre_x - $root_x) * $k / double($count))}] \
-            [expr {round($root_y + ($centre_y - $root_y) * $k / double($count))}]
-        $buffer setPlacementStatus PLACED
-        lappend trunks $buffer
-        set net $next
+        set x [expr {round($root_x + ($top_x - $root_x) * $k / double($count))}]
+        set y [expr {round($root_y + ($top_y - $root_y) * $k / double($count))}]
+        set inst [new_clock_buffer $trunk_cell ${name}_trunk$k $x $y]
+        [$inst findITerm A] connect $net
+        set net [output_net $inst]
     }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    puts "trunk: $name has $count buffers over [expr {$distance / 1000}] um"
+    $top_input connect $net
+    puts "tree: $name trunk has $count buffers over [expr {$distance / 1000}] um"
 }
 detailed_placement
-foreach inst $trunks { $inst setPlacementStatus LOCKED }
-
-# clock trees
-# Only the nets at the trunks' ends get a tree. scan_clk reaches the root
-# muxes beside its pin directly, and each gate copy drives its own leaf of
-# about leaf_size registers. No dummy loads: the builder finds no master for
-# them when the Liberty is read after the database (CTS-0118).
-set root_insts [dict values $roots]
-set clock_nets {}
-foreach clock [all_clocks] {
-    set net [tree_net [get_name $clock]]
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }]
-    if {[llength [lmap inst $loads { if {$inst in $root_insts} continue; set inst }]]} {
-        lappend clock_nets [$net getName]
-    }
-}
-# The builder puts the gate copies on a tree of their own, as it does macros.
-# A buffer every 500 um of branch, leaf clusters up to 100 um across and gate
-# clusters of four within 150 um gave the shortest trees of the settings
-# tried on the placed design (mean 4.45 ns, latest 4.78 ns at ss).
-set buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-clock_tree_synthesis \
-    -buf_list $buffers \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -clk_nets [lsort -unique $clock_nets] \
-    -distance_between_buffers 500 \
-    -sink_clustering_enable \
-    -sink_clustering_max_diameter 100 \
-    -macro_clustering_size 4 \
-    -macro_clustering_max_diameter 150 \
-    -dont_use_dummy_load \
-    -repair_clock_nets
-foreach inst [concat $root_insts $trunks] { $inst setPlacementStatus PLACED }
+foreach {clock inst} $roots { $inst setPlacementStatus PLACED }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# macro pins onto the register tree
-# Leaf nets are reached from the pin's old net through buffers only, so the
-# pin stays on the ungated clock it had. Each leaf comes with its depth in
-# buffers, and only the deepest leaves serve, so that no pin hangs high in
-# the tree where the clock is early.
-proc leaf_nets {net {depth 0}} {
+# sizing by level
+# Branches differ in wire and leaves in load (a gate copy or a leaf near a
+# macro edge may drive one register, others 20), which spread the clk_smp
+# registers over 0.73 ns at ss with every cell at its first size; sizing the
+# leaves alone left 0.64 ns, since their inputs already arrive apart.
+# So each level, from the top down, takes for every cell the size of its own
+# kind whose output arrival, at the slow corner, lies nearest one common
+# target; the target is the one that leaves the level's outputs least
+# spread. Delays come from the timer's own calculation at each size; input
+# arrivals are taken once a level, after the level above has changed.
+# Sizes whose output slew at ss exceeds the limit are not used: at the leaves
+# 0.26 ns at ss, about 0.15 ns at tt, sign-off's limit on clock pins; inside
+# the tree 0.45 ns, well inside the SDC's 0.75 ns.
+set leaf_slew_limit 0.26
+set branch_slew_limit 0.45
+# Interchangeable cells of each kind, with their input and output pins. A
+# buffer leaf that drives few registers is too fast even as a clkbuf_1, so
+# the clock delay buffers are buffers too.
+set cell_kinds {
+    buffer {A X {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}}
+    inverter {A Y {clkinv_2 clkinv_4 clkinv_8 clkinv_16}}
+    gate {CLK GCLK {sdlclkp_1 sdlclkp_2 sdlclkp_4}}
+}
+
+# Arrival in ns and edge (rise or fall) at a pin for the clock's rising source edge.
+proc source_rise_arrival {pin clock} {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge max]
+        set found ""
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ slow \\S+ $clock \\^ \\(clock" [$path tag]]} { set found [expr {[$path arrival] * 1e9}] }
+        }
+        $paths finish
+        if {$found ne ""} { return [list $found $edge] }
+    }
+    return {}
+}
+
+# Delay and slew in ns of one arc from the timer's calculation at the slow corner.
+proc arc_delay {inst input in_edge output out_edge} {
+    set name [$inst getName]
+    # report_dcalc writes past with_output_to_variable, so through a file.
+    set file $::flow_dir/sizing.dcalc
+    report_dcalc -from [get_pins $name/$input] -to [get_pins $name/$output] -scene slow -max -digits 4 > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set marks {rise ^ fall v}
+    set start [string first "$input [dict get $marks $in_edge] -> $output [dict get $marks $out_edge]" $text]
+    if {$start < 0} { error "sizing: no arc $input to $output in $name" }
+    set arc [string range $text $start end]
+    if {![regexp {Delay = ([0-9.]+)} $arc - delay] || ![regexp {Slew = ([0-9.]+)} $arc - slew]} {
+        error "sizing: no delay for $name"
+    }
+    return [list $delay $slew]
+}
+
+proc size_level {clock insts slew_limit label} {
+    global cell_kinds
+    if {[llength $insts] < 2} return
+    sta::worst_slack_cmd max
+    set options {}
+    foreach inst $insts {
+        set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+        set kind ""
+        dict for {name entry} $cell_kinds {
+            if {$master in [lindex $entry 2]} { set kind $name }
+        }
+        if {$kind eq ""} { error "sizing: [$inst getName] is a $master" }
+        lassign [dict get $cell_kinds $kind] input output cells
+        set found [source_rise_arrival [get_pins [$inst getName]/$input] $clock]
+        if {![llength $found]} { error "sizing: [$inst getName] has no $clock arrival" }
+        lassign $found arrival in_edge
+        set out_edge [expr {$kind eq "inverter" ? ($in_edge eq "rise" ? "fall" : "rise") : $in_edge}]
+        set choices {}
+        set sharpest {}
+        foreach option $cells {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$option]
+            lassign [arc_delay $inst $input $in_edge $output $out_edge] delay slew
+            set choice [list sky130_fd_sc_hd__$option [expr {$arrival + $delay}] $slew]
+            if {$slew <= $slew_limit} { lappend choices $choice }
+            if {$sharpest eq "" || $slew < [lindex $sharpest 2]} { set sharpest $choice }
+        }
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+        if {![llength $choices]} { set choices [list $sharpest] }
+        lappend options [list $inst $choices]
+    }
+    # target: the arrival that leaves the smallest spread, in 10 ps steps
+    set all [concat {*}[lmap entry $options { lmap choice [lindex $entry 1] { lindex $choice 1 } }]]
+    set best {}
+    for {set target [tcl::mathfunc::min {*}$all]} {$target <= [tcl::mathfunc::max {*}$all]} {set target [expr {$target + 0.01}]} {
+        set picks [lmap entry $options {
+            set nearest {}
+            foreach choice [lindex $entry 1] {
+                if {$nearest eq "" || abs([lindex $choice 1] - $target) < abs([lindex $nearest 1] - $target)} { set nearest $choice }
+            }
+            set nearest
+        }]
+        set arrivals [lmap pick $picks { lindex $pick 1 }]
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        if {$best eq "" || $spread < [lindex $best 0] - 1e-6} { set best [list $spread $target $picks] }
+    }
+    lassign $best spread target picks
+    set changed 0
+    foreach entry $options pick $picks {
+        set inst [lindex $entry 0]
+        if {[[$inst getMaster] getName] ne [lindex $pick 0]} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $pick 0]]
+            incr changed
+        }
+    }
+    puts "sizing: $clock $label has [llength $insts] cells, $changed resized, target [format %.3f $target] ns, output spread [format %.3f $spread] ns at the slow corner"
+}
+
+foreach {name root} $tree_roots {
+    set by_level {}
     set leaves {}
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[is_buffer [$iterm getInst]]} {
-            # A buffer that drives nothing ends the walk.
-            set next [output_net [$iterm getInst]]
-            if {$next eq "NULL"} continue
-            set leaves [concat $leaves [leaf_nets $next [expr {$depth + 1}]]]
-        } else {
-            incr registers
-        }
+    foreach inst [$block getInsts] {
+        set cell [$inst getName]
+        if {[regexp "^${name}_level(\\d+)_" $cell - level]} { dict lappend by_level $level $inst; continue }
+        if {[string match ${name}_leaf_* $cell] || [string match ${name}_macro_* $cell]} { lappend leaves $inst; continue }
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        # A gate copy belongs to the tree whose cell drives its CLK.
+        set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        if {[string match ${name}_* [$driver getName]]} { lappend leaves $inst }
     }
-    if {$registers} { lappend leaves [list $net $depth] }
-    return $leaves
+    foreach level [lsort -integer -decreasing [dict keys $by_level]] {
+        size_level $name [dict get $by_level $level] $branch_slew_limit "level $level"
+        estimate_parasitics -placement
+    }
+    size_level $name $leaves $leaf_slew_limit leaves
 }
-
-# A pin farther than macro_reach from the nearest leaf driver (clk0 faces the
-# channel, behind the macro) gets a clkbuf_16 of its own beside that driver,
-# fed from the leaf's parent net: it takes the leaf buffer's place in depth,
-# and drives the long wire alone, so no shared net carries it.
-set macro_reach 100
-foreach entry $macro_clock_pins {
-    lassign $entry iterm root
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set leaves [leaf_nets $root]
-    set deepest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf net depth
-        if {$depth < $deepest} continue
-        lassign [sink_location [$net getFirstOutput]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-            set best_location [list $x $y]
-        }
-    }
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set reach [format %.0f [expr {$best_distance / 1000.0}]]
-    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-    if {$best_distance > $macro_reach * 1000 && $parent ne "NULL"} {
-        set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-        set net [odb::dbNet_create $block $name]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm X] connect $net
-        $iterm connect $net
-        $buffer setLocation {*}$best_location
-        $buffer setPlacementStatus PLACED
-        puts "macro clock: $pin_name on a buffer of its own beside [[[$best getFirstOutput] getInst] getName], $reach um away"
-    } else {
-        $iterm connect $best
-        puts "macro clock: $pin_name on [$best getName], $reach um from its driver"
-    }
-}
+detailed_placement
 estimate_parasitics -placement
 
 # domain balance
@@ -370,7 +527,7 @@ foreach clock $balanced_clocks {
         lassign [sink_location $driver] x y
         set cell [insert_buffer -net [$net getName] -buffer_cell [lindex $delay_cells 0] \
                       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                      -buffer_name ${clock}_balance$step -net_name ${clock}_balance$step]
+                      -buffer_name ${clock}_balance$step -net_name ${clock}_balance${step}_clock]
         set inst [sta::sta_to_db_inst $cell]
         estimate_parasitics -placement
         set gap [expr {$target - [mean [dict values [latencies $clock slow]]]}]
@@ -401,6 +558,7 @@ detailed_placement
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $sdc
+source $here/../constraints/flow_lockups.sdc
 estimate_parasitics -placement
 
 # setup repair
@@ -413,7 +571,10 @@ repair_timing -setup -repair_tns 100 -verbose
 # largest setup uncertainty of the clocks at the SRAMs (scan_clk's 1.0 ns) is
 # kept, and padding spends no setup that the SDC holds back.
 set hold_margin 0.05
-set sram_clock_pins [lmap entry $macro_clock_pins { lindex $entry 2 }]
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend sram_clock_pins $pin }
+}
 set_clock_uncertainty -setup 1.0 $sram_clock_pins
 set_clock_uncertainty -hold 0.15 $sram_clock_pins
 repair_timing -hold -hold_margin $hold_margin -verbose

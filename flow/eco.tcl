@@ -19,6 +19,7 @@ foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
 }
 set ::clock_tree_built 1
 source [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
+source $here/../constraints/flow_lockups.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # before
@@ -82,7 +83,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
         set pin [$end pin]
         set net [get_nets -of_objects $pin]
         insert_buffer -net [get_name $net] -load_pins [list $pin] -buffer_cell $delay_cell \
-            -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
+            -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_${index}_net
         incr index
     }
     puts "eco: round $round padded $index hold endpoints"

@@ -8,6 +8,7 @@ set reports $flow_dir/reports
 file mkdir $reports
 set ::clock_tree_built 1
 source [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
+source $here/../constraints/flow_lockups.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # routing layers

@@ -2,6 +2,9 @@
 include = "signoff/duffel_mpr.limits.toml"
 design = "design.json"
 
+# 108,000 cells and ten SRAMs: every tool's time-out is four times its default.
+patience = 4
+
 # clk_ref and clk_smp come from one PLL and rise together, so the epoch crossing is timed.
 related_clocks = [["clk_smp", "clk_ref"]]
 

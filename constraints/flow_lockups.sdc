@@ -1,0 +1,14 @@
+# Duffel-MPR flow-only exceptions for the scan lockup latches, read after duffel_mpr.sdc by the
+# back-end stages (tree, global route, ECO) in the flow mode; sign-off never reads this file.
+
+# A lockup latch joins two chain segments only while scan_en = 1, when scan_clk runs every
+# tree. With scan_en free, the flow times the functional clocks through it from one domain
+# into another (-36 ns against clk_smp on the placed design) and spends repair there.
+# Sign-off's func mode holds scan_en = 0, which removes these paths; its shift mode times them
+# on scan_clk.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+  # functional clocks into a lockup latch: no such transfer while scan_en = 0
+  set_false_path -from [get_clocks {clk_smp clk_ref clk_host}] -to [get_pins scan_lockup_*/D]
+  # functional clocks through a lockup latch into the next chain segment: likewise
+  set_false_path -from [get_clocks {clk_smp clk_ref clk_host}] -through [get_pins scan_lockup_*/Q]
+}
