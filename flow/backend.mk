@@ -28,10 +28,10 @@ define backend_stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-# One OpenROAD session: script, log name, extra environment
+# One OpenROAD session: script, log name, extra environment, and optionally another command
 define backend_run
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
-	$(BACKEND_ENV) $(3) $(OPENROAD) $(1) > $(BACKEND_LOGS)/$(2).log 2>&1 || { tail -30 $(BACKEND_LOGS)/$(2).log; exit 1; }
+	$(BACKEND_ENV) $(3) $(if $(4),$(4),$(OPENROAD)) $(1) > $(BACKEND_LOGS)/$(2).log 2>&1 || { tail -30 $(BACKEND_LOGS)/$(2).log; exit 1; }
 endef
 
 # Clock tree, timing and hold repair
@@ -57,11 +57,15 @@ $(FLOW_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/groute
 # Detailed route
 droute: $(FLOW_DIR)/5_2_route.odb
 
+# Detailed routing is most of the back end and scales with cores (6.4 h of CPU
+# at 108,000 cells), so it runs on its own pinned count; nothing else runs beside it.
+DROUTE_THREADS ?= 14
+
 $(BACKEND_STAMPS)/droute: $(FLOW_DIR)/5_1_grt.odb FORCE
-	$(call backend_stamp,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl,$(BACKEND_SETTINGS))
+	$(call backend_stamp,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl,"$(OPENROAD_VERSION)" threads=$(DROUTE_THREADS))
 
 $(FLOW_DIR)/5_2_route.odb: $(BACKEND_STAMPS)/droute
-	$(call backend_run,flow/detail_route.tcl,5_2_route)
+	$(call backend_run,flow/detail_route.tcl,5_2_route,,openroad -no_init -threads $(DROUTE_THREADS) -exit)
 	grep "Number of violations" $(BACKEND_LOGS)/5_2_route.log | tail -1
 
 # Fill, final database, DEF, netlist and GDS
