@@ -16,7 +16,7 @@ SRAM_VIEWS := $(foreach m,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1
                 $(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_slow.lib $(VIEWS_DIR)/$(m)_fast.lib)
 STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) constraints/flow_lockups.sdc $(SRAM_VIEWS)
 
-.PHONY: cts groute droute finish eco views clock-report hold-share FORCE
+.PHONY: cts groute droute finish eco views clock-report hold-share routed-image FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
@@ -141,3 +141,16 @@ $(BACKEND_REPORTS)/hold_share_$(REPORT_STAGE).txt: $(BACKEND_STAMPS)/hold_share_
 	$(call backend_run,scripts/hold_share.tcl,hold_share_$(REPORT_STAGE)_func,$(REPORT_ENV) SIGNOFF_MODE=func)
 	$(call backend_run,scripts/hold_share.tcl,hold_share_$(REPORT_STAGE)_shift,$(REPORT_ENV) SIGNOFF_MODE=shift)
 	grep -h "^hold" $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_func.log $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_shift.log | sort -u | tee $@
+
+# Routed picture: the final database with supplies hidden, for the README
+IMAGE_STAGE ?= 6_final
+routed-image: $(BACKEND_REPORTS)/routed_$(IMAGE_STAGE).png
+
+$(BACKEND_STAMPS)/routed_image_$(IMAGE_STAGE): $(FLOW_DIR)/$(IMAGE_STAGE).odb FORCE
+	$(call backend_stamp,$(FLOW_DIR)/$(IMAGE_STAGE).odb scripts/routed_image.tcl,"$(OPENROAD_VERSION)")
+
+$(BACKEND_REPORTS)/routed_$(IMAGE_STAGE).png: $(BACKEND_STAMPS)/routed_image_$(IMAGE_STAGE)
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_DIR)/$(IMAGE_STAGE).odb IMAGE=$(abspath $@) \
+	  openroad -no_init -threads $(THREADS) -gui -exit scripts/routed_image.tcl > $(BACKEND_LOGS)/routed_image_$(IMAGE_STAGE).log 2>&1 \
+	  || { tail -20 $(BACKEND_LOGS)/routed_image_$(IMAGE_STAGE).log; exit 1; }

@@ -14,7 +14,15 @@ stock map, timing-driven       placement  52,114  --           --         --    
 delay mapping (13d2bdf)        placed     108,852 -1.141       -1.141     0.06       --        --     placement-engine-stall
 delay mapping (13d2bdf)        tree       108,852 see record   --         --         --        --     first-clock-tree
 delay mapping (eec05dc)        placed     108,506 +1.151       0.000      0.06       --        --     placed-design
+tree builder (c64b4eb)         routed     108,506 +0.470 (so)  0.000      0.029 (so) 0         0      first-whole-signoff
+uniform tree (b6e0530)         tree       108,506 +0.31 (fl)   0.000      0.05 (fl)  --        --     uniform-clock-tree
+uniform tree (b6e0530)         groute     108,506 +0.04 (fl)   0.000      0.06 (fl)  0         --     routed-design
 =============================  =========  ======  ===========  =========  =========  ========  =====  ===========================
+
+(so): sign-off's figure, extracted wires, worst over modes and corners (hold at
+ff_n40C_1v95). (fl): the flow's own report in its combined mode at its slow
+and fast corners, estimated wires, clocks propagated. Overflow is the global
+router's total; DRC is the detailed router's count after antenna repair.
 
 Areas: 2.69 mm2 (stock adder map) and 2.81 mm2 (delay mapping), macros
 included. The second row was stopped in repair; it decided the scan_en tree.
