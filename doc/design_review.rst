@@ -74,7 +74,8 @@ First round
        functional clocks low around every scan_en edge.
      - specification (Clocks, resets and modes); integration notes; the flush
        test follows the protocol
-     - written; flush test not run on a final netlist
+     - passes: the flush test passes all 8 chains on the final netlist
+       of the routed design and fails on a broken chain
    * - R8
      - Delay and amplitude wrap below zero when a set is missing.
      - high
@@ -87,7 +88,8 @@ First round
      - No macro flush with an edge. Channels of 60 um over EPOCH and 30 um over
        the other rows. Port 0 fed up each macro's west gap.
      - floorplan; global route congestion map
-     - floorplan built; not routed
+     - passes: global route of the routed design has no overflow on any
+       layer (router totals; the per-cell map is not committed, see README)
    * - R10
      - The planned outline exceeds 48 % once taps count.
      - medium
@@ -99,7 +101,8 @@ First round
      - medium
      - Lane and engine gates cloned at the leaves, a designed trunk.
      - clock script after the tree
-     - open: 5.41 ns on a first tree
+     - open: own uniform-depth tree, 3.597 ns at ss on clk_smp with
+       extracted wires (skew 0.445 ns); within 3.5 ns at tt and ff
 
 Second round
 ------------

@@ -92,11 +92,15 @@ unset_clock_uncertainty -setup -hold $sram_clock_pins
 
 # legalise
 # Cells that kept their master are locked, so that only new and resized cells move.
+# Tie cells stay free: the padding that keeps them off their neighbours is
+# checked on every cell, and two tie cells from global-route repair broke it
+# (DPL-0011) while locked.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places_before $name]} continue
     if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst

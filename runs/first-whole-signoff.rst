@@ -60,14 +60,14 @@ Failing items
 -------------
 
 - project/record/run (error): runs/signoff.csv has no row for duffel_mpr: run once with --record, and commit it
-- function/gatesim/final/build (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell `\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
-- logic/equiv/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell `\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
-- logic/rtl/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell `\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
-- logic/structure/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell `\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
-- logic/crossings/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell `\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
+- function/gatesim/final/build (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell '\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
+- logic/equiv/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell '\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
+- logic/rtl/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell '\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
+- logic/structure/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell '\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
+- logic/crossings/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell '\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
 - layout/antenna/nets (fail): 3 nets break an antenna rule: lanes[0].lane_unit/history[0].copy_b/net11863 on met4 at lanes[0].lane_unit/history[0].copy_b/macro/addr1[5] (ratio 20150.00, at most 17057.96), engine/state_memory/net15601 on met4 at engine/state_memory/ma...
-- layout/power/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell `\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
-- layout/ir/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell `\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
+- layout/power/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell '\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
+- layout/ir/run (error): yosys exited with 1: /var/cache/duffel-build/signoff/duffel_mpr/layout/final.v:124925: ERROR: Cannot add cell '\clk_host_trunk0' because a signal with the same name was already created at /var/cache/duffel-build/signoff/duffel_mpr/layout...
 - timing/parasitics/ss_100C_1v60 (fail): 25 of 117979 loaded nets have no or partial parasitics (unrouted or open?): clk_smp_trunk0, clk_ref_trunk0, clk_ref_trunk1, clk_host_trunk0, clk_host_trunk1 and 20 more
 - timing/parasitics/tt_025C_1v80 (fail): 25 of 117979 loaded nets have no or partial parasitics (unrouted or open?): clk_smp_trunk0, clk_ref_trunk0, clk_ref_trunk1, clk_host_trunk0, clk_host_trunk1 and 20 more
 - timing/parasitics/ff_n40C_1v95 (fail): 25 of 117979 loaded nets have no or partial parasitics (unrouted or open?): clk_smp_trunk0, clk_ref_trunk0, clk_ref_trunk1, clk_host_trunk0, clk_host_trunk1 and 20 more

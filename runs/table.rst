@@ -1,23 +1,17 @@
 Runs
-====
-
-Every run that reached placement or beyond. Times are setup (worst, total
-negative) at ss_100C_1v60 and hold at ff_n40C_1v95 in mode ``func``, with ideal
-clocks and placement-estimated wires unless the stage says otherwise. Area is
-the synthesised cell area with macros.
-
-=============================  =========  ======  ===========  =========  =========  ========  =====  ===========================
-run                            stage      cells   WNS (ns)     TNS (ns)   hold (ns)  overflow  DRC    record
-=============================  =========  ======  ===========  =========  =========  ========  =====  ===========================
-stock adder map                placed     52,114  -9.856       -2,930.7   0.06       --        --     placement-stock-mapping
-stock map, timing-driven       placement  52,114  --           --         --         --        --     placement-repair-runtime
-delay mapping (13d2bdf)        placed     108,852 -1.141       -1.141     0.06       --        --     placement-engine-stall
-delay mapping (13d2bdf)        tree       108,852 see record   --         --         --        --     first-clock-tree
-delay mapping (eec05dc)        placed     108,506 +1.151       0.000      0.06       --        --     placed-design
-tree builder (c64b4eb)         routed     108,506 +0.470 (so)  0.000      0.029 (so) 0         0      first-whole-signoff
-uniform tree (b6e0530)         tree       108,506 +0.31 (fl)   0.000      0.05 (fl)  --        --     uniform-clock-tree
-uniform tree (b6e0530)         groute     108,506 +0.04 (fl)   0.000      0.06 (fl)  0         --     routed-design
-=============================  =========  ======  ===========  =========  =========  ========  =====  ===========================
+========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
+run                       stage      cells    WNS (ns)     TNS (ns)  hold (ns)   overflow  DRC  record
+========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
+stock adder map           placed     52,114   -9.856       -2,930.7  0.06        --        --   placement-stock-mapping
+stock map, timing-driven  placement  52,114   --           --        --          --        --   placement-repair-runtime
+delay mapping (13d2bdf)   placed     108,852  -1.141       -1.141    0.06        --        --   placement-engine-stall
+delay mapping (13d2bdf)   tree       108,852  see record   --        --          --        --   first-clock-tree
+delay mapping (eec05dc)   placed     108,506  +1.151       0.000     0.06        --        --   placed-design
+tree builder (c64b4eb)    routed     108,496  +0.470 (so)  0.000     0.029 (so)  0         0    first-whole-signoff
+uniform tree (b6e0530)    tree       108,496  +0.31 (fl)   0.000     0.05 (fl)   --        --   uniform-clock-tree
+uniform tree (b6e0530)    groute     108,496  +0.04 (fl)   0.000     0.06 (fl)   0         --   routed-design
+uniform tree (b6e0530)    routed     108,496  +0.201 (so)  0.000     0.038 (so)  0         0    routed-design, signoff-run-2
+========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at
 ff_n40C_1v95). (fl): the flow's own report in its combined mode at its slow

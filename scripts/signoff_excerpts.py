@@ -75,7 +75,8 @@ def main():
                     continue
                 if "name" not in item or "text" not in item:
                     fail(f"unreadable item in check {name}")
-                text = " ".join(item["text"].split())
+                # Backquotes would start reStructuredText markup.
+                text = " ".join(item["text"].split()).replace("`", "'")
                 if len(text) > 240:
                     text = text[:237] + "..."
                 out.append(f"- {group}/{name}/{item['name']} ({item['status']}): {text}")
