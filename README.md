@@ -23,7 +23,7 @@ are 0.03 % of the standard-cell area. The RTL is frozen.
   of f8713d8), judged at commit cc12529. A row that names another run comes
   from that run.
 - RTL freeze: the RTL under `rtl/` is frozen at its content of commit a210f09;
-  the freeze is declared at commit @@FREEZE@@. A later RTL change needs a
+  the freeze is declared at commit b29ebe9. A later RTL change needs a
   reason from a report, a review or a failing test, named in its commit.
 - Frozen outline: die 3,200.22 x 2,010.08 um, die area 6,432,698 um2
   (6.43 mm2); core 3,179.98 x 1,988.32 um, core area 6,322,818 um2; starting
