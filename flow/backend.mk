@@ -52,7 +52,7 @@ $(BACKEND_STAMPS)/groute: $(FLOW_DIR)/4_cts.odb FORCE
 
 $(FLOW_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/groute
 	$(call backend_run,flow/global_route.tcl,5_1_grt)
-	grep "^congestion:\|^worst slack\|^tns" $(BACKEND_LOGS)/5_1_grt.log
+	grep "^congestion:\|^electrical:\|^worst slack\|^tns" $(BACKEND_LOGS)/5_1_grt.log
 
 # Detailed route
 droute: $(FLOW_DIR)/5_2_route.odb
@@ -79,16 +79,27 @@ $(BACKEND_STAMPS)/finish: $(FLOW_DIR)/5_2_route.odb FORCE
 $(FINAL) &: $(BACKEND_STAMPS)/finish
 	$(call backend_run,flow/finish.tcl,6_final)
 
-# ECO round on sign-off's parasitics, then fill and GDS as in finish
-# It needs a sign-off run of 6_final: its SPEF per corner.
-ECO_SPEF_DIR ?= build/signoff/duffel_mpr/parasitics
+# Sign-off's extraction of 6_final, one SPEF per corner, for the ECO round
+# signoff's parasitics check alone, in a folder of its own (a run empties its folder).
+FINAL_SIGNOFF_DIR := $(FLOW_DIR)/signoff_6_final
+ECO_SPEF_DIR ?= $(FINAL_SIGNOFF_DIR)/parasitics
 ECO_SPEF := $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+
+$(BACKEND_STAMPS)/final_parasitics: $(FLOW_DIR)/6_final.odb FORCE
+	$(call backend_stamp,$(FINAL) signoff/duffel_mpr.toml signoff/duffel_mpr.limits.toml,"$(shell signoff --version 2>/dev/null)")
+
+$(FINAL_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef $(FINAL_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef &: $(BACKEND_STAMPS)/final_parasitics
+	@mkdir -p $(BACKEND_LOGS)
+	signoff run signoff/duffel_mpr.toml --only parasitics -D flow=$(FLOW_DIR) -D final=6_final \
+	  --out $(FINAL_SIGNOFF_DIR) > $(BACKEND_LOGS)/final_parasitics.log 2>&1 || { tail -20 $(BACKEND_LOGS)/final_parasitics.log; exit 1; }
+
+# ECO round on sign-off's parasitics, then fill and GDS as in finish
 ECO_FINAL := $(foreach ext,odb def v gds,$(FLOW_DIR)/7_eco.$(ext))
 
 eco: $(ECO_FINAL)
 
 $(BACKEND_STAMPS)/eco: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) FORCE
-	$(call backend_stamp,$(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/finish.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
+	$(call backend_stamp,$(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/port_buffers.tcl flow/finish.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
 
 $(ECO_FINAL) &: $(BACKEND_STAMPS)/eco
 	$(call backend_run,flow/eco.tcl,7_eco_route,ECO_SPEF_DIR=$(ECO_SPEF_DIR))

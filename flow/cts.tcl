@@ -561,6 +561,12 @@ source $sdc
 source $here/../constraints/flow_lockups.sdc
 estimate_parasitics -placement
 
+# electrical repair after the tree
+# The tree moved cells and took room, so slew and capacitance are repaired
+# again, with the same margin as in placement, before timing repair.
+set repair_margin 20
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+
 # setup repair
 repair_timing -setup -repair_tns 100 -verbose
 

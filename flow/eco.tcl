@@ -58,6 +58,10 @@ global_route -start_incremental
 # slew and capacitance
 repair_design
 
+# port buffers that buffer_ports leaves out (scan_clk)
+source $here/port_buffers.tcl
+buffer_skipped_ports sky130_fd_sc_hd__clkbuf_4 {scan_clk}
+
 # setup and hold
 # The SRAM inputs keep their extra 0.1 ns of hold margin as in the tree step.
 set hold_margin 0.05
@@ -125,6 +129,50 @@ dict for {inst place} $places_after {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
     }
 }
+
+# Neighbours are rerouted too. A rerouted net needs an access point at every
+# pin, and wires of untouched nets beside a pin can cover them all: the router
+# then stops on that pin (DRT-1231, twice on input_stage/previous[5] RESET_B,
+# a pin of the repaired reset net whose cell did not move). Every net of a
+# cell within neighbour_reach of a new or moved cell, or of a cell on a
+# rerouted net, in its row or the rows above and below, loses its wires too.
+set neighbour_reach [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set row_height 2720
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+}
+set moved {}
+dict for {inst place} $places_after {
+    if {[dict exists $places_before $inst] && [dict get $places_before $inst] eq $place} continue
+    dict set moved $inst 1
+}
+foreach net [dict keys $changed] {
+    foreach iterm [[$block findNet $net] getITerms] { dict set moved [[$iterm getInst] getName] 1 }
+}
+set moved [lmap inst [dict keys $moved] { $block findInst $inst }]
+set neighbours 0
+foreach inst $moved {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set x0 [expr {[$box xMin] - $neighbour_reach}]
+    set x1 [expr {[$box xMax] + $neighbour_reach}]
+    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $rows $r]} continue
+        foreach item [dict get $rows $r] {
+            lassign $item left right other
+            if {$right < $x0 || $left > $x1} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {![dict exists $changed [$net getName]]} { dict set changed [$net getName] 1; incr neighbours }
+            }
+        }
+    }
+}
+puts "eco: [llength $moved] new, moved or rerouted cells, $neighbours neighbour nets"
 foreach net [dict keys $changed] {
     set wire [[$block findNet $net] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -35,19 +35,13 @@ foreach inst [$block getInsts] {
 }
 
 # Core size
-# Starting utilization is (cells after scan + taps + macros) / core, sized at 47% so that it
-# stays inside the 45-48% band once placed. Taps cover a fixed share of the rows outside the
-# macros: one 0.46 um wide cell every 28 um of row (the 14 um checkerboard).
-set target_utilization 0.47
-set tap_share [expr {0.46 / 28.0}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area * (1.0 - $tap_share)) / ($target_utilization - $tap_share)}]
-
-# The outline is 1.6:1, width to height, snapped to whole sites and rows.
-set aspect 1.6
+# The outline is frozen at the RTL freeze (specification, floorplan section; a locked goal):
+# core 3,179.98 x 1,988.32 um, 6,913 sites by 731 rows, so that a change after the freeze moves no edge.
+# It was sized for 47% starting utilization at a 1.6:1 aspect; make util reports the share now.
 set site_width 0.46
 set row_height 2.72
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {6913 * $site_width}]
+set core_height [expr {731 * $row_height}]
 
 # The die margin of 22 sites and 4 rows (about 10 um) leaves room for the pins' access.
 set margin_x [expr {22 * $site_width}]

@@ -44,7 +44,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # electrical repair
-repair_design
+# Slew and capacitance on the routed estimate, with repair_margin percent in
+# hand for the difference to sign-off's extraction (tap_data[53]: 0.574 pF of
+# wire on this estimate, 0.55 pF extracted in sign-off run 2).
+set repair_margin 20
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -101,6 +105,8 @@ foreach layer $layers {
 
 # results
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/electrical_global_route.rpt
+puts "electrical: [llength [regexp -all -inline VIOLATED [exec cat $reports/electrical_global_route.rpt]]] pins over slew or capacitance limits on the global-route estimate"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

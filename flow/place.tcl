@@ -33,12 +33,22 @@ if {[file exists $here/scan_stitch.tcl]} {
 # Starting utilization is measured on this database: scan flops in, before the tree and repair_design.
 write_db $flow_dir/3_1_place_gp.odb
 
+# Buffers planned from the placement: SRAM pins and the tap broadcast by lane
+source $here/sram_buffers.tcl
+buffer_sram_pins sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
+buffer_by_unit {^tap_data\\?\[} sky130_fd_sc_hd__buf_4
+
 # Repair
-# Every switching port gets a buffer (buf_4, the drive that the SDC assumes outside). Slew,
-# capacitance and fanout are repaired at both corners; tie cells get one load each.
+# Every switching port gets a buffer (buf_4, the drive that the SDC assumes outside); scan_clk,
+# which buffer_ports skips under case analysis, gets a clkbuf_4. Slew and capacitance are
+# repaired at both corners with repair_margin percent in hand, since the routed wires came
+# out longer than the estimate; tie cells get one load each.
+set repair_margin 20
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design
+source $here/port_buffers.tcl
+buffer_skipped_ports sky130_fd_sc_hd__clkbuf_4 {scan_clk}
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 

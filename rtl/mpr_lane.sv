@@ -93,9 +93,12 @@ module mpr_lane #(
 
   // Active file: three rotating field groups. Like the shadow file it has no reset, because
   // lane_live holds the lane stopped until the first commit has loaded every entry.
-  logic [5:0]  active_delay [16];
-  logic [39:0] active_coef [16];
-  logic [23:0] active_gain [16];
+  // The files are packed arrays, so that synthesis keeps one flop per RTL bit under the RTL's
+  // name: as unpacked arrays Yosys took them as memories and folded each into fewer, wider
+  // registers, and sign-off's rtl check of the RTL-freeze netlist matched those names to other bits.
+  logic [15:0][5:0]  active_delay;
+  logic [15:0][39:0] active_coef;
+  logic [15:0][23:0] active_gain;
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < 16; position++) begin

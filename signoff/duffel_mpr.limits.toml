@@ -89,3 +89,10 @@ max = 48
 [[goal]]
 figure = "bench_max_epoch_latency_cycles"
 max = 1400
+
+# Outline frozen at RTL freeze: die 3,200.22 x 2,010.08 um (6,432,698 um2), about 1.6:1,
+# from 48% starting utilization. One site column or one row more or less falls outside.
+[[goal]]
+figure = "die_area_um2"
+min = 6432600
+max = 6432800

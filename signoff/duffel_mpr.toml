@@ -8,10 +8,17 @@ patience = 4
 # clk_ref and clk_smp come from one PLL and rise together, so the epoch crossing is timed.
 related_clocks = [["clk_smp", "clk_ref"]]
 
+# The database that sign-off reads: the ECO round's output, which the flow makes from
+# 6_final. -D final=6_final judges the routed database before the ECO (its parasitics feed
+# the ECO round); -D flow=FOLDER judges another build folder.
+[vars]
+flow = "build/flow"
+final = "7_eco"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
 
 # Modes
 # One SDC serves both: it reads SIGNOFF_MODE and holds scan_mode and scan_en by case analysis.
