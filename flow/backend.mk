@@ -16,7 +16,7 @@ SRAM_VIEWS := $(foreach m,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1
                 $(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_slow.lib $(VIEWS_DIR)/$(m)_fast.lib)
 STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) constraints/flow_lockups.sdc $(SRAM_VIEWS)
 
-.PHONY: cts groute droute finish eco views clock-report hold-share routed-image FORCE
+.PHONY: cts groute droute finish eco views clock-report hold-share congestion-map routed-image FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
@@ -152,6 +152,17 @@ $(BACKEND_REPORTS)/hold_share_$(REPORT_STAGE).txt: $(BACKEND_STAMPS)/hold_share_
 	$(call backend_run,scripts/hold_share.tcl,hold_share_$(REPORT_STAGE)_func,$(REPORT_ENV) SIGNOFF_MODE=func)
 	$(call backend_run,scripts/hold_share.tcl,hold_share_$(REPORT_STAGE)_shift,$(REPORT_ENV) SIGNOFF_MODE=shift)
 	grep -h "^hold" $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_func.log $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_shift.log | sort -u | tee $@
+
+# Congestion map of the global route: usage over capacity per routing cell and layer, as the
+# router counts them, checked against the router's own totals in the stage's log.
+congestion-map: $(BACKEND_REPORTS)/congestion_map.png
+
+$(BACKEND_STAMPS)/congestion_map: $(FLOW_DIR)/5_1_grt.odb FORCE
+	$(call backend_stamp,$(FLOW_DIR)/5_1_grt.odb scripts/congestion_map.tcl scripts/congestion_image.py,"$(OPENROAD_VERSION)")
+
+$(BACKEND_REPORTS)/congestion_map.png: $(BACKEND_STAMPS)/congestion_map
+	$(call backend_run,scripts/congestion_map.tcl,congestion_map,MAP_CSV=$(BACKEND_REPORTS)/congestion_tracks.csv)
+	python3 scripts/congestion_image.py $(BACKEND_REPORTS)/congestion_tracks.csv $@ --router-log $(BACKEND_LOGS)/5_1_grt.log
 
 # Routed picture: the final database with supplies hidden, for the README
 IMAGE_STAGE ?= 6_final

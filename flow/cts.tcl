@@ -164,7 +164,11 @@ foreach {clock inst} $roots { $inst setPlacementStatus LOCKED }
 set leaf_fanout 20
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
 set macro_cell sky130_fd_sc_hd__clkbuf_4
-set branch_fanouts {10 4 4 4 2 2 2}
+# Level 2 takes 16 and level 3 six, so that clk_smp's 1,237 level-1 cells
+# (662 leaves, 555 gate copies, 20 macro pins) need four branch levels, not
+# five: at ss each level cost 0.38 to 0.57 ns on the latest path of sign-off
+# run 2 (3.597 ns; pin to mux 0.44, trunk 0.31, five levels 2.34, gate 0.48).
+set branch_fanouts {16 6 4 4 2 2 2}
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set trunk_step 1600

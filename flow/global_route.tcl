@@ -75,34 +75,6 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/antennas_global_route.rpt
 
-# congestion map
-# Usage over capacity of each routing layer in every global-routing cell, as
-# CSV, from the grid that the router leaves in the database.
-set grid [$block getGCellGrid]
-set layers [lmap name {met1 met2 met3 met4} { [ord::get_db_tech] findLayer $name }]
-set xs [$grid getGridX]
-set ys [$grid getGridY]
-set map [open $reports/congestion_map.csv w]
-puts $map "x_um,y_um,[join [lmap layer $layers { $layer getName }] ,]"
-set full [dict create]
-for {set i 0} {$i < [llength $xs]} {incr i} {
-    for {set j 0} {$j < [llength $ys]} {incr j} {
-        set row [list [expr {[lindex $xs $i] / 1000.0}] [expr {[lindex $ys $j] / 1000.0}]]
-        foreach layer $layers {
-            set capacity [$grid getCapacity $layer $i $j]
-            set usage [$grid getUsage $layer $i $j]
-            lappend row [expr {$capacity > 0 ? round(100.0 * $usage / $capacity) : 0}]
-            if {$usage > $capacity} { dict incr full [$layer getName] }
-        }
-        puts $map [join $row ,]
-    }
-}
-close $map
-foreach layer $layers {
-    set count [expr {[dict exists $full [$layer getName]] ? [dict get $full [$layer getName]] : 0}]
-    puts "congestion: [$layer getName] has $count cells over capacity"
-}
-
 # results
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/electrical_global_route.rpt

@@ -78,7 +78,7 @@ proc buffer_sram_pins {input_cell output_cell} {
 # wire on the global-route estimate). Each unit's loads get their own buffer at their centre,
 # planned from the placed lanes, so that the bit's net from the engine reaches one buffer
 # per lane, which repair_design then buffers by length.
-proc buffer_by_unit {net_regexp cell} {
+proc buffer_by_unit {net_regexp cell side_cell} {
   set block [ord::get_db_block]
   set count 0
   foreach net [$block getNets] {
@@ -106,6 +106,36 @@ proc buffer_by_unit {net_regexp cell} {
         $iterm connect $unit_net
       }
       new_buffer $cell broadcast_buffer_$count $x $y $net $unit_net
+      incr count
+    }
+    # One side buffer for the unit buffers west of the driver and one for those east of it:
+    # repair_design left the bit's net from the engine to four lane buffers at 1.38 to 1.46 ns
+    # of slew (a buf_4 over about 2 mm), unrepaired, in a trial on the run-2 placement.
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_x [lindex [$driver getAvgXY] 1]
+    # The bit's own driver, a buf_4 from synthesis, stays unrepaired too (1.0 ns of slew
+    # into the side buffers in the same trial): a buffer driver takes side_cell's size.
+    set driver_inst [$driver getInst]
+    if {[regexp {__buf_[124]$} [[$driver_inst getMaster] getName]]} {
+      $driver_inst swapMaster [[ord::get_db] findMaster $side_cell]
+    }
+    set sides [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [list $iterm $x $y]
+    }
+    dict for {side items} $sides {
+      if {[llength $items] < 2} continue
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double([llength $items]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / double([llength $items]))}]
+      set side_net [odb::dbNet_create $block broadcast_$count]
+      foreach item $items {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $side_net
+      }
+      new_buffer $side_cell broadcast_buffer_$count $x $y $net $side_net
       incr count
     }
   }
