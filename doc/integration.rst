@@ -112,7 +112,7 @@ arrivals and pair skew come from the clock report above. Slacks come from
 ``report_checks -from [get_clocks clk_ref] -to [get_clocks clk_smp]`` (OpenROAD
 26Q2) on ``build/flow/6_final.odb`` in mode ``func``, with the libraries and
 the SPEF of sign-off run 2 read per corner as the clock report reads them. The
-worst slacks of that session over all paths agree with sign-off run 2 (setup
+worst slacks of that timing run over all paths agree with sign-off run 2 (setup
 +0.199 ns at ss against +0.201 ns, hold +0.077 ns at ff). The epoch crossing
 has 17 endpoints (epoch/strobe_seen and epoch/strobe_epoch). The 18th path
 starts at the scan lockup latch scan_lockup_1_1 on clk_ref and ends at the

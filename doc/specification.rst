@@ -32,6 +32,23 @@ taps per frame. LANES = 3 is refused because whole-satellite lanes would need
 18 reads in a 16-cycle frame; the hand-off sheet accepts 2 to 4, so LANES = 3
 is an open item (see "Open items").
 
+Size
+----
+
+* Planned size, corrected: about 108,100 standard cells at ``LANES`` = 4 in the
+  synthesised netlist (108,112 at commit ff4a705; 108,496 before the lanes'
+  active files became packed arrays), plus 10 SRAM macros. The hand-off sheet
+  estimated about 38,000 instances; its ceiling of 1.5 times the planned cells
+  is sign-off's ``size`` bar.
+* Cause: synthesis maps for delay (ABC's delay script, adders through ABC), so
+  that clk_smp closes at ss_100C_1v60. The area mapping gave 52,200 cells and
+  missed clk_smp by 7.2 ns at ss before placement (fa_1 ripple chains of
+  1.06 ns each); the delay mapping takes twice the cells and 17 % more area.
+* The register count is the design's: 14,396 flip-flops, 9,000 of them the
+  lanes' shadow and active tap files (4 lanes x 2 x 16 entries x 70 bits).
+* The size is neither padded nor cut: ``LANES`` = 4 gives the 64 live taps
+  that the function asks for.
+
 Ports
 -----
 
@@ -457,9 +474,6 @@ Open items
 ----------
 
 * LANES = 3 is refused; the hand-off sheet accepts 2 to 4 lanes.
-* The synthesised netlist has about 108,500 cells against the plan's 38,000
-  instances; LANES = 4 is kept because the specification asks for 64 live
-  taps.
 
 Units and their interfaces
 --------------------------

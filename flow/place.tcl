@@ -36,7 +36,7 @@ write_db $flow_dir/3_1_place_gp.odb
 # Buffers planned from the placement: SRAM pins and the tap broadcast by lane
 source $here/sram_buffers.tcl
 buffer_sram_pins sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
-buffer_by_unit {^tap_data\\?\[} sky130_fd_sc_hd__buf_4
+buffer_by_unit {^tap_data\\?\[} sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
 
 # Repair
 # Every switching port gets a buffer (buf_4, the drive that the SDC assumes outside); scan_clk,

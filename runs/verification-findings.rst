@@ -1,5 +1,5 @@
-Verification runs that changed the RTL
-======================================
+Verification findings
+=====================
 
 Engine binding write-back
 -------------------------
@@ -28,3 +28,145 @@ async-reset process) was lost, so waiting births were bound again.
 Fix: the flags are decoded bit by bit in a combinational block. Both readings
 pass all twelve runs. The synthesised netlist is made from the same reading, so
 the flaw would have reached the layout.
+
+The mutants netlist from a random start
+---------------------------------------
+
+Run: the mutants check's own bench build (RTL as Yosys reads it, no mutant on,
+``+signoff_mutant=150``) from ``+verilator+rand+reset+2``, all twelve runs
+from seeds 1 to 9, then ``latency`` from seeds 10 to 40. RTL of commit
+2b16f76. Seed 7 fails ten of the twelve runs, and ``latency`` fails from
+seeds 7, 24, 29 and 39. The other seeds pass. The failing runs show the same
+status packet at the first strobe::
+
+   check failed: m_axis word 1: 00000004c, expected 000000000
+   check failed: m_axis word 2: 1b8000000, expected 100000000
+
+That is STATUS 0x4C (delay_clamp, amplitude_clamp, birth_pending) and 184
+pending births. Probes in a copy of the bench (seed 7) gave the cause. The
+clk_smp reset synchroniser starts at zero, so smp_rst_n is low from time zero
+and never falls. The engine clock gate starts closed, and engine_clk has no
+edge during the first reset. The netlist writes each asynchronous reset as
+``always @(posedge clk, negedge rst)``, so a register on engine_clk sees
+neither event and keeps its start value (pending_births 0xBA, the pending
+flags, both clamp flags). The RTL shows the same: the reset bench on the RTL
+from seed 2, with its first reset judged, reads STATUS 0x4C and 170 pending
+births after that reset.
+
+This is a limit of the simulation and not a fault of the design. A real flop
+clears on the level of RESET_B, whatever its clock does. Sign-off's gate-level
+runs model it: the flattened synthesised netlist adds ``posedge so_power_on``
+to the 1,070 asynchronous resets, and its ``latency`` run passes from seeds 4
+to 40. The mutants check itself starts only from zeros and from all ones, so it
+is not affected. The reset bench leaves the first reset from a random start
+unjudged for the same reason (Verification plan, "Resets").
+
+Verilator with the kit's cell models
+------------------------------------
+
+Run: the synthesised netlist (build/flow/1_synth.v of the RTL freeze) with the
+kit's Verilog models (primitives.v, sky130_fd_sc_hd.v, ``-DFUNCTIONAL``), the
+bench's SRAM models and the bench, built by Verilator 5.046 (1,335 s wall
+time on two threads). ``latency`` fails, with every checked frame after the
+first activation at zero::
+
+   check failed: frame 201: dac_i 000 dac_q 000, expected 0fe f00
+   frames compared 262, frame mismatches 20, m_axis words compared 0
+
+Probes showed no ``activate`` pulse, no tap_we and engine_clk edges only for
+the clearing pass, so the strobe never reached mpr_host. The synthesised
+mpr_epoch alone, with the same models, gives no strobe pulse for three strobes
+in Verilator and three pulses in Icarus. A chain of three kit flops (dfxtp,
+dfxtp, edfxtp) on one clock shows the cause. In Verilator the second flop
+takes the first flop's new value at the same clock edge, so the two act as
+one. In Icarus the chain shifts correctly. Verilator updates the output of
+the kit's sequential primitive (``udp_dff$P``) at once at the clock edge
+rather than after every flop of that edge has sampled. Which flop of a chain
+then sees the new value depends on evaluation order. In mpr_epoch the edge
+detector's two flops (strobe_seen, strobe_previous) act as one, so
+strobe_seen & ~strobe_previous is never 1.
+
+The design is not at fault. No project check simulates a netlist with the kit's
+models in Verilator. The four-state check runs them in Icarus, and sign-off's
+gate-level runs use their own models. The own RTL builds take the kit's models
+only for the root mux and the clock gate, whose drivers are RTL registers.
+
+Mutant survivors
+----------------
+
+Run: ``signoff run signoff/duffel_mpr.toml --only mutants`` (sign-off run 2)
+left two survivors, 11 and 21. Both are equivalent at the ports. Sign-off's
+set-aside analysis (PDR in ``spread11.log`` and ``spread21.log``) ended
+without a result on both.
+
+Mutant 21 (``engine.first_slot[0] inverted``, Yosys's $dff, pin Q) also
+inverts the value that the register's hold multiplexer feeds back. first_slot
+is loaded in update step 3 and read only in update step 7, when second_slot
+takes it. A probe in a copy of the mutants bench counted, in ``slot_order``:
+
+===========  ==================  ===============================  =====================
+mutant       second_slot loads   loads unlike the slot of step 3  first_slot changes
+===========  ==================  ===============================  =====================
+none (150)   576                 0                                575
+21           576                 0                                2,521
+===========  ==================  ===============================  =====================
+
+Bit 0 toggles at each of the four edges between load and read, so the read
+value is the loaded one.
+
+Mutant 11 (``'~rd_en' stuck at 0 at pin csb1`` of lanes[2] history copy B)
+makes the copy read in every cycle. While the lane runs it reads in every
+cycle anyway (one bank at LANES = 4). While it does not run, the read data go
+only to capture registers on the lane clock. A window whose lane_run was 0
+contributes zero in mpr_sum, so the extra data never reach dac_i or dac_q. An
+extra read cannot meet a write either. mpr_in writes satellite 4i + L of lane
+L at the clock edge at which lane L reads its satellite i - 1. The mutant
+changes power only.
+
+Neither survivor has a test, since no test can catch them. One test was added
+for the rule that mutant 21 touches. If a slot's results went to its
+neighbour slot, the twelve runs would not see it, since a satellite's four
+taps are summed. The new run ``slot_order`` binds two records with one path id
+while one slot is still fading in (``make extra-runs``). A fault that writes
+each slot's result into slot j ^ 1 (second_slot <= first_slot ^ 1 in a copy of
+the RTL) passes all twelve runs and fails ``slot_order`` from frame 538:
+
+=====================  ==========================  ==================
+RTL                    twelve runs of design.json  ``slot_order``
+=====================  ==========================  ==================
+commit 2b16f76         pass                        pass, 640 frames
+slot write-back fault  pass                        fails from frame 538
+mutant 21              pass                        pass
+=====================  ==========================  ==================
+
+Reset bench
+-----------
+
+Run: ``make reset-bench`` on the RTL of commit 2b16f76 (Verilator 5.046,
+seven runs, about 1.5 s each). All seven pass. The run from zeros reports:
+
+=================================================  =====================
+measure                                            count
+=================================================  =====================
+resets, 391.004 ns each                            97
+words 0 to 7 clk_smp edges after their write       16, 41, 36, 31, 35,
+when rst_n fell                                    39, 28, 24
+answers cut on m_axis, answers inside the block    15, 24
+resets 0 to 23 clk_smp edges after a strobe's      2 each
+clk_ref capture edge
+first s_axis word after reset taken                5 to 6 clk_host edges
+=================================================  =====================
+
+The bench was seen to fail on two faulty copies of the RTL. With the inbound
+FIFO's read pointer left out of reset, the runs at 16.0 and 7.1 ns fail at the
+first reset in mid-traffic (24 answer words where 7 are due). Without the
+clk_smp running flag on s_axis_tready and on the FIFO write, the run at 7.1 ns
+fails
+(``s_axis_tready high 3 clk_host and 2 clk_smp edges after rst_n rose``). At
+16.0 and 41.3 ns that fault does not show, because the clk_smp domain always
+leaves reset first.
+
+Not run: the reset bench on a netlist. Icarus stops with a segmentation fault
+in vvp on the synthesised netlist with this bench, and Verilator with the
+kit's models is not valid (above). The bench run ``reset`` covers the netlists
+in sign-off's gate-level runs.

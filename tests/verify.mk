@@ -1,6 +1,6 @@
 # Verification targets: model self-check, vectors, elaboration, bench groups of signoff, netlist checks
 
-.PHONY: model-test vectors vectors-check lanes bench coverage mutants xcheck ci
+.PHONY: model-test vectors vectors-check lanes bench coverage mutants xcheck reset-bench extra-runs ci
 
 SIGNOFF_CONFIG := signoff/duffel_mpr.toml
 # Each signoff group run gets its own folder, since a run empties the folder it writes.
@@ -12,6 +12,7 @@ model-test:
 # The committed vectors must be what the generator writes now.
 vectors:
 	python3 model/gen_cases.py
+	python3 tb/extra_cases.py
 
 vectors-check: vectors
 	git diff --exit-code --stat -- tests/cases
@@ -32,5 +33,53 @@ mutants:
 xcheck: $(FLOW_DIR)/1_synth.v
 	tests/xcheck/run_xcheck.sh $(FLOW_DIR)/1_synth.v 2000
 
+# Own Verilator builds of the RTL benches. The kit's Verilog models serve the two kit cells that the RTL
+# instantiates (root mux and clock gate).
+VERIFY_OUT ?= build/verify
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+# --x-initial unique lets +verilator+rand+reset give the start state: 0 zeros, 1 ones, 2 random from the seed.
+VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 1 \
+	$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS) $(RTL_FILES)
+
+# Reset bench: rst_n at its minimum length in mid-traffic over every cycle of the host crossing and of the
+# strobe crossing, with the port accesses from the first cycle after it. Runs from zeros, ones and three
+# random starts (the first reset of a random start is not judged, see the bench), and at the bench's three
+# clk_host periods.
+RESET_RUNS := +verilator+rand+reset+0 \
+	+verilator+rand+reset+1 \
+	+verilator+rand+reset+2,+verilator+seed+1,+judge_first_reset=0 \
+	+verilator+rand+reset+2,+verilator+seed+2,+judge_first_reset=0 \
+	+verilator+rand+reset+2,+verilator+seed+3,+judge_first_reset=0 \
+	+host_period_ps=7100 \
+	+host_period_ps=41300
+
+reset-bench:
+	mkdir -p $(VERIFY_OUT)/reset
+	$(VERILATE) --Mdir $(VERIFY_OUT)/reset/obj --top-module duffel_mpr_reset_tb -o bench tb/duffel_mpr_reset_tb.sv \
+		> $(VERIFY_OUT)/reset/build.log 2>&1
+	status=0; for run in $(RESET_RUNS); do \
+		log=$(VERIFY_OUT)/reset/$$(echo $$run | tr -d +).log; \
+		$(VERIFY_OUT)/reset/obj/bench $$(echo $$run | tr , ' ') > $$log 2>&1; \
+		if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; \
+		then echo "PASS $$run"; else echo "FAIL $$run (see $$log)"; status=1; fi; \
+	done; exit $$status
+
+# Bench runs beyond the twelve of design.json, from tests/cases
+EXTRA_RUNS := +test=slot_order
+
+extra-runs:
+	mkdir -p $(VERIFY_OUT)/extra
+	$(VERILATE) --Mdir $(VERIFY_OUT)/extra/obj --top-module duffel_mpr_tb -o bench tb/duffel_mpr_tb.sv \
+		> $(VERIFY_OUT)/extra/build.log 2>&1
+	status=0; for run in $(EXTRA_RUNS); do \
+		log=$(VERIFY_OUT)/extra/$$(echo $$run | tr -d +).log; \
+		$(VERIFY_OUT)/extra/obj/bench $$(echo $$run | tr , ' ') +period_ns=12.218875 > $$log 2>&1; \
+		if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; \
+		then echo "PASS $$run"; else echo "FAIL $$run (see $$log)"; status=1; fi; \
+	done; exit $$status
+
 # The test command of README.md: RTL checks, then the flow through placement and its checks
-ci: model-test vectors-check lanes bench coverage mutants synth xcheck place util early check-floorplan
+ci: model-test vectors-check lanes bench reset-bench extra-runs coverage mutants synth xcheck place util early check-floorplan
