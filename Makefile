@@ -157,4 +157,4 @@ $(REPORTS)/placed.png: $(STAMPS)/image
 # ---------------------------------------------------------------------------------------------
 
 # Other parts of the build: back end, scan and the rest, each in its own fragment
-include $(wildcard flow/backend.mk flow/scan.mk tests/verify.mk flow/signoff.mk)
+include $(wildcard flow/backend.mk flow/scan.mk tests/verify.mk flow/handoff.mk flow/signoff.mk)

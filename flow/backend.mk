@@ -16,7 +16,7 @@ SRAM_VIEWS := $(foreach m,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1
                 $(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_slow.lib $(VIEWS_DIR)/$(m)_fast.lib)
 STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) constraints/flow_lockups.sdc $(SRAM_VIEWS)
 
-.PHONY: cts groute droute finish eco views clock-report hold-share congestion-map routed-image FORCE
+.PHONY: cts groute droute finish eco clock-report hold-share congestion-map routed-image FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
@@ -105,27 +105,6 @@ $(ECO_FINAL) &: $(BACKEND_STAMPS)/eco
 	$(call backend_run,flow/eco.tcl,7_eco_route,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 	grep "^eco:\|^worst slack" $(BACKEND_LOGS)/7_eco_route.log
 	$(call backend_run,flow/finish.tcl,7_eco,FINISH_SOURCE=7_eco_route FINISH_RESULT=7_eco)
-
-# Hand-off views: LEF abstract, Liberty and SPEF per corner, netlist and SDC
-# Each corner is written in a session of its own. VIEW_SOURCE names the database.
-VIEW_SOURCE ?= 7_eco
-HANDOFF_DIR ?= $(FLOW_DIR)/handoff
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF := $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/duffel_mpr_$(c).lib $(HANDOFF_DIR)/duffel_mpr_$(c).spef) \
-           $(foreach ext,lef v sdc,$(HANDOFF_DIR)/duffel_mpr.$(ext))
-
-views: $(HANDOFF)
-
-$(BACKEND_STAMPS)/views: $(FLOW_DIR)/$(VIEW_SOURCE).odb FORCE
-	$(call backend_stamp,$(FLOW_DIR)/$(VIEW_SOURCE).odb flow/views.tcl $(BACKEND_SDC) $(SRAM_VIEWS),$(BACKEND_SETTINGS))
-
-$(HANDOFF) &: $(BACKEND_STAMPS)/views
-	@mkdir -p $(BACKEND_LOGS)
-	for corner in $(VIEW_CORNERS); do \
-	  log=$(BACKEND_LOGS)/views_$$corner.log; \
-	  $(BACKEND_ENV) VIEW_CORNER=$$corner VIEW_DB=$(FLOW_DIR)/$(VIEW_SOURCE).odb VIEWS_OUT=$(HANDOFF_DIR) \
-	    $(OPENROAD) flow/views.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
-	done
 
 # Clock report: insertion delay and skew per domain and corner
 # REPORT_STAGE names the database; REPORT_SPEF_DIR, where given, holds its SPEF per corner.

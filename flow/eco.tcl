@@ -181,7 +181,27 @@ puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_options
+# A round that changed nothing keeps every wire, and the router has nothing to do.
+# Before routing, every pin gets its access points again; a routed net with a
+# pin left without one loses its wires too. The router stopped three times on
+# such a pin of an untouched net (DRT-1231 on input_stage/previous[5] RESET_B,
+# beside no changed cell), and routed past it once that net's wires were gone.
+if {[dict size $changed]} {
+    pin_access
+    set blind 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[llength [$iterm getPrefAccessPoints]] == 0} {
+                odb::dbWire_destroy [$net getWire]
+                incr blind
+                break
+            }
+        }
+    }
+    puts "eco: $blind routed nets with a pin without access point lose their wires"
+    detailed_route {*}$route_options
+}
 
 # antennas
 set antenna_rounds 3

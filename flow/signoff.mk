@@ -17,8 +17,8 @@ OWN_CHECKS := \
   "util" \
   "scan SCAN_FINAL_DB=$(FLOW_DIR)/$(SIGNOFF_STAGE).odb SCAN_NETLIST=$(FLOW_DIR)/$(SIGNOFF_STAGE).v" \
   "xcheck" \
-  "hold-reports" \
-  "views check-views"
+  "hold-reports HANDOFF_ODB=$(FLOW_DIR)/$(SIGNOFF_STAGE).odb" \
+  "views check-views HANDOFF_ODB=$(FLOW_DIR)/$(SIGNOFF_STAGE).odb"
 
 signoff: $(FLOW_DIR)/$(SIGNOFF_STAGE).odb
 	@mkdir -p $(LOGS)

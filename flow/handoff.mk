@@ -1,0 +1,145 @@
+# Hand-off to the chip top: GDS, LEF abstract, netlist, and Liberty, SPEF and ports-only SDC per corner; their check; hold reports
+
+# Settings shared with the main Makefile, with defaults when this file is used alone
+FLOW_DIR ?= build/flow
+VIEWS_DIR ?= build/views
+OPENROAD_VERSION ?= $(shell openroad -version 2>/dev/null)
+
+# Database and outputs
+# The final database may be the ECO's: make views HANDOFF_ODB=$(FLOW_DIR)/7_eco.odb.
+# The GDS is the one written beside it.
+HANDOFF_ODB ?= $(FLOW_DIR)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_ODB:.odb=.gds)
+HANDOFF_OUT ?= $(FLOW_DIR)/handoff
+HANDOFF_STAMPS := $(FLOW_DIR)/stamps
+HANDOFF_LOGS := $(FLOW_DIR)/logs
+
+# Parasitics
+# Empty: each corner's SPEF is extracted from the database with the kit's rules. A folder
+# (sign-off's parasitics, CORNER.spef) is copied instead.
+HANDOFF_SPEF_DIR ?=
+
+# Sessions
+# Two threads a session, so that two corners can run side by side (make -j2) within four threads.
+HANDOFF_THREADS ?= 2
+HANDOFF_OPENROAD ?= openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA ?= sta -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SETTINGS = "$(OPENROAD_VERSION)" threads=$(HANDOFF_THREADS) spef=$(HANDOFF_SPEF_DIR)
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_SRAM_VIEWS := $(foreach m,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
+                        $(VIEWS_DIR)/$(m)_slow.lib $(VIEWS_DIR)/$(m)_fast.lib)
+HANDOFF_SDC := constraints/duffel_mpr.sdc
+HANDOFF_ENV = VIEWS_DIR=$(VIEWS_DIR) DESIGN_SDC=$(HANDOFF_SDC)
+
+.PHONY: views check-views hold-reports FORCE
+.DELETE_ON_ERROR:
+
+# Content stamps, as in the back end
+# A SPEF counts without its *DATE line, so that views written again from the same database
+# leave the reports that read them alone.
+define handoff_stamp
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; { sha256sum $(1); for spef in $(3); do grep -v '^\*DATE' $$spef | sha256sum; done; \
+	  printf '%s\n' $(2); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# One OpenROAD session: script, log name, environment
+define handoff_run
+	@mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) $(3) $(HANDOFF_OPENROAD) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------------------------
+# Views
+# Per corner, a func session extracts the SPEF and writes the Liberty and the func SDC, and a
+# shift session writes the shift SDC on that SPEF. The tt session also writes LEF and netlist.
+HANDOFF_CORNER_VIEWS = $(foreach c,$(1),$(HANDOFF_OUT)/duffel_mpr_$(c).lib $(HANDOFF_OUT)/duffel_mpr_$(c).spef \
+                         $(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/duffel_mpr_$(m)_$(c).sdc))
+HANDOFF_VIEWS := $(HANDOFF_OUT)/duffel_mpr.gds $(HANDOFF_OUT)/duffel_mpr.lef $(HANDOFF_OUT)/duffel_mpr.v \
+                 $(call HANDOFF_CORNER_VIEWS,$(HANDOFF_CORNERS))
+
+views: $(HANDOFF_VIEWS)
+
+define handoff_corner
+$(HANDOFF_STAMPS)/handoff_views_$(1): $(HANDOFF_ODB) $(HANDOFF_SRAM_VIEWS) FORCE
+	$$(call handoff_stamp,$(HANDOFF_ODB) flow/views.tcl constraints/duffel_mpr_views.sdc $(HANDOFF_SDC) \
+	  $(HANDOFF_SRAM_VIEWS),$(HANDOFF_SETTINGS),\
+	  $(if $(HANDOFF_SPEF_DIR),$(HANDOFF_SPEF_DIR)/$(1).spef))
+
+$(call HANDOFF_CORNER_VIEWS,$(1)) $(if $(filter tt_%,$(1)),$(HANDOFF_OUT)/duffel_mpr.lef $(HANDOFF_OUT)/duffel_mpr.v) &: \
+    $(HANDOFF_STAMPS)/handoff_views_$(1)
+	$$(call handoff_run,flow/views.tcl,handoff_views_$(1)_func,VIEW_CORNER=$(1) VIEW_MODE=func VIEW_DB=$(HANDOFF_ODB) \
+	  VIEWS_OUT=$(HANDOFF_OUT) SPEF_DIR=$(HANDOFF_SPEF_DIR) VIEW_ONCE=$(if $(filter tt_%,$(1)),1,0))
+	$$(call handoff_run,flow/views.tcl,handoff_views_$(1)_shift,VIEW_CORNER=$(1) VIEW_MODE=shift VIEW_DB=$(HANDOFF_ODB) \
+	  VIEWS_OUT=$(HANDOFF_OUT))
+	grep -h "^views:" $(HANDOFF_LOGS)/handoff_views_$(1)_func.log | grep -v "derate share"
+endef
+$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(c))))
+
+# The GDS is the finish stage's, copied
+$(HANDOFF_STAMPS)/handoff_gds: $(HANDOFF_GDS) FORCE
+	$(call handoff_stamp,$(HANDOFF_GDS))
+
+$(HANDOFF_OUT)/duffel_mpr.gds: $(HANDOFF_STAMPS)/handoff_gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_GDS) $@
+
+# ---------------------------------------------------------------------------------------------
+# View check
+# The LEF against the database, then each corner's Liberty and ports-only SDC in a one-instance
+# wrapper against flat timing of the database on the corner's SPEF. CHECK_VIEWS_DIR may name
+# another set of views, such as the broken ones of tests/handoff/break_views.py; every stage
+# runs, and the target fails when one fails.
+CHECK_VIEWS_DIR ?= $(HANDOFF_OUT)
+CHECK_OUT := $(CHECK_VIEWS_DIR)/check
+CHECK_ENV = CHECK_VIEWS=$(CHECK_VIEWS_DIR) CHECK_OUT=$(CHECK_OUT) CHECK_DB=$(HANDOFF_ODB)
+CHECK_VIEWS := $(CHECK_VIEWS_DIR)/duffel_mpr.lef $(foreach c,$(HANDOFF_CORNERS),$(CHECK_VIEWS_DIR)/duffel_mpr_$(c).lib \
+               $(CHECK_VIEWS_DIR)/duffel_mpr_func_$(c).sdc)
+CHECK_SPEF := $(foreach c,$(HANDOFF_CORNERS),$(CHECK_VIEWS_DIR)/duffel_mpr_$(c).spef)
+
+check-views: $(CHECK_OUT)/check_views.txt
+	@cat $<
+
+$(HANDOFF_STAMPS)/check_views_$(notdir $(CHECK_VIEWS_DIR)): $(CHECK_VIEWS) $(CHECK_SPEF) FORCE
+	$(call handoff_stamp,$(HANDOFF_ODB) $(CHECK_VIEWS) scripts/check_views.tcl $(HANDOFF_SDC) $(HANDOFF_SRAM_VIEWS),$(HANDOFF_SETTINGS),\
+	  $(CHECK_SPEF))
+
+$(CHECK_OUT)/check_views.txt: $(HANDOFF_STAMPS)/check_views_$(notdir $(CHECK_VIEWS_DIR))
+	@mkdir -p $(CHECK_OUT) $(HANDOFF_LOGS)
+	@failed=0; \
+	$(HANDOFF_ENV) $(CHECK_ENV) CHECK_STAGE=lef $(HANDOFF_OPENROAD) scripts/check_views.tcl \
+	  > $(HANDOFF_LOGS)/check_views_lef.log 2>&1 || failed=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) $(CHECK_ENV) CHECK_STAGE=flat CHECK_CORNER=$$corner $(HANDOFF_OPENROAD) scripts/check_views.tcl \
+	    > $(HANDOFF_LOGS)/check_views_flat_$$corner.log 2>&1 || failed=1; \
+	  $(HANDOFF_ENV) $(CHECK_ENV) CHECK_STAGE=model CHECK_CORNER=$$corner $(HANDOFF_STA) scripts/check_views.tcl \
+	    > $(HANDOFF_LOGS)/check_views_model_$$corner.log 2>&1 || failed=1; \
+	done; \
+	grep -h "^check-views:\|^Error" $(HANDOFF_LOGS)/check_views_lef.log \
+	  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_views_flat_$(c).log $(HANDOFF_LOGS)/check_views_model_$(c).log) \
+	  > $@.new; \
+	if [ $$failed -ne 0 ]; then grep -v "FAIL" $@.new; echo "check-views: FAIL ($$(grep -c FAIL $@.new) failures, listed in $(HANDOFF_LOGS)/check_views_*.log)"; rm $@.new; exit 1; fi; \
+	mv $@.new $@
+
+# ---------------------------------------------------------------------------------------------
+# Hold reports
+# One session per corner and mode on the routed database and the corner's SPEF from the views.
+HOLD_OUT := $(HANDOFF_OUT)/hold
+HOLD_REPORTS := $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(HOLD_OUT)/hold_$(m)_$(c).rpt))
+
+hold-reports: $(HOLD_REPORTS)
+	@grep -h "^worst\|^endpoints" $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF_LOGS)/hold_report_$(m)_$(c).log))
+
+define handoff_hold
+$(HANDOFF_STAMPS)/handoff_hold_$(1)_$(2): $(HANDOFF_ODB) $(HANDOFF_OUT)/duffel_mpr_$(2).spef FORCE
+	$$(call handoff_stamp,$(HANDOFF_ODB) scripts/hold_reports.tcl $(HANDOFF_SDC) $(HANDOFF_SRAM_VIEWS),$(HANDOFF_SETTINGS),\
+	  $(HANDOFF_OUT)/duffel_mpr_$(2).spef)
+
+$(HOLD_OUT)/hold_$(1)_$(2).rpt: $(HANDOFF_STAMPS)/handoff_hold_$(1)_$(2)
+	@mkdir -p $(HOLD_OUT)
+	$$(call handoff_run,scripts/hold_reports.tcl,hold_report_$(1)_$(2),SIGNOFF_MODE=$(1) HOLD_CORNER=$(2) \
+	  HOLD_DB=$(HANDOFF_ODB) HOLD_SPEF=$(HANDOFF_OUT)/duffel_mpr_$(2).spef HOLD_REPORT=$$@)
+endef
+$(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(eval $(call handoff_hold,$(m),$(c)))))

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Broken hand-off views for the view check: the LEF without one pin, each Liberty with one input's arcs moved.
+
+make check-views CHECK_VIEWS_DIR=OUT must fail on them: the LEF stage on the missing pin,
+and the Liberty stage at every corner on the moved constraints.
+"""
+import argparse
+import os
+import re
+import sys
+
+CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+
+parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser.add_argument("views", help="folder of good views (make views)")
+parser.add_argument("out", help="folder for the broken copy")
+parser.add_argument("--pin", default="ep_strobe", help="pin taken out of the LEF")
+parser.add_argument("--input", default="gen_valid", help="input whose setup and hold constraints move")
+parser.add_argument("--shift", type=float, default=0.1, help="ns added to those constraints")
+args = parser.parse_args()
+
+os.makedirs(args.out, exist_ok=True)
+
+# Everything else is the good views, linked
+for name in os.listdir(args.views):
+    source = os.path.abspath(os.path.join(args.views, name))
+    target = os.path.join(args.out, name)
+    if os.path.isfile(source) and not os.path.lexists(target):
+        os.symlink(source, target)
+
+# LEF without the pin
+lef_name = "duffel_mpr.lef"
+with open(os.path.join(args.views, lef_name)) as lef:
+    text = lef.read()
+pin_block = re.compile(r"^  PIN %s\n.*?^  END %s\n" % (re.escape(args.pin), re.escape(args.pin)), re.M | re.S)
+text, count = pin_block.subn("", text)
+if count != 1:
+    sys.exit("break_views: pin %s found %d times in the LEF" % (args.pin, count))
+os.remove(os.path.join(args.out, lef_name))
+with open(os.path.join(args.out, lef_name), "w") as lef:
+    lef.write(text)
+
+# Liberty with the input's constraints moved
+for corner in CORNERS:
+    lib_name = "duffel_mpr_%s.lib" % corner
+    with open(os.path.join(args.views, lib_name)) as lib:
+        lines = lib.read().split("\n")
+    pin = None
+    check = False
+    moved = 0
+    for index, line in enumerate(lines):
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+            check = False
+        if re.search(r"timing_type : (setup|hold)_(rising|falling);", line):
+            check = True
+        value = re.match(r'(\s*values\(")([-0-9.eE+]+)("\);.*)$', line)
+        if pin == args.input and check and value:
+            lines[index] = "%s%.5f%s" % (value.group(1), float(value.group(2)) + args.shift, value.group(3))
+            moved += 1
+    if moved == 0:
+        sys.exit("break_views: no constraint of %s in %s" % (args.input, lib_name))
+    os.remove(os.path.join(args.out, lib_name))
+    with open(os.path.join(args.out, lib_name), "w") as lib:
+        lib.write("\n".join(lines))
+    print("break_views: %s: %d constraints of %s moved by %+.3f ns" % (lib_name, moved, args.input, args.shift))
+print("break_views: %s without pin %s" % (lef_name, args.pin))
