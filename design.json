@@ -10,6 +10,7 @@
     "rtl/mpr_sram_512x32.sv",
     "rtl/mpr_in.sv",
     "rtl/mpr_lane.sv",
+    "rtl/mpr_shared_lane.sv",
     "rtl/mpr_sum.sv",
     "rtl/mpr_tap_unit.sv",
     "rtl/mpr_engine.sv",

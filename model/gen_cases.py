@@ -2,6 +2,7 @@
 
 import os
 import sys
+import textwrap
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -124,13 +125,13 @@ def moved(rng, path, fade=None):
                      amplitude_rate=rng.between(-600, 600), fade=path.fade if fade is None else fade)
 
 
-def set_payload(records):
-    # records: satellite -> list of LANES entries (Path or None) in record order
-    payload = [0] * SET_WORDS
+def set_payload(records, lanes=LANES):
+    # records: satellite -> list of lanes entries (Path or None) in record order
+    payload = [0] * (64 * lanes)
     for satellite, row in records.items():
         for position, path in enumerate(row):
             if path is not None:
-                base = 4 * (satellite * LANES + position)
+                base = 4 * (satellite * lanes + position)
                 payload[base:base + 4] = path.words()
     return payload
 
@@ -142,8 +143,9 @@ def header(kind, length, field):
 class Run:
     """One bench run: generator samples, strobes, host packets and resets."""
 
-    def __init__(self, name, frames, text, seed, host_ps=16000, check_m_axis=True, samples=None):
+    def __init__(self, name, frames, text, seed, host_ps=16000, check_m_axis=True, samples=None, lanes=LANES):
         self.name = name
+        self.lanes = lanes
         self.frames = frames
         self.text = text
         self.host_ps = host_ps
@@ -176,8 +178,9 @@ class Run:
             host_free = max(host_free, frame) + mpr.packet_frames(len(words), self.host_ps) + 1
         return packets
 
-    def tap_set(self, frame, epoch, records, length=SET_WORDS, words=None, **flags):
-        payload = set_payload(records) if words is None else words
+    def tap_set(self, frame, epoch, records, length=None, words=None, **flags):
+        length = 64 * self.lanes if length is None else length
+        payload = set_payload(records, self.lanes) if words is None else words
         body = [(0, header(mpr.TYPE_TAP_SET, length, epoch))] + [(0, data) for data in payload]
         body[-1] = (1, body[-1][1])
         return self.send(frame, body, **flags)
@@ -207,7 +210,7 @@ class Run:
 
     def case(self):
         return mpr.Case(self.frames, self.gen(), self.strobes, self.place(), self.resets, self.host_ps,
-                        self.check_m_axis, LANES)
+                        self.check_m_axis, self.lanes)
 
 
 # files
@@ -280,13 +283,13 @@ def epoch_plan(run, first_epoch, strobes, builder, set_offset=50):
         run.strobe(frame, first_epoch + number)
 
 
-def full_sets(rng, count, fades_first=(0, 2), fades_later=(1, 3)):
-    # every satellite with LANES paths that continue through every set
+def full_sets(rng, count, fades_first=(0, 2), fades_later=(1, 3), lanes=LANES):
+    # every satellite with lanes paths that continue through every set
     sets = []
     current = {}
     for satellite in range(mpr.SATELLITES):
         current[satellite] = [random_path(rng, 16 * satellite + tap + 1, tap == 0,
-                                          rng.between(*fades_first)) for tap in range(LANES)]
+                                          rng.between(*fades_first)) for tap in range(lanes)]
     sets.append({s: list(row) for s, row in current.items()})
     for _ in range(count - 1):
         for satellite in range(mpr.SATELLITES):
@@ -296,20 +299,20 @@ def full_sets(rng, count, fades_first=(0, 2), fades_later=(1, 3)):
     return sets
 
 
-def evolving_sets(rng, count):
+def evolving_sets(rng, count, lanes=LANES):
     # random births, deaths, fades and record orders
     sets = []
     current = {}
     next_id = {}
     for satellite in range(mpr.SATELLITES):
-        size = rng.between(2, LANES)
+        size = rng.between(2, lanes)
         current[satellite] = [random_path(rng, 16 * satellite + tap + 1, tap == 0, rng.between(0, 2))
                               for tap in range(size)]
         next_id[satellite] = 16 * satellite + size + 1
     for number in range(count):
         rows = {}
         for satellite in range(mpr.SATELLITES):
-            row = list(current[satellite]) + [None] * (LANES - len(current[satellite]))
+            row = list(current[satellite]) + [None] * (lanes - len(current[satellite]))
             rng.shuffle(row)
             rows[satellite] = row
         sets.append(rows)
@@ -318,7 +321,7 @@ def evolving_sets(rng, count):
             for path in current[satellite]:
                 if rng.below(100) < 80 or path.path_id % 16 == 1:
                     paths.append(moved(rng, path, rng.between(0, 3)))
-            while len(paths) < LANES and rng.below(100) < 60:
+            while len(paths) < lanes and rng.below(100) < 60:
                 path_id = next_id[satellite]
                 next_id[satellite] = 16 * satellite + 1 + (path_id - 16 * satellite) % 15
                 if all(path.path_id != path_id for path in paths):
@@ -853,8 +856,62 @@ again.
     return run
 
 
+def lane_range(lanes):
+    # A run of the design elaborated with LANES = lanes (tests/lanes/bench_lanes.sh builds it).
+    if lanes == 3:
+        emptied = "slot 2 of every satellite (lane t renders tap t)"
+    else:
+        emptied = "the odd satellites (lane L owns the satellites s mod 2 = L)"
+    text = ("LANES = %d: 16 satellites x %d taps. Set 0 binds %d paths per satellite, so all %d taps are live. "
+            "Set 1 moves them and drops the paths of lane %d, %s: they die with their fades, and lane_live[%d] "
+            "falls at a commit. Set 2 brings new paths into the free slots. Sets 3 and 4 give random births, "
+            "deaths, waiting births and record orders. Lane enables are written in mid-traffic (lane 1 off, "
+            "only lane 1 on, all off, all on); the frames around each write are not compared. ID and CONTROL "
+            "are read." % (lanes, lanes, lanes, 16 * lanes, lanes - 1, emptied, lanes - 1))
+    run = Run("lanes%d" % lanes, 1600, textwrap.fill(text, 80), seed=30 + lanes, lanes=lanes)
+    rng = run.rng
+    sets = full_sets(rng, 2, lanes=lanes)
+    first = sets[0]
+    for satellite in range(mpr.SATELLITES):
+        if lanes == 3:
+            # the path that took slot 2 at the first binding (records bind to free slots in record order)
+            gone = first[satellite][2].path_id
+            sets[1][satellite] = [None if path.path_id == gone else path for path in sets[1][satellite]]
+        elif satellite % 2:
+            sets[1][satellite] = [None] * lanes
+    refill = {}
+    for satellite in range(mpr.SATELLITES):
+        row = [path for path in sets[1][satellite] if path is not None]
+        row = [moved(rng, path, rng.between(0, 2)) for path in row]
+        while len(row) < lanes:
+            row.append(random_path(rng, 16 * satellite + 9 + len(row), False, rng.between(0, 2)))
+        rng.shuffle(row)
+        refill[satellite] = row
+    sets.append(refill)
+    sets.extend(evolving_sets(rng, 2, lanes=lanes))
+    epoch_plan(run, 0x0300 + 0x100 * lanes, [125, 425, 725, 1025, 1325], lambda number: sets[number])
+    all_on = 0x10C0 | ((1 << lanes) - 1)
+    for frame, value in ((230, all_on & ~0x2), (260, 0x10C2), (290, 0x10C0), (320, all_on)):
+        run.write(frame, mpr.REG_CONTROL, [value])
+        run.read(frame + 12, mpr.REG_CONTROL, 1)
+    run.read(520, mpr.REG_ID, 1)
+    run.read(530, mpr.REG_CONTROL, 4)
+    return run
+
+
+def lanes3():
+    return lane_range(3)
+
+
+def lanes2():
+    return lane_range(2)
+
+
 RUNS = [workload, latency, fraction, epochs, missing, malformed, backpressure, host_fast, host_slow, reset, lanes,
         input_errors]
+
+# Runs of the other legal lane counts; the bench of design.json runs the default LANES = 4 only.
+LANE_RUNS = [lanes3, lanes2]
 
 
 def summarize(run, result):
@@ -870,10 +927,14 @@ def summarize(run, result):
                          "%d - s cycles; worst %d cycles" % (16 + mpr.OUT_DELAY, 16 + mpr.OUT_DELAY))
 
 
-def main():
+def main(names):
+    # with names, only those runs are written
     begin = time.time()
     total_frames = 0
-    for build in RUNS:
+    builds = [build for build in RUNS + LANE_RUNS if not names or build.__name__ in names]
+    if names and len(builds) != len(set(names)):
+        raise SystemExit("unknown run among %s" % " ".join(names))
+    for build in builds:
         started = time.time()
         run = build()
         case = run.case()
@@ -889,4 +950,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])

@@ -169,12 +169,20 @@ class Result:
         self.answer_packets = 0
 
 
+def lane_of(number, lanes):
+    """Lane of slot number (satellite number // lanes, tap number % lanes): at 2 and 4 lanes the satellite's lane
+    (satellite mod lanes), at 3 lanes the tap (lane t renders tap t of every satellite)."""
+    if lanes == 3:
+        return number % lanes
+    return (number // lanes) % lanes
+
+
 class Block:
     """State of the block and its per-frame behaviour."""
 
     def __init__(self, lanes=4):
-        if lanes not in (2, 4):
-            raise ModelError("LANES must be 2 or 4")
+        if lanes not in (2, 3, 4):
+            raise ModelError("LANES must be 2, 3 or 4")
         self.lanes = lanes
         self.slot_count = SATELLITES * lanes
         self.epoch_memory = [0] * 512
@@ -363,11 +371,11 @@ class Block:
                     slot.phase = (slot.phase + (sign16(slot.word2) << 10)) & 0xFFFF_FFFF
             tap = self.tap(slot)
             if tap is not None:
-                new_taps[satellite % lanes].append((satellite,) + tap)
+                new_taps[lane_of(number, lanes)].append((satellite,) + tap)
         lane_live = [False] * lanes
         for number, slot in enumerate(self.slots):
             if slot.state != FREE:
-                lane_live[(number // lanes) % lanes] = True
+                lane_live[lane_of(number, lanes)] = True
         return new_taps, lane_live, clamps
 
 

@@ -94,6 +94,39 @@ class Engine(unittest.TestCase):
         self.assertEqual(seen[623], (9, mpr.LIVE, 0x0400_0BB8, 0x1017_7000, 0x3FFF_ED40, 0, 1, 0))
 
 
+class Lanes(unittest.TestCase):
+    def test_lane_of_slot(self):
+        # slot j = 3s + t is lane t at 3 lanes; at 2 and 4 lanes it is the satellite's lane s mod LANES
+        self.assertEqual([mpr.lane_of(j, 3) for j in (0, 1, 2, 3, 17, 47)], [0, 1, 2, 0, 2, 2])
+        self.assertEqual([mpr.lane_of(j, 4) for j in (0, 3, 4, 13, 63)], [0, 0, 1, 3, 3])
+        self.assertEqual([mpr.lane_of(j, 2) for j in (0, 1, 2, 31)], [0, 0, 1, 1])
+
+    def test_three_lanes(self):
+        # satellite 5's three paths bind to slots 15, 16 and 17 (lanes 0, 1 and 2); the second set keeps
+        # only path 3, so slot 17 renders alone and only lane 2 stays live
+        paths = [gen.Path(number, 0x0400, 0, 0, 0, 0x4000, 0) for number in (1, 2, 3)]
+        samples = [[(0, 0)] * 5 + [(11, -21)] + [(0, 0)] * 10 for _ in range(600)]
+        run = gen.Run("test", 600, "", seed=1, samples=samples, lanes=3)
+        sets = [{5: list(paths)}, {5: [None, None, paths[2]]}]
+        gen.epoch_plan(run, 0x0040, [125, 425], lambda number: sets[number])
+        model = mpr.Model(run.case())
+        seen = {}
+
+        def probe(frame, block):
+            if frame in (200, 500):
+                seen[frame] = ([len(taps) for taps in block.taps], list(block.lane_live),
+                               [block.slots[j].state for j in (15, 16, 17)])
+
+        model.probe = probe
+        result = model.run()
+        self.assertEqual(seen[200], ([1, 1, 1], [True, True, True], [mpr.LIVE] * 3))
+        self.assertEqual(seen[500], ([0, 0, 1], [False, False, True], [mpr.FREE, mpr.FREE, mpr.LIVE]))
+        self.assertEqual(result.dac[200], (33, -63))
+        self.assertEqual(result.dac[500], (11, -21))
+        # the ID register carries the lane count
+        self.assertEqual(model.block.register(mpr.REG_ID), 0x4D50_5203)
+
+
 class Vectors(unittest.TestCase):
     def test_rejects_read_across_strobe(self):
         # a STATUS read sent in the strobe's frame has no single correct answer

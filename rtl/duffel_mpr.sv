@@ -1,6 +1,9 @@
 // Duffel-MPR top: ports, unit instances, and the per-lane run flags that drive the lane
 // clock gates. A lane's run flag is taken once per frame before its window and keeps the
 // lane clock on until the window's last tap has left the pipeline.
+// At LANES = 2 and 4 each lane owns 16 / LANES whole satellites and its own history copies (mpr_lane). At
+// LANES = 3 lane t renders tap t of all 16 satellites (mpr_shared_lane), and the three lanes share four history
+// banks, each bank the two copies of the satellites s with s mod 4 = bank (block shared_history).
 module duffel_mpr #(
   parameter int LANES = 4
 ) (
@@ -32,11 +35,14 @@ module duffel_mpr #(
   input  logic [15:0] ep_num
 );
 
-  // Each lane owns 16 / LANES whole satellites and renders 16 taps per frame, so only
-  // 2 and 4 divide the frame evenly.
-  if (LANES != 2 && LANES != 4) begin : lanes_check
-    $fatal(1, "duffel_mpr: LANES = %0d is not supported; use 2 or 4", LANES);
+  // Taps per satellite equal the lane count, and each lane renders 16 taps a frame; the hand-off
+  // sheet accepts 2 to 4 lanes.
+  if (LANES < 2 || LANES > 4) begin : lanes_check
+    $fatal(1, "duffel_mpr: LANES = %0d is not supported; use 2, 3 or 4", LANES);
   end
+
+  // lanes with their own history copies; none at LANES = 3
+  localparam int OWN_HISTORY_LANES = LANES == 3 ? 0 : LANES;
 
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
@@ -75,8 +81,8 @@ module duffel_mpr #(
     .host_rst_n      (host_rst_n)
   );
 
-  // input, frame counter and history write bus
-  logic [LANES-1:0] hist_we;
+  // input, frame counter and history write bus; one write enable per lane, at LANES = 3 per shared bank
+  logic [(1 << $clog2(LANES))-1:0] hist_we;
   logic [8:0]       hist_addr;
   logic [31:0]      hist_data;
   logic [3:0]       frame_cycle;
@@ -154,7 +160,7 @@ module duffel_mpr #(
   logic [LANES*29-1:0] partial_i;
   logic [LANES*29-1:0] partial_q;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+  for (genvar lane = 0; lane < OWN_HISTORY_LANES; lane++) begin : lanes
     mpr_lane #(
       .LANES (LANES),
       .LANE  (lane)
@@ -178,6 +184,118 @@ module duffel_mpr #(
       .partial_i    (partial_i[29*lane +: 29]),
       .partial_q    (partial_q[29*lane +: 29])
     );
+  end
+
+  // LANES = 3: four shared history banks and three lanes. In every window cycle the lanes read three
+  // different banks (mpr_shared_lane), so each bank takes the read address of the one lane that asks for it.
+  // The bank registers the address, as mpr_lane does, and captures the read data at the macro faces.
+  if (LANES == 3) begin : shared_history
+    logic [LANES-1:0]       lane_read;
+    logic [LANES-1:0][1:0]  lane_bank;
+    logic [LANES-1:0][7:0]  lane_addr_a;
+    logic [LANES-1:0][7:0]  lane_addr_b;
+    logic [3:0][31:0]       capture_a;
+    logic [3:0][31:0]       capture_b;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : banks
+      logic        read_enable;
+      logic [7:0]  read_addr_a;
+      logic [7:0]  read_addr_b;
+      logic [31:0] data_a;
+      logic [31:0] data_b;
+      logic [LANES-1:0] asks;
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : ask
+        assign asks[lane] = lane_read[lane] && lane_bank[lane] == 2'(bank);
+      end
+
+      always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+        if (!smp_rst_n) begin
+          read_enable <= 1'b0;
+        end else begin
+          read_enable <= |asks;
+        end
+      end
+
+      // at most one lane asks (assertion below), so the OR of the masked addresses is a select
+      logic [7:0] asked_a;
+      logic [7:0] asked_b;
+
+      always_comb begin
+        asked_a = '0;
+        asked_b = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          asked_a = asked_a | (asks[lane] ? lane_addr_a[lane] : 8'd0);
+          asked_b = asked_b | (asks[lane] ? lane_addr_b[lane] : 8'd0);
+        end
+      end
+
+      always_ff @(posedge smp_clk) begin
+        read_addr_a <= asked_a;
+        read_addr_b <= asked_b;
+      end
+
+      // lane_run is 0 in reset, so the check needs no reset term
+      always_ff @(posedge smp_clk) begin
+        assert ((asks & (asks - 1'b1)) == '0)
+        else $error("%m: two lanes read one history bank in the same cycle");
+      end
+
+      // copies A (word m) and B (word m+2) of the bank's four satellites
+      mpr_sram_256x32 copy_a (
+        .clk     (smp_clk),
+        .wr_en   (hist_we[bank]),
+        .wr_addr (hist_addr[7:0]),
+        .wr_data (hist_data),
+        .rd_en   (read_enable),
+        .rd_addr (read_addr_a),
+        .rd_data (data_a)
+      );
+
+      mpr_sram_256x32 copy_b (
+        .clk     (smp_clk),
+        .wr_en   (hist_we[bank]),
+        .wr_addr (hist_addr[7:0]),
+        .wr_data (hist_data),
+        .rd_en   (read_enable),
+        .rd_addr (read_addr_b),
+        .rd_data (data_b)
+      );
+
+      // read capture at the macro faces, no logic in front; on ungated clk_smp, since any lane may use it
+      always_ff @(posedge smp_clk) begin
+        capture_a[bank] <= data_a;
+        capture_b[bank] <= data_b;
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+      mpr_shared_lane #(
+        .LANE (lane)
+      ) lane_unit (
+        .clk          (smp_clk),
+        .lane_clk     (lane_clk[lane]),
+        .rst_n        (smp_rst_n),
+        .frame_cycle  (frame_cycle),
+        .sample_index (sample_index),
+        .hist_fill    (hist_fill),
+        .locked       (locked),
+        .tap_we       (tap_we),
+        .tap_lane     (tap_lane),
+        .tap_entry    (tap_entry),
+        .tap_data     (tap_data),
+        .tap_commit   (tap_commit),
+        .lane_run     (lane_run[lane]),
+        .read         (lane_read[lane]),
+        .read_bank    (lane_bank[lane]),
+        .read_addr_a  (lane_addr_a[lane]),
+        .read_addr_b  (lane_addr_b[lane]),
+        .capture_a    (capture_a),
+        .capture_b    (capture_b),
+        .partial_i    (partial_i[29*lane +: 29]),
+        .partial_q    (partial_q[29*lane +: 29])
+      );
+    end
   end
 
   // output

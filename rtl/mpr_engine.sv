@@ -3,6 +3,9 @@
 // each activation, and an update pass every 64 frames from the binding, which visits one slot every four cycles.
 // The sequencer runs on the free-running clock and issues the slots or records of a pass; the datapath on the
 // gated engine_clk follows each issued item through a token shift register.
+// Slot and record j belong to satellite j div LANES as its slot or record j mod LANES. At LANES = 2 and 4 these
+// are bit fields of j; at LANES = 3 they take a division by 3, written as a constant condition on LANES so that
+// LANES = 2 and 4 elaborate to the bit fields alone.
 module mpr_engine #(
   parameter int LANES = 4
 ) (
@@ -281,15 +284,23 @@ module mpr_engine #(
   logic                 collect_last;
 
   assign collect_item = index_delay[3];
-  assign collect_bank = collect_item[LANE_BITS];
-  assign collect_last = collect_item[LANE_BITS-1:0] == LANE_BITS'(LANES - 1);
+  assign collect_bank = LANES == 3 ? 1'(collect_item / SLOT_BITS'(3)) : collect_item[LANE_BITS];
+  assign collect_last = (LANES == 3 ? LANE_BITS'(collect_item % SLOT_BITS'(3)) : collect_item[LANE_BITS-1:0])
+                        == LANE_BITS'(LANES - 1);
 
   always_ff @(posedge engine_clk) begin
     if (bind_step[3]) begin
-      bank_slot[collect_bank][collect_item[LANE_BITS-1:0]] <= state_read_data;
-      bank_present[collect_bank][collect_item[LANE_BITS-1:0]] <= epoch_read_data[16];
-      bank_id[collect_bank][collect_item[LANE_BITS-1:0]] <= epoch_read_data[31:24];
-      bank_length[collect_bank][collect_item[LANE_BITS-1:0]] <= epoch_read_data[15:8];
+      if (LANES == 3) begin
+        bank_slot[collect_bank][LANE_BITS'(collect_item % SLOT_BITS'(3))] <= state_read_data;
+        bank_present[collect_bank][LANE_BITS'(collect_item % SLOT_BITS'(3))] <= epoch_read_data[16];
+        bank_id[collect_bank][LANE_BITS'(collect_item % SLOT_BITS'(3))] <= epoch_read_data[31:24];
+        bank_length[collect_bank][LANE_BITS'(collect_item % SLOT_BITS'(3))] <= epoch_read_data[15:8];
+      end else begin
+        bank_slot[collect_bank][collect_item[LANE_BITS-1:0]] <= state_read_data;
+        bank_present[collect_bank][collect_item[LANE_BITS-1:0]] <= epoch_read_data[16];
+        bank_id[collect_bank][collect_item[LANE_BITS-1:0]] <= epoch_read_data[31:24];
+        bank_length[collect_bank][collect_item[LANE_BITS-1:0]] <= epoch_read_data[15:8];
+      end
     end
   end
 
@@ -305,7 +316,7 @@ module mpr_engine #(
   end
 
   always_ff @(posedge engine_clk) begin
-    match_satellite <= 4'(collect_item >> LANE_BITS);
+    match_satellite <= LANES == 3 ? 4'(collect_item / SLOT_BITS'(3)) : 4'(collect_item >> LANE_BITS);
   end
 
   // stage 1: each live slot, in slot order, takes the first present record with its id that is not taken
@@ -442,7 +453,8 @@ module mpr_engine #(
 
   assign bind_write_bank = bound_satellite[0];
   assign bind_write_old = bank_slot[bind_write_bank][bind_write_index];
-  assign bind_write_slot = SLOT_BITS'(bound_satellite * LANES) | SLOT_BITS'(bind_write_index);
+  assign bind_write_slot = LANES == 3 ? SLOT_BITS'(bound_satellite * LANES + bind_write_index)
+                                     : SLOT_BITS'(bound_satellite * LANES) | SLOT_BITS'(bind_write_index);
 
   always_comb begin
     logic [7:0]           record_id;
@@ -472,7 +484,8 @@ module mpr_engine #(
         bind_write_word[21:14] = record_length;
         bind_write_word[13:6] = record_length;
       end
-      bind_write_word[5:0] = 6'(bind_write_slot[SLOT_BITS-1:LANE_BITS] * LANES) | 6'(record_index);
+      bind_write_word[5:0] = LANES == 3 ? 6'(bound_satellite * LANES + record_index)
+                                        : 6'(bind_write_slot[SLOT_BITS-1:LANE_BITS] * LANES) | 6'(record_index);
     end else if (bind_write_old[23:22] == STATE_LIVE) begin
       bind_write_word[23:22] = STATE_DYING_ENTRY;
     end else if (bound_birth[bind_write_index]) begin
@@ -480,7 +493,8 @@ module mpr_engine #(
       bind_write_word[23:22] = STATE_LIVE;
       bind_write_word[21:14] = 8'd0;
       bind_write_word[13:6] = record_length;
-      bind_write_word[5:0] = 6'(bind_write_slot[SLOT_BITS-1:LANE_BITS] * LANES) | 6'(record_index);
+      bind_write_word[5:0] = LANES == 3 ? 6'(bound_satellite * LANES + record_index)
+                                        : 6'(bind_write_slot[SLOT_BITS-1:LANE_BITS] * LANES) | 6'(record_index);
     end
   end
 
@@ -507,7 +521,7 @@ module mpr_engine #(
   logic [7:0]           decide_fade_count;
 
   assign decide_slot = issue_index;
-  assign decide_satellite = 4'(decide_slot >> LANE_BITS);
+  assign decide_satellite = LANES == 3 ? 4'(decide_slot / SLOT_BITS'(3)) : 4'(decide_slot >> LANE_BITS);
   assign decide_pending = pending[decide_satellite * LANES +: LANES];
   assign decide_state = state_read_data[23:22];
   assign decide_count = state_read_data[21:14];
@@ -532,7 +546,8 @@ module mpr_engine #(
   assign decide_load = decide_birth || (decide_live && pass_n == 9'd0);
   assign decide_moves = decide_live || (decide_dying && !decide_freed);
   assign decide_fade_count = decide_live && pass_n != 9'd0 ? count_up : decide_dying ? count_down : decide_count;
-  assign decide_record = decide_birth ? 6'(decide_satellite * LANES) | 6'(decide_pending_index)
+  assign decide_record = decide_birth ? (LANES == 3 ? 6'(decide_satellite * LANES + decide_pending_index)
+                                                    : 6'(decide_satellite * LANES) | 6'(decide_pending_index))
                                       : state_read_data[5:0];
 
   always_comb begin
@@ -610,7 +625,9 @@ module mpr_engine #(
       if (issue_update && issue_index == '0) begin
         live_collect <= '0;
       end else if (update_step[3] && decide_new_state != STATE_FREE) begin
-        live_collect[decide_slot[2 * LANE_BITS - 1:LANE_BITS]] <= 1'b1;
+        // lane of the slot: satellite mod LANES at 2 and 4, slot mod 3 at LANES = 3
+        live_collect[LANES == 3 ? LANE_BITS'(decide_slot % SLOT_BITS'(3))
+                                : decide_slot[2 * LANE_BITS - 1:LANE_BITS]] <= 1'b1;
       end
 
       pending <= pending_next;
@@ -996,10 +1013,19 @@ module mpr_engine #(
     end
   end
 
-  // slot j is satellite s = j / LANES, tap t = j % LANES: lane s % LANES, entry (s / LANES) * LANES + t
+  // slot j is satellite s = j / LANES, tap t = j % LANES. At LANES = 2 and 4 it is lane s % LANES, entry
+  // (s / LANES) * LANES + t. At LANES = 3 it is lane t, entry (s - t) mod 16, since lane t renders tap t of
+  // every satellite and reads satellite (e + t) mod 16 at entry e (mpr_shared_lane).
   if (LANES == 4) begin : map_four
     assign tap_lane = tap_slot[3:2];
     assign tap_entry = {tap_slot[5:4], tap_slot[1:0]};
+  end else if (LANES == 3) begin : map_three
+    logic [3:0] tap_satellite;
+    logic [1:0] tap_position;
+    assign tap_satellite = 4'(tap_slot / SLOT_BITS'(3));
+    assign tap_position = 2'(tap_slot % SLOT_BITS'(3));
+    assign tap_lane = tap_position;
+    assign tap_entry = tap_satellite - 4'(tap_position);
   end else begin : map_two
     assign tap_lane = {1'b0, tap_slot[1]};
     assign tap_entry = {tap_slot[4:2], tap_slot[0]};

@@ -2,6 +2,8 @@
 // sample and writes the pair {x[k-1], x[k]} at word k-1 of the satellite's lane history.
 // It also runs the frame counter. The first valid sample of satellite 0 after reset locks
 // the frame phase; after lock a missing or out-of-order sample is written as zero.
+// The write groups are the satellites s mod 2^ceil(log2(LANES)): the lanes at LANES = 2 and 4, and the four
+// shared history banks at LANES = 3.
 module mpr_in #(
   parameter int LANES = 4
 ) (
@@ -11,7 +13,7 @@ module mpr_in #(
   input  logic [7:0]       gen_q,
   input  logic [3:0]       gen_sat,
   input  logic             gen_valid,
-  output logic [LANES-1:0] hist_we,
+  output logic [(1 << $clog2(LANES))-1:0] hist_we,
   output logic [8:0]       hist_addr,
   output logic [31:0]      hist_data,
   output logic [3:0]       frame_cycle,
@@ -95,7 +97,7 @@ module mpr_in #(
       hist_data <= 32'd0;
       input_error <= 1'b0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < (1 << LANE_BITS); lane++) begin
         hist_we[lane] <= locked && sample_slot[LANE_BITS-1:0] == LANE_BITS'(lane);
       end
       if (locked) begin

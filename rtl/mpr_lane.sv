@@ -2,7 +2,8 @@
 // and the pipeline that renders 16 taps per frame. Tap j of frame k's window reads four
 // history samples in frame cycle W+j, interpolates them, applies its complex gain and adds
 // the product to the partial sum. The active file rotates once per cycle, so each pipeline
-// step reads its tap at a fixed position.
+// step reads its tap at a fixed position. mpr_lane serves LANES = 2 and 4; mpr_shared_lane
+// (its own file) is the lane of LANES = 3.
 module mpr_lane #(
   parameter int LANES = 4,
   parameter int LANE = 0

@@ -83,3 +83,16 @@ extra-runs:
 
 # The test command of README.md: RTL checks, then the flow through placement and its checks
 ci: model-test vectors-check lanes bench reset-bench extra-runs coverage mutants synth xcheck place util early check-floorplan
+
+# Bench runs of the other legal lane counts, LANES = 3 and 2, each on a run-time copy of the top whose default
+# LANES is that count, with the vectors of tests/cases/lanes3 and lanes2 (see tests/lanes/bench_lanes.sh).
+.PHONY: lanes-bench
+lanes-bench:
+	LANES_OUT=$(VERIFY_OUT)/lanes tests/lanes/bench_lanes.sh 3 2
+
+# The default LANES = 4 elaborated from the working tree against a revision (SAME_REV, for example the one
+# whose netlist a layout run uses): the same flip-flops and named wires and cells.
+SAME_REV ?= HEAD
+.PHONY: same-registers
+same-registers:
+	SAME_OUT=$(VERIFY_OUT)/same_registers tests/lanes/same_registers.sh $(SAME_REV)

@@ -1,14 +1,15 @@
 #!/bin/sh
-# Elaboration of the LANES parameter: 4 and 2 must elaborate, 3 must be refused
-# with the RTL's message (specification, Size parameter). Yosys's slang front
-# end runs elaboration tasks; Verilator's lint does not, so it cannot serve.
+# Elaboration of the LANES parameter: 4, 3 and 2 must elaborate, 1 and 5 must be
+# refused with the RTL's message (specification, Size parameter; the hand-off
+# sheet accepts 2 to 4). Yosys's slang front end runs elaboration tasks;
+# Verilator's lint does not, so it cannot serve.
 set -u
 cd "$(dirname "$0")/../.."
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 libs="$PDK_ROOT/sky130A/libs.ref"
 log=${LANES_LOG:-build/lanes}
-legal=${LANES_LEGAL-4 2}
-illegal=${LANES_ILLEGAL-3}
+legal=${LANES_LEGAL-4 3 2}
+illegal=${LANES_ILLEGAL-1 5}
 mkdir -p "$log"
 status=0
 
