@@ -88,8 +88,9 @@ First round
      - No macro flush with an edge. Channels of 60 um over EPOCH and 30 um over
        the other rows. Port 0 fed up each macro's west gap.
      - floorplan; global route congestion map
-     - passes: global route of the routed design has no overflow on any
-       layer (router totals; the per-cell map is not committed, see README)
+     - passes: global route has no overflow on any layer (router totals);
+       ``make congestion-map`` counts usage from the route guides and agrees
+       with the router's totals within 1 point per layer
    * - R10
      - The planned outline exceeds 48 % once taps count.
      - medium
@@ -130,9 +131,14 @@ Second round
      - LANES = 3 is accepted by the hand-off sheet but the whole-satellite
        mapping cannot support it.
      - medium
-     - None yet. LANES = 3 fails elaboration with a message.
-     - elaboration check in CI
-     - open
+     - At LANES = 3 lane t renders tap t of every satellite; the eight history
+       macros form four shared banks (bank = satellite mod 4), and lane t reads
+       satellite (e + t) mod 16 at window entry e, so the three lanes read three
+       different banks in every cycle. LANES = 4 and 2 keep their registers.
+     - elaboration check in CI (2, 3 and 4 elaborate; 1 and 5 refused);
+       ``make lanes-bench`` (LANES = 3 and 2 against the model);
+       sign-off's rtl check of the LANES = 4 netlist against this RTL
+     - passes at RTL and synthesis (91,037 cells); LANES = 3 is not placed
    * - C3
      - Stopping a lane clock leaves its last partial sum in the output.
      - high

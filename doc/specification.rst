@@ -23,14 +23,17 @@ LANES    taps                          status
 =======  ============================  ==========================================
 4        64 (16 satellites x 4)        default, built and signed off
 2        32 (16 satellites x 2)        legal, elaborates; not placed
-3        48                            refused at elaboration ($fatal in RTL
-                                       elaboration block)
+3        48 (16 satellites x 3)        legal: lane t renders tap t of every
+                                       satellite over four shared history banks;
+                                       synthesised, not placed
 =======  ============================  ==========================================
 
-Lane ``L`` owns satellites ``s`` with ``s mod LANES = L``. Every lane renders 16
-taps per frame. LANES = 3 is refused because whole-satellite lanes would need
-18 reads in a 16-cycle frame; the hand-off sheet accepts 2 to 4, so LANES = 3
-is an open item (see "Open items").
+At LANES = 2 and 4, lane ``L`` owns satellites ``s`` with ``s mod LANES = L``.
+At LANES = 3 whole-satellite lanes would need 18 reads in a 16-cycle frame, so
+lane ``t`` renders tap ``t`` of every satellite (slot ``j = 3s + t`` goes to lane
+``j mod 3``); the eight history macros form four banks (bank = ``s mod 4``, word
+``{s div 4, m}``) that the three lanes share, and lane ``t`` reads satellite
+``(e + t) mod 16`` at window entry ``e``. Every lane renders 16 taps per frame.
 
 Size
 ----
@@ -473,7 +476,8 @@ First round and Second round).
 Open items
 ----------
 
-* LANES = 3 is refused; the hand-off sheet accepts 2 to 4 lanes.
+* LANES = 3 is built and tested at RTL and synthesised; it is not placed or
+  signed off.
 
 Units and their interfaces
 --------------------------
