@@ -99,11 +99,27 @@ ECO_FINAL := $(foreach ext,odb def v gds,$(FLOW_DIR)/7_eco.$(ext))
 eco: $(ECO_FINAL)
 
 $(BACKEND_STAMPS)/eco: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) FORCE
-	$(call backend_stamp,$(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/port_buffers.tcl flow/finish.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
+	$(call backend_stamp,$(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/eco_route.tcl flow/port_buffers.tcl flow/finish.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
+
+# The route runs again, at most ECO_ATTEMPTS times, while the router stops on a pin without
+# access point (DRT-1231): each such pin's cell goes into the list of cells whose nets lose
+# their wires (flow/eco_route.tcl).
+ECO_ATTEMPTS := 3
+ECO_BLIND := $(FLOW_DIR)/7_eco_blind.txt
 
 $(ECO_FINAL) &: $(BACKEND_STAMPS)/eco
-	$(call backend_run,flow/eco.tcl,7_eco_route,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
-	grep "^eco:\|^worst slack" $(BACKEND_LOGS)/7_eco_route.log
+	$(call backend_run,flow/eco.tcl,7_eco_prepare,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	grep "^eco:\|^worst slack" $(BACKEND_LOGS)/7_eco_prepare.log
+	: > $(ECO_BLIND)
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  log=$(BACKEND_LOGS)/7_eco_route_$$attempt.log; \
+	  if $(BACKEND_ENV) ECO_BLIND=$(ECO_BLIND) $(OPENROAD) flow/eco_route.tcl > $$log 2>&1; then \
+	    cp $$log $(BACKEND_LOGS)/7_eco_route.log; grep "^eco route" $$log; break; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' $$log | sort -u); \
+	  if [ -z "$$pins" ] || [ $$attempt -eq $(ECO_ATTEMPTS) ]; then tail -20 $$log; exit 1; fi; \
+	  echo "eco route: attempt $$attempt stopped on a pin without access point of: $$pins"; \
+	  printf '%s\n' $$pins >> $(ECO_BLIND); \
+	done
 	$(call backend_run,flow/finish.tcl,7_eco,FINISH_SOURCE=7_eco_route FINISH_RESULT=7_eco)
 
 # Clock report: insertion delay and skew per domain and corner

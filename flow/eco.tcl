@@ -1,4 +1,5 @@
-# ECO round against sign-off's parasitics: 6_final.odb to 7_eco_route.odb, finished by finish.tcl.
+# ECO round against sign-off's parasitics: 6_final.odb to 7_eco_prepare.odb (repairs, legal
+# placement, global route of the changed nets); flow/eco_route.tcl routes it.
 set here [file dirname [info script]]
 read_db $::env(FLOW_DIR)/6_final.odb
 source $here/setup.tcl
@@ -179,43 +180,16 @@ foreach net [dict keys $changed] {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-set_routing_layers -signal met1-met4 -clock met3-met4
-set route_options [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
-# A round that changed nothing keeps every wire, and the router has nothing to do.
-# Before routing, every pin gets its access points again; a routed net with a
-# pin left without one loses its wires too. The router stopped three times on
-# such a pin of an untouched net (DRT-1231 on input_stage/previous[5] RESET_B,
-# beside no changed cell), and routed past it once that net's wires were gone.
-if {[dict size $changed]} {
-    pin_access
-    set blind 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[llength [$iterm getPrefAccessPoints]] == 0} {
-                odb::dbWire_destroy [$net getWire]
-                incr blind
-                break
-            }
-        }
-    }
-    puts "eco: $blind routed nets with a pin without access point lose their wires"
-    detailed_route {*}$route_options
-}
-
-# antennas
-set antenna_rounds 3
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/antennas_eco.rpt
-if {![design_is_routed]} { error "nets are left unrouted" }
 
 # after
 # The numbers below rest on sign-off's parasitics with estimates for the
-# rerouted nets; the next sign-off run gives the true figures.
+# rerouted nets; the next sign-off run gives the true figures. Detailed
+# routing is the next stage (flow/eco_route.tcl), which starts from this
+# database and from the count of rerouted nets.
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
-write_db $flow_dir/7_eco_route.odb
+set count [open $flow_dir/7_eco_changed.txt w]
+puts $count [dict size $changed]
+close $count
+write_db $flow_dir/7_eco_prepare.odb
