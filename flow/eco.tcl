@@ -59,6 +59,37 @@ global_route -start_incremental
 # slew and capacitance
 repair_design
 
+# clock-pin slew
+# Sign-off holds register clock pins to 150 ps of slew at tt. The tree sized
+# its leaves to 0.26 ns at ss on the placement estimate, and after routing one
+# leaf's registers read 155.8 ps at tt (4 of 14,403 pins, sign-off run 3). At
+# ss the clock pins' slew is about 1.6 times that at tt (run 2: 243 and 148
+# ps), so a cell of the tree whose register clock pins see more than
+# clock_slew_limit at ss on sign-off's parasitics takes the next size of its
+# kind, ahead of hold repair.
+set clock_slew_limit 0.235
+set next_size {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
+set slow_drivers {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $clock_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    dict set slow_drivers [[[$net getFirstOutput] getInst] getName] 1
+}
+foreach name [dict keys $slow_drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $next_size $master]} { puts "eco: clock driver $name is a $master, left"; continue }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+    puts "eco: clock driver $name from $master to [dict get $next_size $master]"
+}
+
 # port buffers that buffer_ports leaves out (scan_clk)
 source $here/port_buffers.tcl
 buffer_skipped_ports sky130_fd_sc_hd__clkbuf_4 {scan_clk}

@@ -8,7 +8,7 @@ proc buffer_skipped_ports {cell ports} {
     set net [[$block findBTerm $port] getNet]
     set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
     if {[llength $loads] == 1} {
-      set liberty [sta::find_liberty_cell [[[lindex $loads 0] getInst] getMaster] getName]]
+      set liberty [sta::find_liberty_cell [[[[lindex $loads 0] getInst] getMaster] getName]]
       if {$liberty ne "NULL" && [$liberty is_buffer]} continue
     }
     # The buffer stands at the pin, as buffer_ports puts its own.
