@@ -22,7 +22,11 @@ Measured figures come from one layout and one sign-off run:
   ``signoff run signoff/duffel_mpr.toml -j 12 --record`` at commit cc12529,
   with its SPEF per corner in ``build/spef_run2``.
 
-Tables headed *current layout* hold figures of that layout. They will be
+The insertion delay table is of the closure layout's ECO database
+(``7_eco``, sign-off run 4 parasitics). On the closure layout scan_clk has its
+port buffer (clkbuf_4) and every SRAM signal pin a buffer beside it
+(``flow/sram_buffers.tcl``). Tables headed *current layout* hold figures of
+the run-2 layout. They will be
 replaced by the same measurements on the final layout. The limits, budgets,
 pin sides and layers, reset rules and the test protocol do not change with the
 layout.
@@ -46,33 +50,32 @@ synchronisers). All clock pins sit in the south centre gap (see "Pins").
 
 The project's clock report measures insertion delay from each clock port to
 every register and SRAM clock pin. A sink's figure is the latest arrival of the
-rising edge with the SDC's 5 % late derate. The command was
-``make clock-report REPORT_STAGE=6_final REPORT_SPEF_DIR=build/spef_run2``
-(``scripts/clock_report.tcl``, log ``build/flow/logs/clock_report_6_final.log``).
+rising edge with the SDC's 5 % late derate. Insertion delay below: the ECO database of the closure layout (``7_eco``)
+on sign-off run 4's SPEF (``make clock-report``; ``runs/clock-insertion.rst``).
 
-*Current layout*: insertion delay per clock and corner, in ns.
+*Closure layout*: insertion delay per clock and corner, in ns.
 
 ==========  ==============  ======  =====  =====  =====  =====
 clock       corner          sinks   mean   min    max    skew
 ==========  ==============  ======  =====  =====  =====  =====
-clk_smp     ss_100C_1v60    13,791  3.344  3.152  3.597  0.445
-clk_smp     tt_025C_1v80    13,791  1.901  1.781  2.040  0.259
-clk_smp     ff_n40C_1v95    13,791  1.285  1.190  1.382  0.192
-clk_ref     ss_100C_1v60    20      3.241  3.225  3.251  0.026
-clk_ref     tt_025C_1v80    20      1.807  1.798  1.815  0.017
-clk_ref     ff_n40C_1v95    20      1.218  1.209  1.225  0.015
-clk_host    ss_100C_1v60    612     3.497  3.376  3.560  0.183
-clk_host    tt_025C_1v80    612     1.968  1.899  2.005  0.106
-clk_host    ff_n40C_1v95    612     1.333  1.283  1.359  0.076
-scan_clk    ss_100C_1v60    14,423  3.388  3.189  3.634  0.445
-scan_clk    tt_025C_1v80    14,423  1.924  1.802  2.061  0.259
-scan_clk    ff_n40C_1v95    14,423  1.300  1.203  1.394  0.192
+clk_smp     ss_100C_1v60    13,791  3.539  3.306  3.807  0.500
+clk_smp     tt_025C_1v80    13,791  1.991  1.836  2.116  0.281
+clk_smp     ff_n40C_1v95    13,791  1.346  1.228  1.425  0.197
+clk_ref     ss_100C_1v60    20      3.868  3.856  3.874  0.018
+clk_ref     tt_025C_1v80    20      2.169  2.160  2.174  0.014
+clk_ref     ff_n40C_1v95    20      1.457  1.447  1.462  0.015
+clk_host    ss_100C_1v60    612     3.776  3.588  3.843  0.255
+clk_host    tt_025C_1v80    612     2.145  2.028  2.183  0.156
+clk_host    ff_n40C_1v95    612     1.434  1.353  1.459  0.106
+scan_clk    ss_100C_1v60    14,423  3.799  3.556  4.127  0.571
+scan_clk    tt_025C_1v80    14,423  2.132  1.970  2.319  0.350
+scan_clk    ff_n40C_1v95    14,423  1.437  1.315  1.551  0.235
 ==========  ==============  ======  =====  =====  =====  =====
 
 The specification's limit is 3.5 ns of insertion delay at every corner. At ss
-the latest sinks of clk_smp (3.597 ns), clk_host (3.560 ns) and scan_clk
-(3.634 ns) are over it, by 0.10, 0.06 and 0.13 ns. Every clock is within it at
-tt and ff, and skew is within 0.6 ns everywhere. clk_host is balanced up to the
+the latest sinks of clk_smp (3.807 ns), clk_ref (3.874 ns), clk_host (3.843 ns)
+and scan_clk (4.127 ns, behind its port buffer) are over it. Every clock is
+within it at tt and ff, and skew is within 0.6 ns everywhere. clk_host is balanced up to the
 clk_smp mean because scan_clk runs every tree in shift.
 
 Port budgets count from each domain's mean clock arrival at its registers,
@@ -315,9 +318,9 @@ same reference, so an input must not change before that mean arrival.
   10 fF load in the SDC.
 * The slew limit is 0.75 ns on every pin.
 * In the *current layout* scan_clk reaches its three root muxes with no buffer
-  in between, so the chip top drives that wire and three mux inputs. The flow
-  now places a sky130_fd_sc_hd__clkbuf_4 at the pin (``flow/port_buffers.tcl``),
-  so the final layout has a buffer at every switching port.
+  in between. On the closure layout a sky130_fd_sc_hd__clkbuf_4 stands at the
+  pin (``flow/port_buffers.tcl``) and sign-off's port-buffer item passes
+  (run 3).
 
 Pins
 ----
@@ -414,6 +417,6 @@ sky130_sram_2kbyte_1rw1r_32x512_8) a Liberty view at TT, 1.8 V, 25 C only.
   macro faces and the hold at the macro inputs.
 * Sign-off run 2 found four SRAM ``dout1`` pins of the *current layout* over
   their output capacitance limit at ss (worst 61.9 fF against 27.6 fF). The
-  item stands in the sign-off pending list. The flow now places a buffer
-  beside every SRAM signal pin (``flow/sram_buffers.tcl``) for the final
-  layout.
+  flow now places a buffer beside every SRAM signal pin
+  (``flow/sram_buffers.tcl``); on the closure layout no pin is over its
+  capacitance limit (sign-off run 3).

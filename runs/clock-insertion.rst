@@ -1,0 +1,84 @@
+Clock insertion delay at ss
+===========================
+
+Target (the project's own): insertion delay at most 3.5 ns per domain at every
+corner, about 0.1 ns to spare at ss; skew at most 0.6 ns per domain; clk_ref to
+clk_smp crossing pairs at most 0.6 ns. Measured by ``make clock-report`` on
+sign-off's extracted parasitics.
+
+Before: sign-off run 2's layout
+-------------------------------
+
+Latest clk_smp sink at ss_100C_1v60 (``engine/bank_slot[0][10]``, 3.597 ns),
+stage by stage from an OpenSTA session on ``6_final.odb`` with run 2's SPEF
+(``report_checks -format full_clock_expanded``)::
+
+   stage                                   cell          load (pF)  slew (ns)  delay (ns)  arrival (ns)
+   clk_smp pin to root mux                 mux2_4        0.041      0.220      0.436       0.460
+   trunk0                                  clkinv_16     0.259      0.284      0.308       0.768
+   level 6                                 clkinv_16     0.371      0.372      0.484       1.252
+   level 5                                 clkinv_16     0.442      0.480      0.570       1.821
+   level 4                                 clkinv_16     0.226      0.279      0.454       2.275
+   level 3                                 clkinv_8      0.209      0.387      0.445       2.721
+   level 2 (fanout 10)                     clkinv_16     0.235      0.257      0.382       3.103
+   gate copy                               sdlclkp_4     0.027      0.160      0.480       3.583
+
+- Five branch levels cost 2.34 ns; level 1 held 1,237 cells (662 leaves, 555
+  gate copies, 20 macro buffers).
+
+Change tried (closure layout, scripts of commit 3c25584)
+--------------------------------------------------------
+
+- Branch fanouts 16 and 6 at levels 2 and 3 (from 10 and 4), so that clk_smp
+  needs four branch levels, not five.
+- Tree stage (placement estimate, slow corner): level 4 at 2.074 ns (2.299
+  before), level 3 at 2.736 (2.825), but level 2 at 3.236 (3.126): sixteen
+  leaves per clkinv_16 cost 0.50 ns against 0.30, and four levels made the
+  trunk two inverters (parity), not one. Leaves at 3.575 ns against 3.389.
+
+After: closure layout, sign-off run 3's parasitics
+--------------------------------------------------
+
+``make clock-report REPORT_STAGE=6_final REPORT_SPEF_DIR=build/flowB/spef_run3``
+(``6_final`` of the closure layout)::
+
+   clock      corner          sinks  mean_ns   max_ns   min_ns  skew_ns   slew_ns
+   clk_smp    ss_100C_1v60    13791    3.540    3.807    3.309    0.498     0.246
+   clk_ref    ss_100C_1v60       20    3.868    3.874    3.856    0.018     0.093
+   clk_host   ss_100C_1v60      612    3.776    3.844    3.588    0.255     0.208
+   scan_clk   ss_100C_1v60    14423    3.800    4.127    3.559    0.569     0.246
+   crossing clk_ref to clk_smp at ss_100C_1v60: 19 pairs, worst skew 0.408 ns
+   clk_smp    tt_025C_1v80    13791    1.992    2.116    1.835    0.281     0.156
+   clk_ref    tt_025C_1v80       20    2.169    2.174    2.160    0.014     0.060
+   clk_host   tt_025C_1v80      612    2.145    2.184    2.028    0.156     0.130
+   scan_clk   tt_025C_1v80    14423    2.133    2.319    1.970    0.350     0.156
+   crossing clk_ref to clk_smp at tt_025C_1v80: 19 pairs, worst skew 0.218 ns
+   clk_smp    ff_n40C_1v95    13791    1.346    1.425    1.229    0.197     0.115
+   clk_ref    ff_n40C_1v95       20    1.457    1.462    1.447    0.015     0.045
+   clk_host   ff_n40C_1v95      612    1.434    1.459    1.353    0.106     0.095
+   scan_clk   ff_n40C_1v95    14423    1.437    1.551    1.315    0.235     0.115
+   crossing clk_ref to clk_smp at ff_n40C_1v95: 19 pairs, worst skew 0.142 ns
+   FAIL clk_smp insertion delay 3.807 ns at ss_100C_1v60
+   FAIL clk_ref insertion delay 3.874 ns at ss_100C_1v60
+   FAIL clk_host insertion delay 3.844 ns at ss_100C_1v60
+   FAIL scan_clk insertion delay 4.127 ns at ss_100C_1v60
+
+- The change made insertion worse: clk_smp 3.807 ns at ss against 3.597.
+  Within 3.5 ns at tt and ff on every domain.
+- scan_clk adds its port buffer (clkbuf_4, now required by sign-off's
+  port-buffer item) ahead of the three root muxes.
+- clk_ref and clk_host are brought to clk_smp's mean by delay cells, since
+  scan_clk runs all three trees; their insertion follows clk_smp's.
+- Skew within 0.6 ns everywhere (scan_clk 0.569 ns at ss, the closest);
+  crossing pairs within 0.41 ns.
+
+Next change
+-----------
+
+- Back to fanout 10 at level 2 (0.30 ns a stage), with one trunk inverter.
+- Root muxes and the trunk's top at the sinks' centre with the pins' wire
+  driven by the port buffers, and level 1 shared by fewer gate copies
+  (555 of 1,237 cells): gate copies one level higher, each driving leaf
+  buffers, cut level-1 items to about 700 and a branch level with them.
+- Judge the tree at the tree stage against the sizing targets above before a
+  route.
