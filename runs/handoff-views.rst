@@ -256,3 +256,21 @@ Open
   top cannot run its own met5 straps across the block.
 - Not run on ``7_eco.odb``. Rerun the targets with ``HANDOFF_ODB`` pointing at
   it.
+
+Closure layout, ECO database
+----------------------------
+
+``make -j2 hold-reports check-views`` on the ECO database of the closure layout
+(``7_eco``, copied as ``build/final7/7_eco_judged.odb`` so that make reads it
+as a plain file), with sign-off run 4's SPEF (``HANDOFF_SPEF_DIR``), scripts of
+commit e30ac28:
+
+- Hold reports: 0 endpoints below zero in every corner and mode. Worst: func
+  ss +0.377, tt +0.148, ff +0.054 ns; shift ss +0.280, tt +0.111, ff +0.036 ns.
+  Endpoints under 0.1 ns at ff: 48 in func, 89 in shift.
+- View check: LEF passes (size, 158 pins with sides and layers, met1 to met4
+  obstructed); each Liberty has the 158 ports. Port comparison with flat
+  timing, 151 ports a corner: 68 misses at ss (setup, model up to 44 ps
+  pessimistic at ``m_axis_tdata[14]``), 41 at tt (hold, up to 23 ps optimistic
+  on outputs; ``s_axis_tready`` 0.28 ns), 1 at ff (``s_axis_tready`` 0.17 ns).
+  Inputs within the 20 ps bound. ``make check-views`` fails: a listed miss.
