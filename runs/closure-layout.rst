@@ -9,6 +9,14 @@ Run: the layout stages of the scripts at commit 3c25584 on the RTL of commit
 sign-off run 3's parasitics, then the ECO round (``flow/eco.tcl``,
 ``flow/eco_route.tcl``, scripts of commit e30ac28).
 
+- Placement ran by make in the working tree, whose flow scripts then equalled
+  those of commit 3c25584; the later stages ran by make in a copy of commit
+  3c25584, since the working tree's RTL changed during the run (LANES = 3; the
+  LANES = 4 registers unchanged). Synthesis and floorplan were made again in
+  that copy and gave the same floorplan database (same SHA-256).
+- The ECO round ran as the eco stage's commands by hand on ``build/flowB``, so
+  that make did not consult the stamps of the copy.
+
 Stages
 ------
 

@@ -2,7 +2,7 @@ Sign-off excerpts, commit 323129d
 =================================
 
 - Verdict: SIGNOFF FAIL.
-- Report: report.json of `signoff run signoff/duffel_mpr.toml -D flow=build/flowB -D final=6_final -j 12 --record` (signoff 1.6d), the closure layout before the ECO.
+- Report: report.json of ``signoff run signoff/duffel_mpr.toml -D flow=build/flowB -D final=6_final -j 12 --record`` (signoff 1.6d), the closure layout before the ECO.
 
 Checks by class
 ---------------

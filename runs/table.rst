@@ -11,6 +11,11 @@ tree builder (c64b4eb)    routed     108,496  +0.470 (so)  0.000     0.029 (so) 
 uniform tree (b6e0530)    tree       108,496  +0.31 (fl)   0.000     0.05 (fl)   --        --   uniform-clock-tree
 uniform tree (b6e0530)    groute     108,496  +0.04 (fl)   0.000     0.06 (fl)   0         --   routed-design
 uniform tree (b6e0530)    routed     108,496  +0.201 (so)  0.000     0.038 (so)  0         0    routed-design, signoff-run-2
+closure (3c25584)         placed     108,112  +6.011 (fl)  0.000     0.106 (fl)  --        --   closure-layout
+closure (3c25584)         tree       108,112  +0.09 (fl)   0.000     0.05 (fl)   --        --   closure-layout, clock-insertion
+closure (3c25584)         groute     108,112  +0.12 (fl)   0.000     0.06 (fl)   0         --   closure-layout
+closure (3c25584)         routed     108,112  +0.312 (so)  0.000     0.036 (so)  0         0    closure-layout, signoff-run-3
+closure ECO (e30ac28)     eco        108,112  +0.312 (so)  0.000     0.036 (so)  --        0    closure-layout, signoff-run-4
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at

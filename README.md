@@ -9,69 +9,94 @@ moves every tap's delay, phase and amplitude every 1,024 clk_smp cycles.
 
 ![Routed layout](doc/img/routed.png)
 
-The block is **not signed off**. The whole sign-off run of the routed design
-ends in SIGNOFF FAIL: every check passes but antenna, electrical and rtl.
-Their failing items stand in `signoff/pending` with their reasons (see
-"Open"); the run was made before that list existed. Setup and hold are met at ss, tt and ff in both modes, and hold cells
-are 0.03 % of the standard-cell area. The RTL is frozen.
+The block is **not signed off**. Whole sign-off run 4 of the final database
+(the ECO round's `7_eco` of the closure layout) ends in SIGNOFF FAIL: 28
+checks pass, among them rtl, equiv, gatesim, slack in both modes at ss, tt and
+ff, clocks, antenna, DRC (0 markers), LVS, IR and goals; electrical fails
+(85 pins over the slew limit at ss, 3 over capacitance, behind two buffers
+that the ECO's repair sized without wire estimates). Run 4 ran with an empty
+pending list, so it reads FAIL, not OPEN; `signoff/pending` now lists those
+rows with their cause. Hold is clean at ss, tt and ff in both modes, and hold
+cells are 0.05 % of the standard-cell area. The outline is the frozen one.
 
 ## Status
 
-- Figures come from the whole sign-off run 2 (`runs/routed-design.rst`,
-  report excerpts in `runs/signoff-run-2.rst`, figures in `runs/signoff.csv`):
-  layout built by the scripts of commit b6e0530 (detailed route thread count
-  of f8713d8), judged at commit cc12529. A row that names another run comes
-  from that run.
-- RTL freeze: the RTL under `rtl/` is frozen at its content of commit a210f09;
-  the freeze is declared at commit b29ebe9. A later RTL change needs a
-  reason from a report, a review or a failing test, named in its commit.
-- Frozen outline: die 3,200.22 x 2,010.08 um, die area 6,432,698 um2
-  (6.43 mm2); core 3,179.98 x 1,988.32 um, core area 6,322,818 um2; starting
-  utilization 47.86 % (standard cells after scan, taps and macros over the
-  core area, after global placement; `make util`, commit eec05dc).
+- Layout: the closure layout, built by the scripts of commit 3c25584 from the
+  RTL of commit 1ba3980 (the lanes' active files as packed arrays), in one pass
+  from synthesis to GDS; then the ECO round of commit e30ac28
+  (`runs/closure-layout.rst`).
+- Sign-off runs on it: whole sign-off run 3 of the routed database before the
+  ECO (`6_final`), at commit 323129d (`runs/signoff-run-3.rst`); whole sign-off run 4 of the ECO database (`7_eco`), at commit e30ac28
+  (`runs/signoff-run-4.rst`). Both ran with `--record`; `runs/signoff.csv` holds run 4.
+- Figures below name their run. The README's figures come from those runs;
+  the commit that lands them is the one that carries this file.
+- RTL freeze: declared at commit b29ebe9. Changes after it, each with its
+  reason: packed active files (sign-off run 2's rtl item), LANES = 3 (review
+  case C2; the LANES = 4 netlist passes sign-off's rtl check against the new
+  RTL, 7 of 7 items, in sign-off run 3).
+- Frozen outline (a locked goal): die 3,200.22 x 2,010.08 um, die area
+  6,432,698 um2; core 3,179.98 x 1,988.32 um (6,913 sites x 731 rows), fixed
+  figures in `flow/floorplan.tcl`; starting utilization 47.82 % (`make util`
+  on the closure layout).
+- Size: 108,112 standard cells at `LANES` = 4 in the synthesised netlist, the
+  corrected planned size (specification, Size): the delay-oriented mapping
+  that closes clk_smp at ss takes about twice the cells of the area mapping.
 
 ## Targets and results
 
+Runs: **run 3** = whole sign-off run 3 of the closure layout before the ECO
+(`6_final`, commit 323129d); **run 4** = whole sign-off run 4 of the ECO
+database (`7_eco`, commit e30ac28); own reports on the parasitics of the run
+named.
+
 | target | limit | result | run |
 |---|---|---|---|
-| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | sign-off run 2, `goals` |
-| input to output latency, zero delay | at most 48 cycles | 46 cycles | sign-off run 2, `goals` |
-| epoch strobe to every new tap | at most 1,400 cycles | 399 to 655 cycles over the runs | sign-off run 2, `goals` |
-| bench runs bit-exact with the model | 12 of 12 | 12 of 12 | sign-off run 2, `bench` |
-| gate-level runs, synthesised and final netlist | all runs, 3 random starts and all ones | 24 of 24 items pass | sign-off run 2, `gatesim` |
-| coverage, lines and branches | 90 % | 99.41 % lines, 97.98 % branches | sign-off run 2, `coverage` |
-| mutants, all and control | 85 % of 30, 70 % of 20 | 28 of 30, 20 of 20 | sign-off run 2, `mutants` |
-| cells in the synthesised netlist | plan 38,000; ceiling 114,000 | 108,496 | sign-off run 2, `size` |
-| final netlist equal to the synthesised one | proved | 6 of 6 items pass | sign-off run 2, `equiv` |
-| final netlist against the RTL | proved | fails: 1,448 registers named apart (see Open) | sign-off run 2, `rtl` |
-| starting utilization | 45 to 48 % | 47.86 % | `make util`, eec05dc |
-| setup, every mode and corner | met | worst +0.201 ns (func, ss, `gen_sat[3]` to `input_stage/sample_index[4]`); tt +2.729, ff +3.270; shift +5.711 at ss | sign-off run 2, `slack` |
-| hold at ss, tt, ff, both modes | met | func: ss +0.462, tt +0.174, ff +0.077 ns; shift: ss +0.322, tt +0.120, ff +0.038 ns | sign-off run 2, `slack` |
-| hold cells | under 8 % of standard-cell area | 28 cells, 280 um2, 0.03 %; tt hold +0.174 ns func, +0.120 ns shift | `make hold-share`, run 2 parasitics |
-| clock insertion delay per domain | at most 3.5 ns | ss: clk_smp 3.597 ns, clk_ref 3.251, clk_host 3.560, scan_clk 3.634 (over); tt and ff within | `make clock-report`, run 2 parasitics |
-| clock skew per domain | at most 0.6 ns | ss 0.445 ns, tt 0.259, ff 0.192 (clk_smp, worst) | `make clock-report`, run 2 parasitics |
-| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.255 ns at ss | `make clock-report`, run 2 parasitics |
-| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass | sign-off run 2, `clocks` |
-| slew, capacitance, port buffers | Liberty and 0.75 ns; a buffer at each port | fail: 1,310 pins over the slew limit at ss, 4 SRAM outputs over capacitance, scan_clk without a port buffer | sign-off run 2, `electrical` |
-| global route | no overflow | no overflow on met1 to met4 (22.82 % of resources) | `runs/routed-design.rst` |
-| detailed route, DRC, LVS | clean | 0 router violations; DRC 0 markers (236 KLayout rules); LVS pass | sign-off run 2, `routing`, `drc`, `lvs` |
-| antenna | clean | fails: 1 net into an SRAM address pin | sign-off run 2, `antenna` |
-| signals on met1 to met4, met5 power | yes | met5 carries no signal wire | `runs/routed-design.rst` |
-| static IR drop | 3 % per rail | 0.031 % and 0.043 % (0.77 mV), static, ideal supplies at the met5 pins; power 201.2 mW | sign-off run 2, `ir` |
-| scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 3.10 %, 7 lockups; flush passes all 8 chains; fails on a broken chain | `make scan`, run 2 netlist |
+| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 4, `goals` |
+| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 4, `goals` |
+| epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 4, `goals` |
+| bench runs bit-exact with the model | all runs | 18 of 18 items | run 4, `bench` |
+| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 4, `gatesim` |
+| coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 4, `coverage` |
+| mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 4, `mutants` |
+| cells in the synthesised netlist | corrected plan 108,100; sign-off ceiling 114,000 | 108,112 (105,490 without buffers and ties) | run 4, `size` |
+| final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 4, `rtl` |
+| final netlist equal to the synthesised one | proved | 6 of 6 items | run 4, `equiv` |
+| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 4, `goals` |
+| starting utilization | 45 to 48 % | 47.82 % | `make util`, closure layout |
+| setup, every mode and corner | met | worst +0.312 ns (func, ss); tt +3.026, ff +3.452; shift +6.218 at ss | run 4, `slack` |
+| hold at ss, tt, ff, both modes | met | func: ss +0.377, tt +0.148, ff +0.054 ns; shift: ss +0.280, tt +0.111, ff +0.036 ns | run 4, `slack` |
+| hold cells | under 8 % of standard-cell area | 50 cells, 505.5 um2 of 1,023,285 um2, 0.05 %; tt hold +0.148 ns func, +0.111 ns shift | `make hold-share`, run 4 parasitics |
+| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: clock-pin slew 143.8 ps at tt (run 3 before the ECO: 155.8 ps on 4 pins) | run 4, `clocks` |
+| slew, capacitance, port buffers | Liberty and 0.75 ns; a buffer at each port | fail: 85 pins over the slew limit at ss (worst 5.985 ns), 26 at tt and ff, 3 over capacitance, behind two buffers of the ECO; port buffers pass. Before the ECO (run 3): 255 pins at up to 1.074 ns at ss only; capacitance and port buffers pass | run 4, `electrical` |
+| clock insertion delay per domain | at most 3.5 ns | ss: clk_smp 3.807 ns, clk_ref 3.874, clk_host 3.843, scan_clk 4.127 (over); tt and ff within | `make clock-report`, run 4 parasitics |
+| clock skew per domain | at most 0.6 ns | ss 0.500 ns (clk_smp), 0.571 (scan_clk); tt 0.350; ff 0.235 | `make clock-report`, run 4 parasitics |
+| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.408 ns at ss | `make clock-report`, run 4 parasitics |
+| global route | no overflow | no overflow; 23.44 % of met1 to met4 resources | closure layout, `runs/closure-layout.rst` |
+| detailed route, DRC, LVS | clean | 0 router violations, 4,433,803 um of wire, met5 none; DRC 0 markers (236 KLayout rules); LVS pass | run 4, `routing`, `drc`, `lvs` |
+| antenna | clean | pass: 0 nets (run 3 before the ECO: 0 nets) | run 4, `antenna` |
+| static IR drop | 3 % per rail | 0.031 % (vccd1) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 4, `ir` |
+| power | reported | 199.1 mW at tt, func, workload run (SRAMs 64.0 mW) | run 4, `power` |
+| scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 3.10 %, 7 lockups; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain | `make scan` on `7_eco` |
+
+![Global-route congestion](doc/img/congestion.png)
+
+Congestion above: usage over capacity per global-routing cell, all layers,
+from `make congestion-map` on the closure layout's global route; SRAMs dark
+blue. Per-layer totals agree with the router's within 1 point.
 
 ## Clock trees
 
 - Each domain has a tree of uniform depth built by `flow/cts.tcl`: register
   leaves of up to 20 registers, gate copies of up to 8, one buffer per SRAM
   clock pin, clkinv_16 branch levels, every level sized to one arrival.
-- clk_smp: 662 leaf buffers, 555 sdlclkp gate copies, 20 SRAM buffers; branch
-  levels of 124, 31, 8, 2 and 1 inverters; one trunk inverter beside the root
-  mux.
+- Closure layout, clk_smp: 668 leaf buffers, 548 sdlclkp gate copies, 20 SRAM
+  buffers; branch levels of 78, 13, 4 and 1 inverters (fanouts 16, 6, 4, 4);
+  two trunk inverters from the root mux. The ECO sized one gate copy up for
+  clock-pin slew.
 - clk_ref and clk_host have trees of their own, brought to the mean arrival of
-  clk_smp by two and one delay cells, since scan_clk runs all three in shift.
-- Figures per domain and corner with extracted wires: `runs/routed-design.rst`.
-  The tree builder's trees and the steps to this one: `runs/uniform-clock-tree.rst`.
+  clk_smp by two delay cells each, since scan_clk runs all three in shift.
+- Figures per domain and corner: `runs/clock-insertion.rst`; earlier trees:
+  `runs/routed-design.rst`, `runs/uniform-clock-tree.rst`.
 
 ## What the repository holds
 
@@ -82,14 +107,14 @@ are 0.03 % of the standard-cell area. The RTL is frozen.
 | `doc/integration.rst` | hand-off notes: clocks, capture protocol, reset, port budgets, power |
 | `doc/design_review.rst` | both reviews of the plan, with fix, test and state per finding |
 | `doc/verification.rst` | verification plan, vector format, figures |
-| `rtl/` | SystemVerilog, one module per file (`duffel_mpr` top, `LANES` = 4) |
+| `rtl/` | SystemVerilog, one module per file (`duffel_mpr` top, `LANES` = 4; 2 and 3 legal) |
 | `model/` | bit-exact reference model, vector generator, model self-check |
-| `tb/` | self-checking testbench and the SRAM simulation models |
+| `tb/` | self-checking testbench, reset bench, extra-case generator and the SRAM simulation models |
 | `tests/cases/` | bench vectors, generated by `model/gen_cases.py` |
-| `tests/lanes/`, `tests/xcheck/`, `tests/scan/` | LANES elaboration check, four-state netlist check, chain flush test |
+| `tests/lanes/`, `tests/xcheck/`, `tests/scan/`, `tests/handoff/` | LANES elaboration, benches and register comparison; four-state netlist check; chain flush test; broken views for the view check |
 | `constraints/` | SDC for the modes `func` and `shift`; flow-only lockup exceptions |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages, floorplan to GDS |
-| `scripts/` | utilization, floorplan, clock, hold-share, scan, congestion and sign-off excerpt reports |
+| `scripts/` | utilization, floorplan, clock, hold-share, hold reports, view check, scan, congestion and sign-off excerpt reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records, `signoff.csv` |
 
@@ -109,104 +134,104 @@ count is a setting, so every stage runs at `THREADS` = 8 (detailed route at 14).
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model self-check, vector reproduction, LANES elaboration, bench, coverage, mutants, synthesis, four-state check, placement, utilization, early sign-off, floorplan and chain check |
-| `make vectors` | regenerates `tests/cases/` from the model |
-| `make bench` | `signoff run signoff/duffel_mpr.toml --only lock,design,bench` |
+| `make ci` | the test command: model self-check, vector reproduction, LANES elaboration, bench, reset bench, extra runs, coverage, mutants, synthesis, four-state check, placement, utilization, early sign-off, floorplan and chain check |
+| `make signoff` | every stage to the ECO database `build/flow/7_eco.*`, the whole sign-off run, then clock report, hold share, utilization, scan, four-state check, hold reports, views and view check; fails when any fails |
+| `make vectors` | regenerates `tests/cases/` from the model and `tb/extra_cases.py` |
+| `make bench`, `make reset-bench extra-runs lanes-bench` | sign-off's bench groups; the reset bench, the extra runs, LANES = 3 and 2 against the model |
 | `make synth floorplan place` | the flow through placement, databases in `build/flow/` |
 | `make util early check-floorplan image` | utilization, early sign-off in both modes, floorplan and scan checks, placed picture |
 | `make cts groute droute finish` | clock trees, global route, detailed route, fill and GDS: `build/flow/6_final.*` |
-| `make scan routed-image` | chain report and flush test on the final netlist, each also on a broken copy; routed picture |
-| `signoff run signoff/duffel_mpr.toml` | the whole sign-off run (about 80 minutes, DRC 35 of them) |
-| `make clock-report REPORT_STAGE=6_final REPORT_SPEF_DIR=DIR` | insertion delay and skew per domain and corner on sign-off's SPEF in DIR; exits 1 over a target |
-| `make hold-share REPORT_STAGE=6_final REPORT_SPEF_DIR=DIR` | hold-cell share and tt hold per mode |
-| `make eco ECO_SPEF_DIR=DIR`, `make views` | ECO round on sign-off's parasitics, hand-off views per corner (see Open) |
+| `make eco` | sign-off's parasitics of `6_final` (`--only parasitics`, own folder), ECO repairs and global route, detailed route with up to three attempts, fill and GDS: `build/flow/7_eco.*` |
+| `make congestion-map routed-image` | congestion map of the global route, checked against the router's totals; routed picture |
+| `make scan` | chain report and flush test on the final netlist, each also on a broken copy |
+| `signoff run signoff/duffel_mpr.toml` | the whole sign-off run of `7_eco` (about 80 minutes); `-D final=6_final` judges the database before the ECO |
+| `make clock-report hold-share REPORT_STAGE=7_eco REPORT_SPEF_DIR=DIR` | insertion delay and skew per domain and corner, hold-cell share and tt hold, on sign-off's SPEF in DIR |
+| `make views check-views hold-reports HANDOFF_ODB=build/flow/7_eco.odb` | hand-off views per corner, their check against flat timing, hold reports per corner and mode |
 
-One command rebuilds every result from committed files:
-`make ci cts groute droute finish scan routed-image && signoff run signoff/duffel_mpr.toml`.
-CI runs `.ci/run`, which installs what it uses and calls `make ci`.
+`make signoff` rebuilds every result from committed files. CI runs `.ci/run`,
+which installs what it uses and calls `make ci`.
 
 ## Closed
 
-* Specification, interface, integration notes, verification plan and the
-  review table of both plan reviews (R1 to R11, C1 to C6), each finding with
-  its test or run.
-* Bit-exact reference model and vector generator; twelve bench runs in
+* Specification (with the corrected planned size), interface, integration
+  notes, verification plan and the review table of both plan reviews (R1 to
+  R11, C1 to C6), each finding with its test or run.
+* Bit-exact reference model and vector generator; the bench runs in
   `tests/cases/` (`make vectors`; `make vectors-check` proves the committed
-  files are what the generator writes).
+  files are what the generators write).
 * Full-size RTL at `LANES` = 4 with the 10 SRAM macros, root clock muxes,
   sdlclkp gates per lane and for the engine, reset synchronisers with scan
-  bypass, scan ports. `LANES` = 2 elaborates; 3 is refused.
-* Bench, coverage, mutants, gate-level runs on both netlists, size, equiv,
-  structure, crossings: pass in sign-off run 2.
-* RTL freeze and the frozen outline (Status).
-* Scan: 8 chains stitched by location, 3.10 % balance, 7 dlxtn lockups listed
-  under `[[allow]]`, no link across a macro row, no chain ends on a
-  synchroniser's first stage; the flush test passes on the final netlist and
-  fails on a broken chain (`make scan`).
-* Clock trees for clk_smp, clk_ref, clk_host and, through the root muxes,
-  scan_clk; SRAM clock pins at leaf depth on the register tree; skew within
-  0.6 ns per domain at every corner, crossing pairs within 0.26 ns; the
-  project's clock report per domain and corner.
-* Port budgets re-read from the mean arrival after the tree; timing repair
-  after the tree and after global route; hold repair at ss and ff with 0.15 ns
-  more margin on SRAM inputs; tt hold met by 0.120 ns in the worst mode.
-* Global route without overflow; detailed route with 0 violations; fill and
-  GDS; signals on met1 to met4.
-* Sign-off run 2, whole, both modes, three corners: slack, clocks, corners,
-  parasitics, sdc, constrained, exceptions, placement, macros, grid, routing,
-  power, ir, lvs, drc pass; figures recorded in `runs/signoff.csv`.
-* Hold cells 0.03 % of standard-cell area (`make hold-share`).
+  bypass, scan ports. `LANES` = 3 (lane t renders tap t of every satellite
+  over four shared history banks) and `LANES` = 2 pass their own bench runs
+  against the model (`make lanes-bench`); `LANES` = 3 synthesises to 91,037
+  cells (`runs/lane-range.rst`).
+* Resets: rst_n at its minimum length in mid-traffic, over every cycle of the
+  clk_host to clk_smp crossing and of the strobe capture, with port reads from
+  the first cycle after release (`make reset-bench`, 7 runs); from a random
+  start in sign-off's gate-level runs.
+* Mutant survivors 11 and 21 of the earlier draws explained as equivalent at
+  the ports; both simulator behaviours explained (`runs/verification-findings.rst`).
+* rtl check: the lanes' active files as packed arrays; the final netlist
+  matches the RTL (run 4).
+* Electrical classes fixed at their cause in the flow: buffers beside every
+  SRAM signal pin, a buffer tree by lane on the tap broadcast, the scan_clk
+  port buffer, repair_design with 20 % margin at three stages
+  (`runs/electrical-closure.rst`). Capacitance, port buffers and antenna pass
+  on the routed database before the ECO (run 3).
+* ECO round as make stages (`flow/eco.tcl`, `flow/eco_route.tcl`): repairs on
+  sign-off's parasitics, a clock-tree cell over the clock-pin slew bound sized
+  up, neighbours rerouted, and a route that clears the nets of a cell whose pin
+  lost its access (DRT-1231) and routes again. On the closure layout: 23 slew
+  nets and one gate copy repaired, 853 nets rerouted in one attempt, 0
+  violations, 0 antenna nets.
+* Hand-off views per corner (`make views`, one OpenROAD session per corner and
+  mode), hold reports per corner and mode (`make hold-reports`), `make
+  signoff` (every stage, the whole sign-off run and the own checks).
+* Congestion map counted as the router counts (`make congestion-map`).
+* Scan: 8 chains stitched by location, 3.10 % balance, 7 dlxtn lockups; chain
+  report and flush test pass on the ECO database and fail on a broken chain.
 
 ## Open
 
-* Sign-off items in `signoff/pending`:
-  * `electrical:port_buffers`: scan_clk reaches the three root muxes with no
-    buffer between; the placement stage's port buffering skips it.
-  * `electrical`: the `tap_data` broadcast from `engine/tap_unit` to the 64
-    shadow registers of the four lanes reaches 3.0 ns of slew at ss (1,310
-    pins over 0.75 ns, most of them its loads), and four SRAM `dout1` pins
-    drive up to 61.9 fF against 27.6 fF. The flow's repair on global-route
-    estimates leaves them; the ECO round repairs them on sign-off's
-    parasitics but does not finish yet (below).
-  * `antenna`: one net into `engine/state_memory` address pin `addr1[7]` on
-    met4 after three repair rounds; the ECO round repeats the repair.
-  * `rtl`: Yosys folds the rotating 16 x 40 `active_coef`, 16 x 24
-    `active_gain` and 16 x 6 `active_delay` files of each lane into 8-entry
-    registers of double width, so 1,448 register names of the final netlist
-    no longer name the same bits as in the RTL. The bench passes bit for bit
-    on the final netlist (`gatesim`), and `equiv` proves it equal to the
-    synthesised one. Needs an RTL form that keeps the names (a packed array),
-    a change after the freeze with this report as its reason, and a new
-    layout.
-* Insertion delay: 3.597 ns (clk_smp), 3.560 (clk_host), 3.634 (scan_clk)
-  at ss against 3.5 ns; eight stages from a root mux at the south-edge pins
-  1.4 mm from the tree's top. Within target at tt and ff.
-* ECO round: `flow/eco.tcl` ran on run 2's parasitics. Its repair found 102
-  slew and 7 capacitance violations, added 52 buffers and 2 hold buffers, and
-  its detailed route stopped with DRT-1231 (no access point on
-  `input_stage/previous[5]$_DFFE_PN0P_/RESET_B`, a net the round did not
-  change). Next change: destroy the wires of the nets at such pins too and
-  route again. No ECO database exists.
-* Hand-off views (`flow/views.tcl`, one session per corner) have not been
-  written on this design.
-* Size: the synthesised netlist has 108,496 cells against the plan's 38,000
-  instances, within the ceiling of 114,000. `LANES` = 2 would come nearer but
-  renders 32 taps against the goal of 64, so `LANES` stays 4.
-* `LANES` = 3: the hand-off sheet accepts 2 to 4 lanes; the design refuses 3
-  (review finding C2).
-* The congestion map that `flow/global_route.tcl` writes (usage over
-  capacity per global-routing cell, from the database's grid) reads over 90 %
-  in half the cells while the router's own totals are 8 to 33 % per layer; its
-  usage counts more than routed demand. The router's totals stand in; the
-  picture is not committed.
-* Mutant survivors without a test: a history macro's read select held active
-  (changes only idle reads, so power alone) and `engine.first_slot[0]`
-  inverted (equivalent: the value is read exactly four clocks after its load).
-* The mutants check's netlist from random start state fails in signoff's own
-  analysis runs (STATUS 0x48, 64 births pending); the check itself passes.
-  Not understood.
-* Our own Verilator build of a synthesised netlist with the kit's Verilog cell
-  models outputs zeros after the first activation, while signoff's gate-level
-  runs pass; not understood.
+* Sign-off items (`signoff/pending`, rows written after run 4, which ran with
+  an empty list and so reads FAIL, not OPEN):
+  * `electrical` slew and capacitance on the ECO database: 85 pins over
+    0.75 ns at ss (worst 5.985 ns at `sram_in_buffer_336/A`), 26 at tt and ff;
+    3 capacitance pins (`wire14847/X` 322.2 fF). The ECO's repair_design
+    inserted `wire14847` and `wire14848` while the nets it made had no
+    parasitics (EST-0027, wire-load estimate), and sized them for no wire.
+    Before the ECO (run 3): 255 pins at up to 1.074 ns at ss only, on nets into
+    the SRAM input buffers and nets that antenna diodes joined after the
+    global-route repair. Next change: repair_design after the global-route
+    antenna repair, and an ECO repair that estimates the nets it creates.
+* Clock insertion delay at ss over 3.5 ns: clk_smp 3.807 ns, clk_ref 3.874,
+  clk_host 3.843, scan_clk 4.127 (run 4 parasitics); within at tt and ff;
+  skew and crossing pairs within 0.6 ns. The tree change of the closure layout
+  (fanout 16 at level 2) cost 0.21 ns against run 2's 3.597 ns; stage-by-stage
+  cause and next change in `runs/clock-insertion.rst`.
+* View check (`make check-views` on the ECO database): LEF and inputs pass;
+  110 output comparisons miss the 20 ps bound (model up to 44 ps pessimistic
+  at ss for setup, up to 23 ps optimistic at tt for hold); `s_axis_tready`
+  0.28 ns optimistic for hold at tt, since the model keeps one arc per output.
+  Listed miss (`runs/handoff-views.rst`).
+* `make signoff` and release 1.0: written, not run from a clean checkout; no
+  release is made.
+* Hold: met everywhere; shift hold at ff is +0.036 ns, 89 endpoints under
+  0.1 ns at ff in shift, 48 in func (`make hold-reports`, run 4 parasitics).
+* `LANES` = 3 is not placed or timed; its 4:1 data select ahead of the lane
+  multipliers and 3:1 address select ahead of each bank are untimed, and its
+  256 shared capture flops run on ungated clk_smp.
+* Mutant survivors in run 4's draw: 11 (a history macro's csb1 held active,
+  power only), 20 (`engine.first_slot[0]` inverted, equivalent at the ports)
+  and 28 (`decide_birth || decide_live` stuck at 1 into
+  `engine.epoch_read_enable`; read as power only, not proven).
+* The rtl proof is not complete: 384 of 47,577 compare points rest on random
+  cycles (run 4, `rtl` note).
+* The reset bench runs on the RTL only: Icarus stops on the synthesised
+  netlist, and Verilator's kit flop primitive merges two-flop chains.
 * SRAM timing and power rest on the typical-only macro view, derated 10 %;
   those figures are estimates.
+* Integration notes: the insertion table is of the closure layout; the tables
+  marked *current layout* (mean arrivals, crossing slacks, pins, power) are of
+  the run-2 layout.
+
