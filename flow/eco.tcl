@@ -57,7 +57,11 @@ remove_fillers
 global_route -start_incremental
 
 # slew and capacitance
-repair_design
+# The margin is the global-route stage's: without it, 46 diode pins and 23
+# SRAM input-buffer pins were left between 0.75 and 0.88 ns at ss on sign-off's
+# extraction after the round (sign-off run 4).
+set repair_margin 20
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 # clock-pin slew
 # Sign-off holds register clock pins to 150 ps of slew at tt. The tree sized
@@ -126,101 +130,130 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
 }
 unset_clock_uncertainty -setup -hold $sram_clock_pins
 
-# legalise
-# Cells that kept their master are locked, so that only new and resized cells move.
-# Tie cells stay free: the padding that keeps them off their neighbours is
-# checked on every cell, and two tie cells from global-route repair broke it
-# (DPL-0011) while locked.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places_before $name]} continue
-    if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# reroute
-# Nets whose pins changed or whose cells moved lose their wires and are routed
-# again; the rest keep theirs.
-set pins_after [net_pins]
-set places_after [placements]
-set changed {}
-dict for {net pins} $pins_after {
-    if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} { dict set changed $net 1 }
-}
-dict for {inst place} $places_after {
-    if {[dict exists $places_before $inst] && [dict get $places_before $inst] eq $place} continue
-    foreach iterm [[$block findInst $inst] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+# legalise and open
+# After the edits of a round: new and resized cells are legalised, and every
+# net whose pins changed, whose cells moved, or that passes a moved cell loses
+# its wires for the incremental global route. Returns the names of those nets.
+proc settle {pins_before places_before} {
+    set block [ord::get_db_block]
+    # legalise
+    # Cells that kept their master are locked, so that only new and resized cells move.
+    # Tie cells stay free: the padding that keeps them off their neighbours is
+    # checked on every cell, and two tie cells from global-route repair broke it
+    # (DPL-0011) while locked.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places_before $name]} continue
+        if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-}
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 
-# Neighbours are rerouted too. A rerouted net needs an access point at every
-# pin, and wires of untouched nets beside a pin can cover them all: the router
-# then stops on that pin (DRT-1231, twice on input_stage/previous[5] RESET_B,
-# a pin of the repaired reset net whose cell did not move). Every net of a
-# cell within neighbour_reach of a new or moved cell, or of a cell on a
-# rerouted net, in its row or the rows above and below, loses its wires too.
-set neighbour_reach [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set row_height 2720
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
-}
-set moved {}
-dict for {inst place} $places_after {
-    if {[dict exists $places_before $inst] && [dict get $places_before $inst] eq $place} continue
-    dict set moved $inst 1
-}
-foreach net [dict keys $changed] {
-    foreach iterm [[$block findNet $net] getITerms] { dict set moved [[$iterm getInst] getName] 1 }
-}
-set moved [lmap inst [dict keys $moved] { $block findInst $inst }]
-set neighbours 0
-foreach inst $moved {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    set x0 [expr {[$box xMin] - $neighbour_reach}]
-    set x1 [expr {[$box xMax] + $neighbour_reach}]
-    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        if {![dict exists $rows $r]} continue
-        foreach item [dict get $rows $r] {
-            lassign $item left right other
-            if {$right < $x0 || $left > $x1} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                if {![dict exists $changed [$net getName]]} { dict set changed [$net getName] 1; incr neighbours }
+    # reroute
+    # Nets whose pins changed or whose cells moved lose their wires and are routed
+    # again; the rest keep theirs.
+    set pins_after [net_pins]
+    set places_after [placements]
+    set changed {}
+    dict for {net pins} $pins_after {
+        if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} { dict set changed $net 1 }
+    }
+    dict for {inst place} $places_after {
+        if {[dict exists $places_before $inst] && [dict get $places_before $inst] eq $place} continue
+        foreach iterm [[$block findInst $inst] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+        }
+    }
+
+    # Neighbours are rerouted too. A rerouted net needs an access point at every
+    # pin, and wires of untouched nets beside a pin can cover them all: the router
+    # then stops on that pin (DRT-1231, twice on input_stage/previous[5] RESET_B,
+    # a pin of the repaired reset net whose cell did not move). Every net of a
+    # cell within neighbour_reach of a new or moved cell, or of a cell on a
+    # rerouted net, in its row or the rows above and below, loses its wires too.
+    set neighbour_reach [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set row_height 2720
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+    }
+    set moved {}
+    dict for {inst place} $places_after {
+        if {[dict exists $places_before $inst] && [dict get $places_before $inst] eq $place} continue
+        dict set moved $inst 1
+    }
+    foreach net [dict keys $changed] {
+        foreach iterm [[$block findNet $net] getITerms] { dict set moved [[$iterm getInst] getName] 1 }
+    }
+    set moved [lmap inst [dict keys $moved] { $block findInst $inst }]
+    set neighbours 0
+    foreach inst $moved {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        set x0 [expr {[$box xMin] - $neighbour_reach}]
+        set x1 [expr {[$box xMax] + $neighbour_reach}]
+        foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {![dict exists $rows $r]} continue
+            foreach item [dict get $rows $r] {
+                lassign $item left right other
+                if {$right < $x0 || $left > $x1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    if {![dict exists $changed [$net getName]]} { dict set changed [$net getName] 1; incr neighbours }
+                }
             }
         }
     }
+    puts "eco: [llength $moved] new, moved or rerouted cells, $neighbours neighbour nets"
+    foreach net [dict keys $changed] {
+        set wire [[$block findNet $net] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $changed] nets rerouted"
+    return [dict keys $changed]
 }
-puts "eco: [llength $moved] new, moved or rerouted cells, $neighbours neighbour nets"
-foreach net [dict keys $changed] {
-    set wire [[$block findNet $net] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $changed] nets rerouted"
+
+set rerouted [settle $pins_before $places_before]
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
+# second electrical round
+# Nets that the first round created had no extracted parasitics (EST-0027), so
+# the repair sized their drivers for no wire: in sign-off run 4 the ECO buffer
+# wire14847 drove 322 fF and its loads saw up to 5.985 ns of slew at ss. The
+# global route now gives every net an estimate (within about 5 % of sign-off's
+# extraction on the nets compared in the electrical-closure record), and the
+# repair runs again on it with the same margin.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_round1_electrical.rpt
+set pins_before [net_pins]
+set places_before [placements]
+global_route -start_incremental
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+set rerouted [lsort -unique [concat $rerouted [settle $pins_before $places_before]]]
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_round2.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.rpt
+puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_after_electrical.rpt]]] pins over slew or capacitance limits on the global-route estimate after the round"
+
 # after
-# The numbers below rest on sign-off's parasitics with estimates for the
-# rerouted nets; the next sign-off run gives the true figures. Detailed
-# routing is the next stage (flow/eco_route.tcl), which starts from this
-# database and from the count of rerouted nets.
+# The numbers below rest on the global-route estimate of every net; the next
+# sign-off run gives the true figures. Detailed routing is the next stage
+# (flow/eco_route.tcl), which starts from this database and from the count of
+# rerouted nets.
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
 set count [open $flow_dir/7_eco_changed.txt w]
-puts $count [dict size $changed]
+puts $count [llength $rerouted]
 close $count
 write_db $flow_dir/7_eco_prepare.odb

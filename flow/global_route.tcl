@@ -72,6 +72,19 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# electrical repair after the antennas
+# Diodes are loads. On the closure layout, 310 diode pins on nets that the
+# antenna repair joined after the electrical repair read 0.835 ns of slew on
+# this estimate, and 46 of them stayed over 0.75 ns at ss in sign-off's
+# extraction. The repair runs again with the same margin, and the antenna
+# repair again on the nets that it split.
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_antennas.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/antennas_global_route.rpt
 
