@@ -230,13 +230,17 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # Nets that the first round created had no extracted parasitics (EST-0027), so
 # the repair sized their drivers for no wire: in sign-off run 4 the ECO buffer
 # wire14847 drove 322 fF and its loads saw up to 5.985 ns of slew at ss. The
-# global route now gives every net an estimate (within about 5 % of sign-off's
-# extraction on the nets compared in the electrical-closure record), and the
-# repair runs again on it with the same margin.
+# global route gives every net an estimate, which shows those nets (on the
+# closure layout: wire14855 and its loads at 4.68 ns). The repair runs again
+# with the same margin on the placement estimate: on the global-route estimate
+# of an incremental route it stopped with RSZ-0074 (a net whose route reached
+# one of its two pins).
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_round1_electrical.rpt
+puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_round1_electrical.rpt]]] pins over slew or capacitance limits on the global-route estimate after the first round"
 set pins_before [net_pins]
 set places_before [placements]
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set rerouted [lsort -unique [concat $rerouted [settle $pins_before $places_before]]]
