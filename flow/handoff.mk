@@ -53,9 +53,11 @@ endef
 
 # ---------------------------------------------------------------------------------------------
 # Views
-# Per corner, a func session extracts the SPEF and writes the Liberty and the func SDC, and a
-# shift session writes the shift SDC on that SPEF. The tt session also writes LEF and netlist.
-HANDOFF_CORNER_VIEWS = $(foreach c,$(1),$(HANDOFF_OUT)/duffel_mpr_$(c).lib $(HANDOFF_OUT)/duffel_mpr_$(c).spef \
+# Per corner, a func session extracts the SPEF and writes the two Libertys (longest paths for
+# max, shortest for min) and the func SDC, and a shift session writes the shift SDC on that
+# SPEF. The tt session also writes LEF and netlist.
+HANDOFF_CORNER_VIEWS = $(foreach c,$(1),$(HANDOFF_OUT)/duffel_mpr_$(c).lib $(HANDOFF_OUT)/duffel_mpr_$(c)_min.lib \
+                         $(HANDOFF_OUT)/duffel_mpr_$(c).spef \
                          $(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/duffel_mpr_$(m)_$(c).sdc))
 HANDOFF_VIEWS := $(HANDOFF_OUT)/duffel_mpr.gds $(HANDOFF_OUT)/duffel_mpr.lef $(HANDOFF_OUT)/duffel_mpr.v \
                  $(call HANDOFF_CORNER_VIEWS,$(HANDOFF_CORNERS))
@@ -74,7 +76,7 @@ $(call HANDOFF_CORNER_VIEWS,$(1)) $(if $(filter tt_%,$(1)),$(HANDOFF_OUT)/duffel
 	  VIEWS_OUT=$(HANDOFF_OUT) SPEF_DIR=$(HANDOFF_SPEF_DIR) VIEW_ONCE=$(if $(filter tt_%,$(1)),1,0))
 	$$(call handoff_run,flow/views.tcl,handoff_views_$(1)_shift,VIEW_CORNER=$(1) VIEW_MODE=shift VIEW_DB=$(HANDOFF_ODB) \
 	  VIEWS_OUT=$(HANDOFF_OUT))
-	grep -h "^views:" $(HANDOFF_LOGS)/handoff_views_$(1)_func.log | grep -v "derate share"
+	grep -h "^views:" $(HANDOFF_LOGS)/handoff_views_$(1)_func.log | grep -v "^views: derate share\|^views: shortest path"
 endef
 $(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(c))))
 
@@ -96,6 +98,7 @@ CHECK_VIEWS_DIR ?= $(HANDOFF_OUT)
 CHECK_OUT := $(CHECK_VIEWS_DIR)/check
 CHECK_ENV = CHECK_VIEWS=$(CHECK_VIEWS_DIR) CHECK_OUT=$(CHECK_OUT) CHECK_DB=$(HANDOFF_ODB)
 CHECK_VIEWS := $(CHECK_VIEWS_DIR)/duffel_mpr.lef $(foreach c,$(HANDOFF_CORNERS),$(CHECK_VIEWS_DIR)/duffel_mpr_$(c).lib \
+               $(CHECK_VIEWS_DIR)/duffel_mpr_$(c)_min.lib \
                $(CHECK_VIEWS_DIR)/duffel_mpr_func_$(c).sdc)
 CHECK_SPEF := $(foreach c,$(HANDOFF_CORNERS),$(CHECK_VIEWS_DIR)/duffel_mpr_$(c).spef)
 

@@ -1,4 +1,4 @@
-# Hand-off views of one corner and mode: SPEF, Liberty and ports-only SDC, and once the LEF abstract and netlist
+# Hand-off views of one corner and mode: SPEF, Libertys of the longest and the shortest paths, ports-only SDC, and once the LEF abstract and netlist
 # Each corner runs in a session of its own: with several corners loaded, the fast view would
 # get the slow corner's clock-to-output and hide hold misses at the chip top.
 set corner $::env(VIEW_CORNER)
@@ -57,6 +57,14 @@ set ::clock_tree_built 0
 source [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "constraints/duffel_mpr_views.sdc"}]
 set ideal_sdc $views/${name}_${mode}_$corner.ideal.sdc
 write_sdc -no_timestamp $ideal_sdc
+
+# output load
+# write_timing_model tabulates each clock-to-output arc over the load that it puts on the
+# port, on top of the load already set there, so the SDC's 10 fF would be in every arc and the
+# chip top would add its own load again (42 ps at ss on m_axis_tdata[14]). The ports-only SDC
+# above keeps the load. It comes off before anything is timed: once a net's delays are
+# calculated, a load taken off the port later stays in the model's arcs.
+set_load 0 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # clock arrival
@@ -88,6 +96,8 @@ puts $port_sdc "# $name ports-only constraints, mode $mode, corner $corner"
 puts $port_sdc "# Written by flow/views.tcl from the block's SDC on $::env(VIEW_DB). Each port delay is the"
 puts $port_sdc "# budget plus the block's register clock arrival at this corner (ns, early/late). The"
 puts $port_sdc "# input constraints of the func Liberty include the budget's sky130_fd_sc_hd__buf_4 at each input."
+puts $port_sdc "# The Liberty ${name}_$corner.lib holds the longest clock-to-output paths and is read with"
+puts $port_sdc "# read_liberty -max, ${name}_${corner}_min.lib the shortest and is read with -min."
 dict for {clock_name sides} $arrival {
     puts $port_sdc [format "#   %s %.4f/%.4f" $clock_name [dict get $sides min] [dict get $sides max]]
 }
@@ -132,6 +142,7 @@ set derated {}
 foreach port $input_ports {
     dict set derated [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
 }
+
 set nominal_model $views/${name}_$corner.nominal.lib
 write_timing_model -library_name ${name}_$corner -cell_name $name $nominal_model
 unset_timing_derate
@@ -153,29 +164,148 @@ foreach port $input_ports {
 set model_file [open $nominal_model]
 set model [split [read $model_file] \n]
 close $model_file
-set model_out [open $views/${name}_$corner.lib w]
+file delete $nominal_model
+
+# clock-to-output tables of the model
+# {pin {related_pin timing_type} {table {index values}}}, with the line number of each values.
+set arcs {}
 set pin ""
 set kind ""
-set patched 0
+set related ""
+set table ""
+set number 0
 foreach line $model {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set kind ""
+        set related ""
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {timing_type : ([a-z_]+);} $line -> kind]} {
-    } elseif {[regexp {^(setup|recovery|hold|removal)_} $kind -> check] && [dict exists $share $pin]
-              && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
-        # setup and recovery take the setup share, hold and removal the hold share
-        set add [lindex [dict get $share $pin] [expr {$check in {setup recovery} ? 0 : 1}]]
-        set line [format "%s%.5f%s" $head [expr {$value + $add}] $tail]
-        incr patched
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$kind in {rising_edge falling_edge} && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
+        dict set arcs $pin [list $related $kind] $table index [split [string map {" " ""} $index] ,]
+    } elseif {$kind in {rising_edge falling_edge} && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
+        dict set arcs $pin [list $related $kind] $table values [split $values ,]
+        dict set arcs $pin [list $related $kind] $table line $number
     }
-    puts $model_out $line
+    incr number
 }
-close $model_out
-file delete $nominal_model
-puts "views: Liberty ${name}_$corner.lib, $patched input constraints with their derate share"
+
+# shortest paths
+# write_timing_model writes one arc per output and clock, from the longest path, and an output
+# with two launch registers then has the hold of the slower one (s_axis_tready: 0.28 ns at tt).
+# The min Liberty has the shortest path's arcs instead: each table is the longest path's less
+# the difference between the longest and the shortest path at that load on this layout, so
+# that both follow write_timing_model's own load points. The chip top reads it with
+# read_liberty -min.
+set clock_of {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict lappend clock_of [get_full_name $source] [get_name $clock]
+    }
+}
+proc time_ns {seconds} { return [expr {$seconds * 1e9}] }
+set patches {}
+set delay_lines {}
+set points 0
+dict for {pin groups} $arcs {
+    dict for {key tables} $groups {
+        set points [expr {max($points, [llength [dict get $tables cell_rise index]])}]
+    }
+}
+for {set point 0} {$point < $points} {incr point} {
+    dict for {pin groups} $arcs {
+        set loads {}
+        dict for {key tables} $groups {
+            dict for {table fields} $tables {
+                lappend loads [lindex [dict get $fields index] $point]
+            }
+        }
+        if {[llength [lsort -unique -real $loads]] != 1} {
+            error "views: $pin has clock-to-output tables over different loads: [lsort -unique -real $loads]"
+        }
+        set_load -pin_load [lindex $loads 0] [get_ports $pin]
+    }
+    dict for {pin groups} $arcs {
+        dict for {key tables} $groups {
+            lassign $key related kind
+            set launch [expr {$kind eq "rising_edge" ? "-rise_from" : "-fall_from"}]
+            foreach edge {rise fall} {
+                set ends {}
+                foreach side {max min} {
+                    set found [find_timing_paths -path_delay $side $launch [get_clocks [dict get $clock_of $related]] \
+                                   -${edge}_to [get_ports $pin]]
+                    if {![llength $found]} {
+                        error "views: no $side path from $related ($kind) to $pin ($edge)"
+                    }
+                    set path_end [lindex $found 0]
+                    dict set ends $side [list [time_ns [$path_end data_arrival_time]] \
+                                             [time_ns [[$path_end vertex] slew $edge $side]]]
+                }
+                lassign [dict get $ends max] max_arrival max_slew
+                lassign [dict get $ends min] min_arrival min_slew
+                set delay_line [dict get $tables cell_$edge line]
+                set slew_line [dict get $tables ${edge}_transition line]
+                dict lappend patches $delay_line [expr {$max_arrival - $min_arrival}]
+                dict set delay_lines $delay_line 1
+                dict lappend patches $slew_line [expr {$max_slew - $min_slew}]
+            }
+        }
+    }
+}
+set_load -pin_load 0 [all_outputs]
+
+# Libertys
+# Both get the input constraints with their derate share; the min Liberty also gets the
+# shortest path's clock-to-output arcs. Setup and recovery take the setup share, hold and
+# removal the hold share.
+foreach {suffix shortest} {"" 0 _min 1} {
+    set model_out [open $views/${name}_$corner$suffix.lib w]
+    set pin ""
+    set kind ""
+    set patched 0
+    set number 0
+    set largest 0.0
+    foreach line $model {
+        if {[regexp {^library \(} $line]} {
+            set line "library (${name}_$corner$suffix) \{"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set kind ""
+        } elseif {[regexp {timing_type : ([a-z_]+);} $line -> kind]} {
+        } elseif {[regexp {^(setup|recovery|hold|removal)_} $kind -> check] && [dict exists $share $pin]
+                  && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+            set add [lindex [dict get $share $pin] [expr {$check in {setup recovery} ? 0 : 1}]]
+            set line [format "%s%.5f%s" $head [expr {$value + $add}] $tail]
+            incr patched
+        } elseif {$shortest && [dict exists $patches $number]} {
+            regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail
+            set shorter {}
+            foreach value [split $values ,] less [dict get $patches $number] {
+                lappend shorter [format %.5f [expr {$value - $less}]]
+                if {[dict exists $delay_lines $number]} {
+                    set largest [expr {max($largest, $less)}]
+                }
+            }
+            set line "$head[join $shorter ,]$tail"
+        }
+        puts $model_out $line
+        incr number
+    }
+    close $model_out
+    puts [format "views: Liberty %s, %d input constraints with their derate share%s" ${name}_$corner$suffix.lib $patched \
+              [expr {$shortest ? [format ", clock-to-output arcs of the shortest paths, at most %.4f ns below the longest" $largest] : ""}]]
+}
 foreach port_name [lsort -dictionary [dict keys $share]] {
     lassign [dict get $share $port_name] setup_share hold_share
     puts [format "views: derate share %-20s setup %.4f ns, hold %.4f ns" $port_name $setup_share $hold_share]
+}
+dict for {pin groups} $arcs {
+    dict for {key tables} $groups {
+        foreach edge {rise fall} {
+            set less [dict get $patches [dict get $tables cell_$edge line]]
+            puts [format "views: shortest path %-20s %s %s %s, %.4f to %.4f ns below the longest" $pin {*}$key $edge \
+                      [tcl::mathfunc::min {*}$less] [tcl::mathfunc::max {*}$less]]
+        }
+    }
 }
 
 # abstract and netlist, once

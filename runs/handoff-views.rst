@@ -11,10 +11,10 @@ routed ``build/flow/6_final.odb`` made at the layout of commit b6e0530. OpenROAD
 
 We write the views with the tools' own commands and check them against flat
 timing of the same database, because a timing model that disagrees with the
-layout hides hold misses at the chip top. The check found two limits of
-``write_timing_model``. It ignores ``set_timing_derate``, which
-``flow/views.tcl`` now corrects. It also writes one arc per output, from the
-longest path, which stays as a listed miss.
+layout hides hold misses at the chip top. The check found three limits of
+``write_timing_model``, which ``flow/views.tcl`` now corrects. It ignores
+``set_timing_derate``. It writes one arc per output, from the longest path. It
+adds the load already set on an output port to every clock-to-output arc.
 
 Views
 -----
@@ -33,7 +33,11 @@ Outputs in ``$(FLOW_DIR)/handoff`` (not committed):
   database line for line, apart from ``*DATE`` and ``*DIVIDER``.
   ``HANDOFF_SPEF_DIR`` copies a folder of ``CORNER.spef`` files instead.
 - ``duffel_mpr_CORNER.lib``: ``write_timing_model`` in one session per corner,
-  func mode, without driving cells on the clock ports.
+  func mode, without driving cells on the clock ports and without the outputs'
+  10 fF load. Its clock-to-output arcs are the longest paths. The chip top reads
+  it with ``read_liberty -max``.
+- ``duffel_mpr_CORNER_min.lib``: the same model with the shortest paths'
+  clock-to-output arcs. The chip top reads it with ``read_liberty -min``.
 - ``duffel_mpr_MODE_CORNER.sdc``: the ports-only SDC for func and shift. Each
   port delay is the budget plus the register clock arrival at that corner, as
   the block's SDC counts it: the early arrival of the register nearest the mean
@@ -69,20 +73,118 @@ ignore the slew that a long port net gives its first cell.
 View check
 ----------
 
-``make check-views`` (``scripts/check_views.tcl``)::
+``make check-views`` (``scripts/check_views.tcl``) compares each port's slack in
+a one-instance wrapper (the corner's two Libertys and the ports-only func SDC)
+with flat timing of the database: setup at ss, hold at tt and ff, 20 ps at most.
 
-   check-views: die 3200.22 x 2010.08 um, LEF 3200.22 x 2010.08 um
-   check-views: 158 LEF pins, 158 layout ports; shapes by layer and side: {met2 south} 40 {met3 east} 25 {met3 west} 21 {met2 north} 70 {met5 inside} 151
-   check-views: met1 obstruction covers 100.000 % of the die in 1 boxes
-   check-views: met4 obstruction covers 100.000 % of the die in 1 boxes
+Before the fix (views and check of commit e30ac28, ECO database, sign-off run
+4's SPEF; section Closure layout, ECO database)::
+
+   check-views: ss_100C_1v60 setup, 151 ports compared, worst model minus flat -0.0444 ns at m_axis_tdata[14] (at most 0.020)
+   check-views: Liberty at ss_100C_1v60: 68 failures
+   check-views: tt_025C_1v80 hold, 151 ports compared, worst model minus flat +0.2845 ns at s_axis_tready (at most 0.020)
+   check-views: Liberty at tt_025C_1v80: 41 failures
+   check-views: ff_n40C_1v95 hold, 151 ports compared, worst model minus flat +0.1746 ns at s_axis_tready (at most 0.020)
+   check-views: Liberty at ff_n40C_1v95: 1 failures
+
+Cause of the output misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Terms of ``m_axis_tdata[14]`` at ss, setup (ns), from OpenROAD runs on the same
+database, SPEF and SDC, scripts not committed, in
+``/var/cache/duffel-build/views_dev/explore``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - flat timing
+     - model in the wrapper
+   * - clock driver (buf_4 at the port, mux2 of clkrst/host_root)
+     - in the launch and in the reference, 0.0420 each
+     - in neither
+   * - clock network, clk-to-q, data path
+     - 5.7888 without the driver
+     - arc 5.5554 at 12.4 fF, x 1.05 = 5.8332
+   * - output load
+     - 10 fF
+     - 10 fF, and 10 fF again inside the arc (0.0424, x 1.05 = 0.0445)
+   * - reference register arrival (late), host/u_outbound_fifo/read_data[15]
+     - 3.7777
+     - 3.7357 (ports-only SDC)
+   * - output delay
+     - 8.0 from the reference pin
+     - 4.2643 = 8.0 - 3.7357
+   * - derate
+     - 1.05 on cells and nets
+     - 1.05 on the arc
+   * - clock uncertainty
+     - 0.5
+     - 0.5
+   * - CRPR
+     - 0
+     - 0
+   * - slack
+     - 5.4469
+     - 5.4025 (-0.0444)
+
+- The clock driver cancels. Flat timing delays the launch register and the
+  reference register by the same 42.0 ps at ss. The model's arcs
+  and the ports-only SDC's arrivals both leave it out.
+- The miss is the output load. ``write_timing_model`` tabulates each
+  clock-to-output arc over a load that it adds on top of the load already on
+  the port. The SDC's ``set_load 0.010`` was therefore inside every arc, and the
+  wrapper added it again. Written without it, m_axis_tdata[14]'s arcs are
+  42.4 ps shorter at ss, 25.9 ps at tt and 18.8 ps at ff.
+- The load must be off the ports before the views session times anything.
+  With ``set_load 0`` after the first timing, the tt Liberty came out
+  unchanged (a ``flow/views.tcl`` run at tt in
+  ``/var/cache/duffel-build/views_dev/try``).
+- The arcs are indexed by the output's total net capacitance only, not by the
+  clock's input slew. A buf_4 on the wrapper's clock ports would add its 42.0 ps
+  to the launch and not to the reference, which the ports-only SDC holds as a
+  number. The wrapper therefore has no driving cell on its clock ports.
+- s_axis_tready has two launch registers. ``write_timing_model`` wrote only
+  the longest path (host/u_smp_running_sync/q). The shortest path
+  (host/u_inbound_fifo/write_ready) is 0.552 ns shorter at ss, 0.276 ns at tt
+  and 0.168 ns at ff.
+
+Fix
+~~~
+
+- ``flow/views.tcl`` sets the outputs' load to 0 right after writing the
+  ports-only SDC, before the first timing. The ports-only SDC keeps
+  ``set_load 0.010``.
+- ``flow/views.tcl`` writes ``duffel_mpr_CORNER_min.lib``. Each of its
+  clock-to-output tables is the longest path's table less the difference
+  between the longest and the shortest path at that table's load. Its input
+  constraints equal the main Liberty's. Differences on this database: 0.0 to
+  3.4 ps on every output but s_axis_tready.
+- ``scripts/check_views.tcl`` reads the Liberty with ``-max`` and the min
+  Liberty with ``-min``, and checks the ports of both.
+- The Liberty keeps no clock driver delay. The 20 ps bound and the compared
+  ports are unchanged.
+
+After the fix
+~~~~~~~~~~~~~
+
+Run: ``make -f flow/handoff.mk -j2 FLOW_DIR=/var/cache/duffel-build/views_dev
+HANDOFF_ODB=/var/cache/duffel-build/final7/7_eco_judged.odb
+HANDOFF_SPEF_DIR=build/signoff_run4/parasitics views check-views``, scripts of
+this record on commit 67fe308. Views 5.8 min, check 4.0 min. A second
+``views`` run after edits to comments only wrote the same Libertys and SDCs, so
+``check-views`` kept this result::
+
    check-views: LEF: pass
-   check-views: rst_n not compared: flat 10.335207 ns, model 13.620529 ns
-   check-views: ss_100C_1v60 setup, 151 ports compared, worst model minus flat -0.0462 ns at m_axis_tdata[14] (at most 0.020)
-   check-views: tt_025C_1v80 hold, 151 ports compared, worst model minus flat +0.3131 ns at s_axis_tready (at most 0.020)
-   check-views: ff_n40C_1v95 hold, 151 ports compared, worst model minus flat +0.1874 ns at s_axis_tready (at most 0.020)
-   check-views: FAIL (107 failures, listed in build/h2/logs/check_views_*.log)
+   check-views: rst_n not compared: flat 10.447171 ns, model 14.124510 ns
+   check-views: ss_100C_1v60 setup, 151 ports compared, worst model minus flat +0.0042 ns at gen_q[3] (at most 0.020)
+   check-views: Liberty at ss_100C_1v60: pass
+   check-views: tt_025C_1v80 hold, 151 ports compared, worst model minus flat +0.0022 ns at gen_q[0] (at most 0.020)
+   check-views: Liberty at tt_025C_1v80: pass
+   check-views: ff_n40C_1v95 hold, 151 ports compared, worst model minus flat +0.0013 ns at gen_i[1] (at most 0.020)
+   check-views: Liberty at ff_n40C_1v95: pass
 
-Model minus flat port slack (ns), by port group:
+Model minus flat port slack (ns), by port group, same run:
 
 .. list-table::
    :header-rows: 1
@@ -92,41 +194,29 @@ Model minus flat port slack (ns), by port group:
      - tt hold
      - ff hold
    * - inputs (gen, ep, s_axis, m_axis_tready, scan_in)
-     - +0.004
-     - +0.002
-     - +0.001
+     - 0.000 to +0.004
+     - 0.000 to +0.002
+     - 0.000 to +0.001
    * - dac_i, dac_q, dac_valid
-     - -0.033 to -0.042
-     - +0.018 to +0.024
-     - +0.016 to +0.017
+     - 0.000 to +0.0004
+     - -0.0002 to -0.0001
+     - -0.0002 to 0.000
    * - m_axis_tdata, tvalid, tlast
-     - -0.027 to -0.046
-     - +0.017 to +0.025
-     - +0.013 to +0.020
+     - +0.0001 to +0.0004
+     - -0.0003 to -0.0001
+     - -0.0003 to -0.0001
    * - scan_out
-     - -0.031 to -0.041
-     - +0.018 to +0.023
-     - +0.016
+     - +0.0002 to +0.0005
+     - -0.0003 to -0.0001
+     - -0.0002 to -0.0001
    * - s_axis_tready
-     - -0.034
-     - +0.313
-     - +0.187
+     - +0.0003
+     - -0.0003
+     - -0.0001
 
-- LEF: pass. Size, every pin's shapes, layers and sides, and the met1 to met4
-  obstructions equal the database. Each corner's Liberty has the 158 ports.
-- Inputs: pass at every corner, within 4.3 ps.
-- s_axis_tready: miss. ``write_timing_model`` writes one arc per output and
-  clock, from the longest path. The port has two launch registers,
-  host/u_smp_running_sync/q (max path, 3.36 ns at tt) and
-  host/u_inbound_fifo/write_ready (min path, 2.74 ns). The model's hold at this
-  port is therefore 0.31 ns optimistic at tt and 0.19 ns at ff.
-- Other outputs: they differ by up to 46 ps at ss (setup, pessimistic) and
-  25 ps at tt (hold, optimistic), over the 20 ps limit, and by up to 20 ps at
-  ff, which passes. The model and the ports-only SDC are written without a
-  clock driver, while flat timing has a buf_4 on each clock port. At tt, flat
-  timing's reference register arrives 22 ps later (1.72/1.90 ns against
-  1.698/1.877 ns). The model's clock-to-output arc moves by only about 10 ps.
-  The rest of the cause was not isolated.
+- LEF: pass, equal to the views of the section Closure layout, ECO database.
+  Each of the six Libertys has the 158 ports.
+- The ports-only SDCs equal the earlier ones apart from their header.
 - rst_n: not compared. Its bound is ``set_max_delay 12.2
   -ignore_clock_latency`` with no hold check. A recovery constraint in the
   model holds the clock latency, so the top keeps the bound from the
@@ -135,17 +225,25 @@ Model minus flat port slack (ns), by port group:
 Check on broken views
 ---------------------
 
-``python3 tests/handoff/break_views.py build/h2/handoff build/h2/handoff_broken``
-takes ep_strobe out of the LEF and adds 0.1 ns to gen_valid's setup and hold
-constraints in each Liberty. Then ``make -f flow/handoff.mk FLOW_DIR=build/h2b
-HANDOFF_ODB=build/flow/6_final.odb HANDOFF_OUT=build/h2/handoff
-CHECK_VIEWS_DIR=build/h2/handoff_broken check-views`` failed as it should::
+``python3 tests/handoff/break_views.py /var/cache/duffel-build/views_dev/handoff
+/var/cache/duffel-build/views_dev/handoff_broken`` takes ep_strobe out of the
+LEF, adds 0.1 ns to gen_valid's setup and hold constraints and 0.03 ns to
+m_axis_tvalid's clock-to-output delays, in both Libertys of each corner. Then
+``make -f flow/handoff.mk FLOW_DIR=/var/cache/duffel-build/views_dev/broken
+HANDOFF_ODB=/var/cache/duffel-build/final7/7_eco_judged.odb
+HANDOFF_SPEF_DIR=build/signoff_run4/parasitics
+HANDOFF_OUT=/var/cache/duffel-build/views_dev/handoff
+CHECK_VIEWS_DIR=/var/cache/duffel-build/views_dev/handoff_broken check-views``
+failed as it should::
 
    check-views: FAIL port ep_strobe is not in the LEF
-   check-views: FAIL gen_valid setup slack at ss_100C_1v60: flat 0.7211 ns, model 0.6255 ns, -0.0957 ns
-   check-views: FAIL gen_valid hold slack at tt_025C_1v80: flat 0.4912 ns, model 0.3933 ns, -0.0978 ns
-   check-views: FAIL gen_valid hold slack at ff_n40C_1v95: flat 0.3140 ns, model 0.2154 ns, -0.0986 ns
-   check-views: FAIL (111 failures, listed in build/h2b/logs/check_views_*.log)
+   check-views: FAIL gen_valid setup slack at ss_100C_1v60: flat 0.7563 ns, model 0.6605 ns, -0.0958 ns
+   check-views: FAIL m_axis_tvalid setup slack at ss_100C_1v60: flat 5.4527 ns, model 5.4216 ns, -0.0311 ns
+   check-views: FAIL gen_valid hold slack at tt_025C_1v80: flat 0.4534 ns, model 0.3555 ns, -0.0978 ns
+   check-views: FAIL m_axis_tvalid hold slack at tt_025C_1v80: flat 0.8659 ns, model 0.8943 ns, +0.0283 ns
+   check-views: FAIL gen_valid hold slack at ff_n40C_1v95: flat 0.2819 ns, model 0.1833 ns, -0.0987 ns
+   check-views: FAIL m_axis_tvalid hold slack at ff_n40C_1v95: flat 0.5245 ns, model 0.5528 ns, +0.0283 ns
+   check-views: FAIL (7 failures, listed in /var/cache/duffel-build/views_dev/broken/logs/check_views_*.log)
 
 Hold reports
 ------------
@@ -244,18 +342,17 @@ uncertainty. Worst hold slack (ns) by group:
 Open
 ----
 
-- ``make check-views`` fails on the views: s_axis_tready by 0.31 ns and
-  the other outputs by up to 26 ps, for the causes above. Possible fixes are a
-  separate hold view with the outputs' shortest arcs, or a clock port slew in
-  the views session in place of the ideal clock. Neither was tried.
+- The chip top must read ``duffel_mpr_CORNER_min.lib`` with
+  ``read_liberty -min``. Read alone, the main Liberty gives s_axis_tready's
+  hold from the longest path, 0.276 ns optimistic at tt.
 - The Liberty is func only, so scan_clk has no arcs and the chip top cannot
   time shift through the block with it. The shift SDC gives the budgets only.
 - The model's scalar input constraints hold the budget's buf_4 and 10 fF, so a
   top driver other than buf_4 is not modelled.
 - The LEF obstructs met5 over the whole die apart from the supply pins, so the
   top cannot run its own met5 straps across the block.
-- Not run on ``7_eco.odb``. Rerun the targets with ``HANDOFF_ODB`` pointing at
-  it.
+- Hold reports not rerun with the scripts of the section View check. Those
+  scripts change no input of the hold reports.
 
 Closure layout, ECO database
 ----------------------------
@@ -273,4 +370,5 @@ commit e30ac28:
   timing, 151 ports a corner: 68 misses at ss (setup, model up to 44 ps
   pessimistic at ``m_axis_tdata[14]``), 41 at tt (hold, up to 23 ps optimistic
   on outputs; ``s_axis_tready`` 0.28 ns), 1 at ff (``s_axis_tready`` 0.17 ns).
-  Inputs within the 20 ps bound. ``make check-views`` fails: a listed miss.
+  Inputs within the 20 ps bound. ``make check-views`` failed. With the fix of
+  the section View check it passes on the same database and SPEF.

@@ -171,12 +171,12 @@ if {$stage eq "lef"} {
         }
     }
 
-    # Liberty ports, supplies included
+    # Liberty ports, supplies included, in the longest-path and the shortest-path Liberty
     set signal_ports [dict keys $layout_pins]
-    foreach corner $corners {
-        read_liberty $views/${name}_$corner.lib
+    foreach library [concat {*}[lmap corner $corners {list ${name}_$corner ${name}_${corner}_min}]] {
+        read_liberty $views/$library.lib
         set liberty_ports {}
-        foreach port [get_lib_pins ${name}_$corner/$name/*] {
+        foreach port [get_lib_pins $library/$name/*] {
             if {![$port is_bus]} {
                 lappend liberty_ports [get_name $port]
             }
@@ -189,9 +189,9 @@ if {$stage eq "lef"} {
         foreach pin $liberty_ports {
             if {$pin ni $signal_ports} { lappend extra $pin }
         }
-        puts "check-views: ${name}_$corner.lib has [llength $liberty_ports] ports"
+        puts "check-views: $library.lib has [llength $liberty_ports] ports"
         if {[llength $missing] || [llength $extra]} {
-            fail "${name}_$corner.lib lacks {$missing} and adds {$extra} against the layout's ports"
+            fail "$library.lib lacks {$missing} and adds {$extra} against the layout's ports"
         }
     }
     finish "LEF"
@@ -265,11 +265,16 @@ if {$stage eq "flat"} {
 }
 
 # model in a one-instance wrapper
-# The chip top's view: the corner's Liberty as one cell and the ports-only SDC of func at that
-# corner. The wrapper is linked by OpenSTA alone, since OpenROAD links only on a technology.
+# The chip top's view: the corner's Liberty as one cell, its longest-path arcs for max and its
+# shortest-path arcs for min, and the ports-only SDC of func at that corner. The clock ports
+# have no driving cell, as in the views: flat timing's buf_4 on a clock port delays the launch
+# register and the register that the port budgets count from alike, so it cancels there, and
+# the model's arcs and the ports-only SDC's arrivals both leave it out. The wrapper is linked
+# by OpenSTA alone, since OpenROAD links only on a technology.
 if {$stage eq "model"} {
     read_liberty $kit_lib_dir/sky130_fd_sc_hd__$corner.lib
-    read_liberty $views/${name}_$corner.lib
+    read_liberty -max $views/${name}_$corner.lib
+    read_liberty -min $views/${name}_${corner}_min.lib
     set declarations {}
     set connections {}
     set names {}
