@@ -246,6 +246,52 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set rerouted [lsort -unique [concat $rerouted [settle $pins_before $places_before]]]
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_round2.rpt
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_round2_electrical.rpt
+puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_round2_electrical.rpt]]] pins over slew or capacitance limits on the global-route estimate after the second round"
+
+# third electrical round: stronger drivers
+# The placement estimate reads some nets short: after the second round, ten
+# pins of diode and SRAM input-buffer nets stood at up to 0.81 ns on the
+# global-route estimate (closure layout). The driver of each net that still
+# has a pin over a limit there takes the next stronger cell of its family.
+proc stronger_cell {master} {
+    if {![regexp {^(.*_)(\d+)$} $master - family size]} { return "" }
+    set best ""
+    foreach lib_cell [get_lib_cells */${family}*] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${family}(\\d+)\$" $name - other]} continue
+        if {$other <= $size || [get_property $lib_cell dont_use]} continue
+        if {$best eq "" || $other < $best_size} { set best $name; set best_size $other }
+    }
+    return $best
+}
+set drivers {}
+foreach line [split [exec cat $reports/eco_round2_electrical.rpt] \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    dict set drivers [[[$net getFirstOutput] getInst] getName] 1
+}
+set pins_before [net_pins]
+set places_before [placements]
+global_route -start_incremental
+set swapped 0
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set next [stronger_cell $master]
+    if {$next eq ""} { puts "eco: driver $name is a $master, the strongest of its family"; continue }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    puts "eco: driver $name from $master to $next"
+    incr swapped
+}
+if {$swapped} {
+    set rerouted [lsort -unique [concat $rerouted [settle $pins_before $places_before]]]
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_round3.rpt
+estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.rpt
 puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_after_electrical.rpt]]] pins over slew or capacitance limits on the global-route estimate after the round"
 
