@@ -170,3 +170,133 @@ Not run: the reset bench on a netlist. Icarus stops with a segmentation fault
 in vvp on the synthesised netlist with this bench, and Verilator with the
 kit's models is not valid (above). The bench run ``reset`` covers the netlists
 in sign-off's gate-level runs.
+
+Mutant 28: the EPOCH read enable in update step 3
+-------------------------------------------------
+
+Run: ``signoff run signoff/duffel_mpr.toml --only mutants`` (sign-off run 4)
+left three survivors of the 30 mutants drawn over all modules (27 caught).
+All 20 mutants in control logic were caught. Two survivors are mutants 11 and
+21 of run 2 above (21 is now number 20). The third is new::
+
+   28: rtl/mpr_engine.sv:916: 'decide_birth || decide_live' stuck at 1 in
+   'decide_birth || decide_live || decide_entry', in the logic of
+   engine.epoch_read_enable
+
+The mutant reads EPOCH after every update step 3. The engine reads it there
+only for a birth, a live slot or a dying entry. The extra reads come for a
+free slot with no waiting birth and for a dying slot. Sign-off's own proof
+of this mutant ended without a result.
+
+Why no port changes
+~~~~~~~~~~~~~~~~~~~
+
+Every use of the read data in the RTL of commit b40f85e, traced by reading the RTL:
+
+- ``epoch_read_enable`` drives only ``rd_en`` of epoch_memory, and
+  ``epoch_read_port`` goes only to the capture register ``epoch_read_data``
+  (line 261).
+- The read address is set at update step 3, the macro reads in step 5, and
+  ``epoch_read_data`` holds the word in update step 6 of the same slot.
+- Four places read ``epoch_read_data``. The binding banks load at
+  ``bind_step[3]`` (lines 295 to 302). ``record_id_hold`` and
+  ``record_length_hold`` load at ``update_step[9]`` (690, 691).
+  ``tree_rate`` feeds the rate tree (744). ``low_start`` loads in every
+  cycle (788).
+- In step 6 of a slot that is free or dying, ``operand_factor`` is
+  ``first_factor``, which is 0 because ``decide_load`` and ``decide_live`` are
+  0. Every tree row is then 0, whatever ``tree_rate`` is (line 751).
+  ``low_load`` and ``low_entry`` follow ``first_load`` and ``first_entry``,
+  both 0, so ``low_base`` does not take ``low_start`` (808 to 810).
+- Update slots are issued four cycles apart, so step 6 of a slot is step 2 of
+  the next one and never step 9 of another. Binding and update passes never
+  overlap.
+- mpr_host writes only the inactive buffer and stalls its tap-set writes
+  from an activation until the first update pass after the binding ends.
+  ``record_buffer`` equals ``active_buffer`` outside that window, so an extra
+  read never meets a write of its buffer half. The bench's SRAM model would
+  report a read and a write of one word in one cycle.
+
+The extra reads cost power only.
+
+Simulation
+~~~~~~~~~~
+
+Run: the bench (Verilator 5.046) on the RTL and on a copy with line 916
+changed to ``epoch_read_enable <= 1'b1 || decide_entry;``, each with a probe
+bound into mpr_engine. Both were built in /var/cache/duffel-build/mut28/sim.
+The probe counted the mutant's extra reads and the host writes to the buffer
+half of an extra read at the same clock edge. It ran the twelve runs of
+design.json and ``slot_order``. All 13 runs pass on both, with no SRAM model
+error.
+
+=====================  ===========  ====================  ====================
+run                    extra reads  EPOCH read cycles,    host writes to the
+                                    RTL / mutant          half of an extra read
+=====================  ===========  ====================  ====================
+epochs                 347          6,104 / 6,451         0
+missing                119          35,605 / 35,724       0
+host_fast              303          4,900 / 5,203         0
+host_slow              203          5,309 / 5,512         0
+lanes                  88           4,672 / 4,760         0
+slot_order             426          792 / 1,218           0
+other seven runs       0            same on both          0
+=====================  ===========  ====================  ====================
+
+The mutant made 1,486 extra reads and passed every check. No bench case can
+catch it, so none was added.
+
+Proof
+~~~~~
+
+``tests/mutants/prove_engine_mutant.sh MUTATION`` builds a miter of two
+copies of mpr_engine as Yosys reads it (``tests/mutants/engine_miter.sv``)
+and applies the mutation to one copy. The model is as follows.
+
+- Both copies get the same inputs and start from zeros, in reset in the
+  first cycle. The frame counter locks once, at any cycle. ``activate``,
+  ``active_buffer`` and the EPOCH write port are free in every cycle.
+- The engine_clk registers load only while the clock gate is open. The gate
+  opens on ``engine_clock_en`` or on the scan enable, which is a free input.
+- The SRAM macros are cut out at the wrapper ports. A read returns a free
+  value. That value is the same for both copies when they read one address
+  in one cycle, or when neither reads and the macros hold the same data.
+  Otherwise each copy gets its own value, from a lone read until both read
+  one address again. This covers read data that turn unknown after an idle
+  edge (the kit's model) and read data that hold.
+- The assertion compares every engine output in every cycle, and the STATE
+  write port whenever it writes. With equal STATE writes, the shared read
+  values stand for the memory contents.
+- ABC merges the register pairs that signal correspondence proves equal,
+  then PDR proves or refutes the assertion.
+
+The bad input is ``read_off``, where the whole update-step-3 read enable is
+stuck at 0. The check finds its counterexample 172 cycles after reset, after
+399 s of signal correspondence and 382 s of PDR::
+
+   Output 0 of miter ".../read_off/miter" was asserted in frame 172.
+   PROOF FAIL read_off: counterexample
+
+On mutant 28 the check gives no result. Signal correspondence leaves 2,642
+of the 3,467 registers, and PDR then runs out of its 1,200 s at frame 19::
+
+   MUTANT_OUT=/var/cache/duffel-build/mut28/proof MUTANT_PDR_SECONDS=1200 \
+       tests/mutants/prove_engine_mutant.sh 28
+   PROOF FAIL 28: undecided
+
+Under the project's rules an undecided proof counts as a failure, so the
+check fails on mutant 28. The trace and the simulation above show why the
+ports do not change, but nothing proves it.
+
+Status
+~~~~~~
+
+- Mutant 28 stays a survivor with no test. The mutants bar holds at 27 of
+  30.
+- Open: a decided proof. The register pairs left after signal
+  correspondence depend on sequencer facts that equalities cannot express:
+  update slots are four cycles apart, and no binding step falls in an update
+  pass. A next attempt can prove those facts on one copy first and give them
+  to the miter as assumptions.
+- Not run: sign-off's mutants check again, since neither the bench nor the
+  RTL changed.
