@@ -252,8 +252,11 @@ puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_round2_
 # third electrical round: stronger drivers
 # The placement estimate reads some nets short: after the second round, ten
 # pins of diode and SRAM input-buffer nets stood at up to 0.81 ns on the
-# global-route estimate (closure layout). The driver of each net that still
-# has a pin over a limit there takes the next stronger cell of its family.
+# global-route estimate, and at 1.065 ns in sign-off's extraction of the routed
+# result (sign-off run 5A, closure layout): the global-route estimate of that
+# net was 24 % short as well. So the driver of each net with a pin over the
+# slew bound less the repair margin on the global-route estimate takes the next
+# stronger cell of its family, up to driver_rounds times, re-estimated each time.
 proc stronger_cell {master} {
     if {![regexp {^(.*_)(\d+)$} $master - family size]} { return "" }
     set best ""
@@ -265,28 +268,42 @@ proc stronger_cell {master} {
     }
     return $best
 }
-set drivers {}
-foreach line [split [exec cat $reports/eco_round2_electrical.rpt] \n] {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-    dict set drivers [[[$net getFirstOutput] getInst] getName] 1
-}
+set slew_bound 0.75
+set driver_rounds 3
 set pins_before [net_pins]
 set places_before [placements]
 global_route -start_incremental
 set swapped 0
-foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    set next [stronger_cell $master]
-    if {$next eq ""} { puts "eco: driver $name is a $master, the strongest of its family"; continue }
-    $inst swapMaster [[ord::get_db] findMaster $next]
-    puts "eco: driver $name from $master to $next"
-    incr swapped
+set_max_transition [expr {$slew_bound * (1 - $repair_margin / 100.0)}] [current_design]
+for {set round 1} {$round <= $driver_rounds} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco_round3_$round.rpt
+    set drivers {}
+    foreach line [split [exec cat $reports/eco_round3_$round.rpt] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        set driver [[$net getFirstOutput] getInst]
+        if {[[$driver getMaster] isBlock]} continue
+        dict set drivers [$driver getName] 1
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set next [stronger_cell $master]
+        if {$next eq ""} { puts "eco: driver $name is a $master, the strongest of its family"; continue }
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        puts "eco: driver $name from $master to $next"
+        incr changed
+    }
+    puts [format "eco: driver round %d, %d drivers of nets over %.3f ns, %d stronger" $round [dict size $drivers] [expr {$slew_bound * (1 - $repair_margin / 100.0)}] $changed]
+    incr swapped $changed
+    if {!$changed} break
+    estimate_parasitics -global_routing
 }
+set_max_transition $slew_bound [current_design]
 if {$swapped} {
     set rerouted [lsort -unique [concat $rerouted [settle $pins_before $places_before]]]
 }
