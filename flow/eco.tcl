@@ -255,8 +255,11 @@ puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_round2_
 # global-route estimate, and at 1.065 ns in sign-off's extraction of the routed
 # result (sign-off run 5A, closure layout): the global-route estimate of that
 # net was 24 % short as well. So the driver of each net with a pin over the
-# slew bound less the repair margin on the global-route estimate takes the next
+# slew bound less the estimate margin on the global-route estimate takes the next
 # stronger cell of its family, up to driver_rounds times, re-estimated each time.
+# The estimate margin covers that gap: 0.75 ns / (1.065 / 0.81) = 0.57 ns, so the
+# bound is 0.75 x (1 - 30 %) = 0.525 ns; the repair margin of 20 % (0.6 ns) let a
+# net at 0.6 ns on the estimate reach 0.79 ns in extraction.
 proc stronger_cell {master} {
     if {![regexp {^(.*_)(\d+)$} $master - family size]} { return "" }
     set best ""
@@ -270,11 +273,12 @@ proc stronger_cell {master} {
 }
 set slew_bound 0.75
 set driver_rounds 3
+set estimate_margin 30
 set pins_before [net_pins]
 set places_before [placements]
 global_route -start_incremental
 set swapped 0
-set_max_transition [expr {$slew_bound * (1 - $repair_margin / 100.0)}] [current_design]
+set_max_transition [expr {$slew_bound * (1 - $estimate_margin / 100.0)}] [current_design]
 for {set round 1} {$round <= $driver_rounds} {incr round} {
     report_check_types -max_slew -max_capacitance -violators > $reports/eco_round3_$round.rpt
     set drivers {}
@@ -298,7 +302,7 @@ for {set round 1} {$round <= $driver_rounds} {incr round} {
         puts "eco: driver $name from $master to $next"
         incr changed
     }
-    puts [format "eco: driver round %d, %d drivers of nets over %.3f ns, %d stronger" $round [dict size $drivers] [expr {$slew_bound * (1 - $repair_margin / 100.0)}] $changed]
+    puts [format "eco: driver round %d, %d drivers of nets over %.3f ns, %d stronger" $round [dict size $drivers] [expr {$slew_bound * (1 - $estimate_margin / 100.0)}] $changed]
     incr swapped $changed
     if {!$changed} break
     estimate_parasitics -global_routing
