@@ -7,28 +7,42 @@
 # as sign-off extracted them, for the own reports.
 SIGNOFF_STAGE := 7_eco
 SIGNOFF_RUN_DIR := build/signoff/duffel_mpr
-SIGNOFF_JOBS := 12
+# Sign-off takes 11 cores; the own checks beside it take the rest (two-thread sessions).
+SIGNOFF_JOBS := 11
+# Extra flags of the whole run: a release run is make signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 
-# Own checks after sign-off, each a make goal with its settings; each runs even when an
-# earlier one failed, so that one run shows every miss.
-OWN_CHECKS := \
-  "clock-report REPORT_STAGE=$(SIGNOFF_STAGE) REPORT_SPEF_DIR=$(SIGNOFF_RUN_DIR)/parasitics" \
-  "hold-share REPORT_STAGE=$(SIGNOFF_STAGE) REPORT_SPEF_DIR=$(SIGNOFF_RUN_DIR)/parasitics" \
+# Own checks, each a make goal with its settings; each runs even when an earlier one failed,
+# so that one run shows every miss. Those beside sign-off read the database and netlist
+# only (the views and hold reports extract their own SPEF); those after it read sign-off's SPEF.
+OWN_CHECKS_BESIDE := \
   "util" \
   "scan SCAN_FINAL_DB=$(FLOW_DIR)/$(SIGNOFF_STAGE).odb SCAN_NETLIST=$(FLOW_DIR)/$(SIGNOFF_STAGE).v" \
   "xcheck" \
   "hold-reports HANDOFF_ODB=$(FLOW_DIR)/$(SIGNOFF_STAGE).odb" \
   "views check-views HANDOFF_ODB=$(FLOW_DIR)/$(SIGNOFF_STAGE).odb"
+OWN_CHECKS_AFTER := \
+  "clock-report REPORT_STAGE=$(SIGNOFF_STAGE) REPORT_SPEF_DIR=$(SIGNOFF_RUN_DIR)/parasitics" \
+  "hold-share REPORT_STAGE=$(SIGNOFF_STAGE) REPORT_SPEF_DIR=$(SIGNOFF_RUN_DIR)/parasitics"
+
+# One own check: pass or FAIL on a line, its log in $(LOGS)/own_NAME.log
+define own_checks
+	for check in $(1); do \
+	  name=$${check%% *}; \
+	  if $(MAKE) --no-print-directory $$check > $(LOGS)/own_$$name.log 2>&1; then echo "$$name: pass"; \
+	  else echo "$$name: FAIL (see $(LOGS)/own_$$name.log)"; echo $$name >> $(LOGS)/own_failed.txt; fi; \
+	done
+endef
 
 signoff: $(FLOW_DIR)/$(SIGNOFF_STAGE).odb
 	@mkdir -p $(LOGS)
-	@failed=""; \
-	$(SIGNOFF) run signoff/duffel_mpr.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_whole.log 2>&1 || failed="$$failed sign-off"; \
+	@: > $(LOGS)/own_failed.txt; rm -f $(LOGS)/signoff_whole.rc; \
+	{ $(SIGNOFF) run signoff/duffel_mpr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_whole.log 2>&1; \
+	  echo $$? > $(LOGS)/signoff_whole.rc; } & \
+	$(call own_checks,$(OWN_CHECKS_BESIDE)); \
+	wait; \
 	tail -1 $(LOGS)/signoff_whole.log; \
-	for check in $(OWN_CHECKS); do \
-	  name=$${check%% *}; \
-	  if $(MAKE) --no-print-directory $$check > $(LOGS)/own_$$name.log 2>&1; then echo "$$name: pass"; \
-	  else echo "$$name: FAIL (see $(LOGS)/own_$$name.log)"; failed="$$failed $$name"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	[ "$$(cat $(LOGS)/signoff_whole.rc 2>/dev/null)" = 0 ] || echo sign-off >> $(LOGS)/own_failed.txt; \
+	$(call own_checks,$(OWN_CHECKS_AFTER)); \
+	if [ -s $(LOGS)/own_failed.txt ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(LOGS)/own_failed.txt)"; exit 1; fi; \
 	echo "make signoff: every check passed"
