@@ -94,3 +94,75 @@ Sign-off run 3 on the routed database before the ECO (``6_final``, commit
   sized from its wire.
 - The ECO round on run 3's parasitics repaired the 23 nets (8 buffers, 6 cells
   resized); run 4 judges the result (``runs/signoff-run-4.rst``).
+
+Second pass: after run 4
+------------------------
+
+Run 4 (ECO database, commit e30ac28) failed electrical on 85 slew pins at ss
+(worst 5.985 ns) and 3 capacitance pins, all behind ``wire14847`` and
+``wire14848``: buffers that the ECO's repair_design inserted while the nets it
+made had no parasitics (EST-0027) and so sized for no wire.
+
+Changes, each judged before a detailed route:
+
+- ``flow/global_route.tcl`` (commit 67fe308): repair_design (20 % slew and
+  capacitance margin) and an incremental global route after the first antenna
+  repair, then repair_antennas again (two iterations). On the global-route
+  estimate of the closure layout's tree database, pins over a limit after the
+  stage fell from 329 to 1 (an SRAM ``din0[19]`` at 0.975 ns).
+- ``flow/eco.tcl``, first round on sign-off's extraction of ``6_final``:
+  repair_design with the 20 % margin (commit 6bc96e2).
+- Second round on the nets that the first created: they are judged on the
+  global-route estimate and repaired on the placement estimate, since the
+  repair on the estimate of an incremental global route stopped with RSZ-0074
+  (commit 6bc96e2).
+- Third round: the driver of each net with a pin over the slew bound less a
+  margin on the global-route estimate takes the next stronger cell of its
+  family, up to three times (commits c55c02b, 89e465f); the bound is 0.525 ns
+  (30 % margin) since commit 2d3a12e.
+
+Trials (databases of the previous machine; not rebuilt here)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial A: the closure layout's ``6_final`` with the ECO of commit 6bc96e2
+(rounds 1 and 2), routed (one attempt, 0 violations, antenna 18, 2, 0 nets),
+then a sign-off run of that ``7_eco`` stopped after about 30 minutes (run 5A).
+
+- ECO, first round: 253 slew pins on sign-off's SPEF; 190 cells resized, 55
+  buffers; 15,365 nets rerouted.
+- Global-route estimate after the first round: 198 pins over. Second round:
+  52 found, 48 resized, 33 buffers; 10 pins at up to 0.81 ns after it.
+- Run 5A, checks that ended: parasitics pass; slack 45 of 45 items pass;
+  corners pass; macros pass.
+- Run 5A, electrical at ss: 11 slew pins, at up to 1.065 ns (the loads of
+  ``wire14867``: ``ANTENNA_526`` to ``ANTENNA_531``, ``sram_in_buffer_337``,
+  ``sram_in_buffer_173``, ``place12327``); the global-route estimate of that
+  net read 0.81 ns. Ratio of extraction to estimate: 1.31.
+- The ECO's own hold figure after the round, on the global-route estimate,
+  read -0.78 ns; an extraction of the same database read +0.05 ns. That figure
+  is an estimate artifact and is not a hold result.
+
+Trial C: the closure layout's tree database through the global-route stage of
+commit 67fe308, detailed route (0 violations; antenna 35, 2, 0 nets), fill,
+sign-off's parasitics, then the ECO of commit 89e465f (rounds 1 to 3, 20 %
+margin in the third):
+
+- Global route: no overflow, 23.44 % of met1 to met4; 1 pin over a limit on
+  the estimate.
+- ECO first round: 190 slew pins on sign-off's SPEF; 129 resized, 47 buffers;
+  12,372 nets rerouted. 178 pins over on the global-route estimate after it.
+- Second round: 43 found, 42 resized, 28 buffers; 9 pins after.
+- Third round: ``wire14878`` buf_6 to buf_8 to buf_12, ``_28237_`` o21ai_0 to
+  o21ai_1; 0 pins over 0.6 ns on the estimate after it.
+- Its detailed route died with the machine; no sign-off figure exists.
+
+Reading:
+
+- A 20 % margin on the global-route estimate does not cover a 1.31 ratio: a
+  net at 0.6 ns on the estimate reaches 0.79 ns in extraction. The third
+  round's bound is 0.75 / 1.31 = 0.57 ns at most; 0.525 ns (30 %) is used.
+- Clock-pin slew, a risk for sign-off's ``clocks`` check: in trial C the gate
+  copy ``clkrst/engine_gate/gate_leaf24`` (sdlclkp_4, the strongest of its
+  family, 8 loads, 30 fF of wire) gave 0.240 ns at ss on the estimate, about
+  146 ps at tt against sign-off's 150 ps. The ECO can only size a clock cell up;
+  this one has no larger size.
