@@ -9,7 +9,9 @@ SIGNOFF_STAGE := 7_eco
 SIGNOFF_RUN_DIR := build/signoff/duffel_mpr
 # Sign-off takes 11 cores; the own checks beside it take the rest (two-thread sessions).
 SIGNOFF_JOBS := 11
-# Extra flags of the whole run: a release run is make signoff SIGNOFF_FLAGS="--release --record".
+# Extra flags of the whole run. A release run is make signoff SIGNOFF_FLAGS=--release, after a
+# whole run with --record of its own whose runs/signoff.csv is committed: sign-off refuses
+# --release with --record (a release compares its figures with the record).
 SIGNOFF_FLAGS ?=
 
 # Own checks, each a make goal with its settings; each runs even when an earlier one failed,
