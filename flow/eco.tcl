@@ -271,6 +271,58 @@ proc stronger_cell {master} {
     }
     return $best
 }
+# A net whose driver is already the strongest of its family is slow by its wire, not by
+# its driver: in the release build the ECO's clkbuf_16 wire15031 drove 286 fF of wire to
+# SRAM input buffers 480 um and 580 um away, 0.37 ns at its pin and 0.88 ns at the far
+# ones in sign-off's extraction. The loads over the bound are grouped by place (split_reach
+# apart at most), and each group gets a buffer halfway between the driver and the group's
+# centre, which leaves each leg about half the wire and a quarter of its RC.
+set split_reach 150.0
+set split_cell sky130_fd_sc_hd__buf_8
+proc split_far_loads {driver pins round} {
+    global split_reach split_cell
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set groups {}
+    foreach pin [lsort -unique $pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            lassign [lindex $groups $g] x0 y0 members
+            if {abs($x - $x0) + abs($y - $y0) <= $split_reach} {
+                lset groups $g [list $x0 $y0 [concat $members [list [list $pin $x $y]]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $x $y [list [list $pin $x $y]]] }
+    }
+    set count 0
+    foreach group $groups {
+        set members [lindex $group 2]
+        set sx 0.0; set sy 0.0; set load_pins {}
+        foreach member $members {
+            lassign $member pin x y
+            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+            lappend load_pins $pin
+        }
+        set cx [expr {$sx / [llength $members]}]
+        set cy [expr {$sy / [llength $members]}]
+        set name eco_split_${round}_[incr count]_[$driver getName]
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        insert_buffer -buffer_cell $split_cell -load_pins $load_pins \
+            -location [list [expr {($driver_x + $cx) / 2}] [expr {($driver_y + $cy) / 2}]] \
+            -buffer_name $name -net_name ${name}_net
+        puts [format "eco: %s for %d loads at %.0f %.0f um, driver at %.0f %.0f um" $name [llength $load_pins] $cx $cy $driver_x $driver_y]
+    }
+    return $count
+}
+
 set slew_bound 0.75
 set driver_rounds 3
 set estimate_margin 30
@@ -290,14 +342,19 @@ for {set round 1} {$round <= $driver_rounds} {incr round} {
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
         set driver [[$net getFirstOutput] getInst]
         if {[[$driver getMaster] isBlock]} continue
-        dict set drivers [$driver getName] 1
+        if {[$pin is_load]} { dict lappend drivers [$driver getName] $pin } else { dict lappend drivers [$driver getName] }
     }
     set changed 0
     foreach name [dict keys $drivers] {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
         set next [stronger_cell $master]
-        if {$next eq ""} { puts "eco: driver $name is a $master, the strongest of its family"; continue }
+        if {$next eq ""} {
+            set buffers [split_far_loads $inst [dict get $drivers $name] $round]
+            puts "eco: driver $name is a $master, the strongest of its family; $buffers buffers halfway to its loads over the bound"
+            incr changed $buffers
+            continue
+        }
         $inst swapMaster [[ord::get_db] findMaster $next]
         puts "eco: driver $name from $master to $next"
         incr changed

@@ -22,9 +22,10 @@ gds = "$flow/$final.gds"
 
 # Modes
 # One SDC serves both: it reads SIGNOFF_MODE and holds scan_mode and scan_en by case analysis.
+# func adds the bound on the scan paths between clk_host and clk_ref (func_scan_crossings.sdc).
 [[mode]]
 name = "func"
-sdc = ["constraints/duffel_mpr.sdc"]
+sdc = ["constraints/duffel_mpr.sdc", "constraints/func_scan_crossings.sdc"]
 
 [[mode]]
 name = "shift"
