@@ -134,6 +134,7 @@ unset_clock_uncertainty -setup -hold $sram_clock_pins
 # After the edits of a round: new and resized cells are legalised, and every
 # net whose pins changed, whose cells moved, or that passes a moved cell loses
 # its wires for the incremental global route. Returns the names of those nets.
+set settle_free {}
 proc settle {pins_before places_before} {
     set block [ord::get_db_block]
     # legalise
@@ -147,6 +148,7 @@ proc settle {pins_before places_before} {
         if {![dict exists $places_before $name]} continue
         if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
         if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+        if {[dict exists $::settle_free $name]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -330,6 +332,7 @@ set pins_before [net_pins]
 set places_before [placements]
 global_route -start_incremental
 set swapped 0
+set strongest {}
 set_max_transition [expr {$slew_bound * (1 - $estimate_margin / 100.0)}] [current_design]
 for {set round 1} {$round <= $driver_rounds} {incr round} {
     report_check_types -max_slew -max_capacitance -violators > $reports/eco_round3_$round.rpt
@@ -350,9 +353,8 @@ for {set round 1} {$round <= $driver_rounds} {incr round} {
         set master [[$inst getMaster] getName]
         set next [stronger_cell $master]
         if {$next eq ""} {
-            set buffers [split_far_loads $inst [dict get $drivers $name] $round]
-            puts "eco: driver $name is a $master, the strongest of its family; $buffers buffers halfway to its loads over the bound"
-            incr changed $buffers
+            puts "eco: driver $name is a $master, the strongest of its family"
+            dict set strongest $name [dict get $drivers $name]
             continue
         }
         $inst swapMaster [[ord::get_db] findMaster $next]
@@ -364,6 +366,16 @@ for {set round 1} {$round <= $driver_rounds} {incr round} {
     if {!$changed} break
     estimate_parasitics -global_routing
 }
+# insert_buffer stops with EST-0104 on the global-route estimate, so the split runs on the
+# placement estimate, with the loads found over the bound in the last driver round.
+if {[dict size $strongest]} {
+    estimate_parasitics -placement
+    dict for {name pins} $strongest {
+        set buffers [split_far_loads [$block findInst $name] $pins 3]
+        puts "eco: $buffers buffers halfway from $name to its loads over the bound"
+        incr swapped $buffers
+    }
+}
 set_max_transition $slew_bound [current_design]
 if {$swapped} {
     set rerouted [lsort -unique [concat $rerouted [settle $pins_before $places_before]]]
@@ -372,6 +384,73 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_ro
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.rpt
 puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_after_electrical.rpt]]] pins over slew or capacitance limits on the global-route estimate after the round"
+
+# NPC abutment
+# The kit's deck holds NPC shapes 0.27 um apart, notches included (npc.2), and some cells
+# abut badly: in the release build o21ai_0 beside and2_0 left a 0.16 um notch
+# (lanes[2].lane_unit/_26069_ and _26072_, sign-off's drc). Every abutting pair of the
+# rows is laid out from the kit's GDS and checked (flow/npc_pairs.py); the right cell of
+# each bad pair gets one site of padding on its left and is legalised again, its nets
+# rerouted. At most npc_rounds times, since a moved cell can meet a new neighbour.
+set npc_rounds 3
+set kit_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+proc abutting_pairs {file} {
+    set rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set pairs {}
+    set channel [open $file w]
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        for {set i 1} {$i < [llength $cells]} {incr i} {
+            lassign [lindex $cells [expr {$i - 1}]] - left_end left
+            lassign [lindex $cells $i] right_start - right
+            if {$left_end != $right_start} continue
+            set kind [list [[$left getMaster] getName] [$left getOrient] [[$right getMaster] getName] [$right getOrient]]
+            puts $channel [join $kind " "]
+            lappend pairs [list $kind $left $right]
+        }
+    }
+    close $channel
+    return $pairs
+}
+for {set round 1} {1} {incr round} {
+    set pairs [abutting_pairs $reports/eco_npc_pairs.txt]
+    puts "eco: [exec $python $here/npc_pairs.py $kit_gds $reports/eco_npc_pairs.txt $reports/eco_npc_bad.txt]"
+    set bad {}
+    foreach line [split [string trim [exec cat $reports/eco_npc_bad.txt]] \n] {
+        if {$line ne ""} { dict set bad [split $line " "] 1 }
+    }
+    set moved {}
+    foreach pair $pairs {
+        lassign $pair kind left right
+        if {![dict exists $bad $kind]} continue
+        lappend moved [$right getName]
+        puts "eco: npc.2 between [$left getName] and [$right getName] ([lindex $kind 0] [lindex $kind 2])"
+    }
+    puts "eco: npc round $round, [llength $moved] cells to move"
+    if {![llength $moved]} break
+    if {$round > $npc_rounds} { error "eco: npc.2 pairs left after $npc_rounds rounds" }
+    set pins_before [net_pins]
+    set places_before [placements]
+    global_route -start_incremental
+    # The legaliser keeps a legal cell where it is, padding or not: the cell is first
+    # pushed one site to the right, then legalised with the padding.
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach name $moved {
+        dict set settle_free $name 1
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $site_width}] $y
+    }
+    set_placement_padding -left 1 -instances [get_cells $moved]
+    set rerouted [lsort -unique [concat $rerouted [settle $pins_before $places_before]]]
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco_npc_$round.rpt
+}
 
 # after
 # The numbers below rest on the global-route estimate of every net; the next
