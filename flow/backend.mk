@@ -99,7 +99,7 @@ ECO_FINAL := $(foreach ext,odb def v gds,$(FLOW_DIR)/7_eco.$(ext))
 eco: $(ECO_FINAL)
 
 $(BACKEND_STAMPS)/eco: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) FORCE
-	$(call backend_stamp,$(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/eco_route.tcl flow/port_buffers.tcl flow/finish.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
+	$(call backend_stamp,$(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/npc_pairs.py flow/eco_route.tcl flow/port_buffers.tcl flow/finish.tcl $(STAGE_SHARED),$(BACKEND_SETTINGS))
 
 # The route runs again, at most ECO_ATTEMPTS times, while the router stops on a pin without
 # access point (DRT-1231): each such pin's cell goes into the list of cells whose nets lose
