@@ -5,31 +5,37 @@ Duffel-MPR is handed to the chip top as a hard macro with four clock ports,
 one reset and one supply pair. It is timed in two modes, ``func`` and
 ``shift``. The hand-off set is the GDS, the LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF per corner and
-the SDC of both modes (``constraints/duffel_mpr.sdc``). The LEF and Liberty
-views have not been written on this design yet (``make views`` has not been
-run), so the figures below come from the layout and the sign-off run.
+the SDC of both modes (``constraints/duffel_mpr.sdc``), with hold reports per
+corner and mode. The views are written by ``make views`` from the release
+layout's ECO database, one OpenROAD session per corner (a second, short session
+writes the shift SDC). Their check (``make check-views``) passes: LEF against the
+layout, and each corner's Liberty against flat timing.
 
 Where the figures come from
 ---------------------------
 
 Limits, budgets and protocols are those of the specification and the SDC.
-Measured figures come from one layout and one sign-off run:
+Measured figures come from the release layout and sign-off run 6:
 
-* Layout: ``make cts groute droute finish`` with the scripts of commit
-  b6e0530 (detailed route thread count of commit f8713d8), from the placed
-  database of commit eec05dc. Database ``build/flow/6_final.odb``.
-* Parasitics and sign-off figures: sign-off run 2,
-  ``signoff run signoff/duffel_mpr.toml -j 12 --record`` at commit cc12529,
-  with its SPEF per corner in ``build/spef_run2``.
+* Layout: the ECO database ``7_eco`` of a clean-checkout ``make signoff`` with
+  the flow scripts of commit a798d22. Database ``build/flow/7_eco.odb``.
+* Parasitics and sign-off figures: sign-off run 6,
+  ``signoff run signoff/duffel_mpr.toml -j 11 --record`` at commit a798d22,
+  SIGNOFF PASS, with its SPEF per corner in ``build/signoff/duffel_mpr/parasitics``.
+* Insertion delay and crossing pairs: the project's clock report
+  (``scripts/clock_report.tcl``) on ``7_eco`` with run 6's SPEF. The step exits
+  with an error on its five misses of the limits, so the report file
+  ``build/flow/reports/clock_report_7_eco.txt`` was not written. The figures
+  below are read from that step's log.
+* Hand-off views, view check and hold reports: ``make views``, ``make
+  check-views`` and ``make hold-reports`` on ``7_eco``. Each views session
+  extracts its corner's SPEF, and it equals run 6's apart from the header.
+* Scan chains: the chain report of ``7_eco`` (``build/flow/scan_chains.json``).
 
-The insertion delay table is of the closure layout's ECO database
-(``7_eco``, sign-off run 4 parasitics). On the closure layout scan_clk has its
-port buffer (clkbuf_4) and every SRAM signal pin a buffer beside it
-(``flow/sram_buffers.tcl``). Tables headed *current layout* hold figures of
-the run-2 layout. They will be
-replaced by the same measurements on the final layout. The limits, budgets,
-pin sides and layers, reset rules and the test protocol do not change with the
-layout.
+Every table below is of the release layout. The limits, budgets, pin sides and
+layers, reset rules and the test protocol do not change with the layout.
+On the release layout scan_clk has its port buffer (clkbuf_4) and every SRAM
+signal pin a buffer beside it (``flow/sram_buffers.tcl``).
 
 Clocks
 ------
@@ -50,33 +56,38 @@ synchronisers). All clock pins sit in the south centre gap (see "Pins").
 
 The project's clock report measures insertion delay from each clock port to
 every register and SRAM clock pin. A sink's figure is the latest arrival of the
-rising edge with the SDC's 5 % late derate. Insertion delay below: the ECO database of the closure layout (``7_eco``)
-on sign-off run 4's SPEF (``make clock-report``; ``runs/clock-insertion.rst``).
+rising edge with the SDC's 5 % late derate. Insertion delay below: the release
+layout's ``7_eco`` on sign-off run 6's SPEF.
 
-*Closure layout*: insertion delay per clock and corner, in ns.
+*Release layout*: insertion delay per clock and corner, in ns.
 
 ==========  ==============  ======  =====  =====  =====  =====
 clock       corner          sinks   mean   min    max    skew
 ==========  ==============  ======  =====  =====  =====  =====
-clk_smp     ss_100C_1v60    13,791  3.539  3.306  3.807  0.500
-clk_smp     tt_025C_1v80    13,791  1.991  1.836  2.116  0.281
-clk_smp     ff_n40C_1v95    13,791  1.346  1.228  1.425  0.197
-clk_ref     ss_100C_1v60    20      3.868  3.856  3.874  0.018
-clk_ref     tt_025C_1v80    20      2.169  2.160  2.174  0.014
-clk_ref     ff_n40C_1v95    20      1.457  1.447  1.462  0.015
-clk_host    ss_100C_1v60    612     3.776  3.588  3.843  0.255
-clk_host    tt_025C_1v80    612     2.145  2.028  2.183  0.156
-clk_host    ff_n40C_1v95    612     1.434  1.353  1.459  0.106
-scan_clk    ss_100C_1v60    14,423  3.799  3.556  4.127  0.571
-scan_clk    tt_025C_1v80    14,423  2.132  1.970  2.319  0.350
-scan_clk    ff_n40C_1v95    14,423  1.437  1.315  1.551  0.235
+clk_smp     ss_100C_1v60    13,791  3.499  3.201  3.771  0.569
+clk_smp     tt_025C_1v80    13,791  1.971  1.776  2.106  0.330
+clk_smp     ff_n40C_1v95    13,791  1.336  1.196  1.425  0.228
+clk_ref     ss_100C_1v60    20      3.822  3.812  3.828  0.017
+clk_ref     tt_025C_1v80    20      2.140  2.133  2.145  0.012
+clk_ref     ff_n40C_1v95    20      1.437  1.432  1.442  0.011
+clk_host    ss_100C_1v60    612     3.716  3.532  3.756  0.224
+clk_host    tt_025C_1v80    612     2.120  2.008  2.143  0.135
+clk_host    ff_n40C_1v95    612     1.425  1.347  1.439  0.092
+scan_clk    ss_100C_1v60    14,423  3.760  3.453  4.085  0.632
+scan_clk    tt_025C_1v80    14,423  2.113  1.912  2.283  0.371
+scan_clk    ff_n40C_1v95    14,423  1.427  1.284  1.532  0.248
 ==========  ==============  ======  =====  =====  =====  =====
 
-The specification's limit is 3.5 ns of insertion delay at every corner. At ss
-the latest sinks of clk_smp (3.807 ns), clk_ref (3.874 ns), clk_host (3.843 ns)
-and scan_clk (4.127 ns, behind its port buffer) are over it. Every clock is
-within it at tt and ff, and skew is within 0.6 ns everywhere. clk_host is balanced up to the
-clk_smp mean because scan_clk runs every tree in shift.
+The specification's limit is 3.5 ns of insertion delay at every corner.
+
+* At ss_100C_1v60 all four clocks exceed it: clk_smp (latest sink 3.771 ns),
+  clk_ref (3.828 ns), clk_host (3.756 ns) and scan_clk (4.085 ns, behind its
+  port buffer).
+* At tt_025C_1v80 and ff_n40C_1v95 every clock is within it.
+* Skew is within 0.6 ns except scan_clk at ss_100C_1v60 (0.632 ns).
+
+clk_host is balanced up to the clk_smp mean because scan_clk runs every tree in
+shift.
 
 Port budgets count from each domain's mean clock arrival at its registers,
 midway between early and late, which the SDC takes from the layout
@@ -84,16 +95,16 @@ midway between early and late, which the SDC takes from the layout
 interface's and the host bridge's registers the same insertion delay, so that
 the budgets below are the whole time outside the block.
 
-*Current layout*: mean clock arrival at the registers (budget reference), in
-ns, from the ``clocks`` check of sign-off run 2.
+*Release layout*: mean clock arrival at the registers (budget reference), in
+ns, from the ``clocks`` check of sign-off run 6.
 
 ==========  ======  ============  ============  ============
 clock       mode    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==========  ======  ============  ============  ============
-clk_smp     func    3.183         1.810         1.224
-clk_ref     func    3.092         1.724         1.161
-clk_host    func    3.329         1.874         1.269
-scan_clk    shift   3.225         1.832         1.238
+clk_smp     func    3.331         1.877         1.272
+clk_ref     func    3.648         2.043         1.370
+clk_host    func    3.538         2.019         1.357
+scan_clk    shift   3.580         2.012         1.359
 ==========  ======  ============  ============  ============
 
 clk_ref and clk_smp
@@ -110,17 +121,17 @@ synchroniser.
 Inside the block the clk_ref tree is brought to the clk_smp tree, so that the
 19 crossing register pairs are within the specification's 0.6 ns.
 
-*Current layout*: the clk_ref to clk_smp paths per corner, in ns. Mean
-arrivals and pair skew come from the clock report above. Slacks come from
-``report_checks -from [get_clocks clk_ref] -to [get_clocks clk_smp]`` (OpenROAD
-26Q2) on ``build/flow/6_final.odb`` in mode ``func``, with the libraries and
-the SPEF of sign-off run 2 read per corner as the clock report reads them. The
-worst slacks of that timing run over all paths agree with sign-off run 2 (setup
-+0.199 ns at ss against +0.201 ns, hold +0.077 ns at ff). The epoch crossing
-has 17 endpoints (epoch/strobe_seen and epoch/strobe_epoch). The 18th path
-starts at the scan lockup latch scan_lockup_1_1 on clk_ref and ends at the
-scan input of lanes[3].lane_unit/partial_q[27]. scan_en = 0 deselects it in
-function, but it is timed all the same.
+*Release layout*: the clk_ref to clk_smp paths per corner, in ns. Mean
+arrivals and pair skew come from the clock report above (19 pairs). Slacks come
+from ``report_checks -from [get_clocks clk_ref] -to [get_clocks clk_smp]``
+(OpenROAD 26Q2, one thread) on sign-off run 6's database of ``7_eco`` in mode
+``func``, with the libraries, SPEF and effective SDC of sign-off run 6 per
+corner. Each slack equals the per-endpoint slack of sign-off run 6's timing
+run where that run lists the path. The epoch crossing has 17 endpoints
+(epoch/strobe_seen and epoch/strobe_epoch). The 18th path starts at the scan
+lockup latch scan_lockup_6_2 on clk_ref and ends at the scan input of
+lanes[3].lane_unit/product_i[1][17]. scan_en = 0 deselects it in function, but
+it is timed all the same.
 
 .. list-table::
    :header-rows: 1
@@ -133,34 +144,35 @@ function, but it is timed all the same.
      - epoch crossing hold slack
      - lockup path hold slack
    * - ss_100C_1v60
-     - 3.241
-     - 3.344
-     - 0.255
-     - 8.894
-     - 0.886
-     - 0.697
+     - 3.822
+     - 3.499
+     - 0.378
+     - 8.625
+     - 1.274
+     - 1.227
    * - tt_025C_1v80
-     - 1.807
-     - 1.901
-     - 0.161
-     - 10.433
-     - 0.348
-     - 0.290
+     - 2.140
+     - 1.971
+     - 0.213
+     - 10.276
+     - 0.574
+     - 0.622
    * - ff_n40C_1v95
-     - 1.218
-     - 1.285
-     - 0.107
-     - 10.974
-     - 0.175
-     - 0.149
+     - 1.437
+     - 1.336
+     - 0.137
+     - 10.869
+     - 0.310
+     - 0.361
 
 A phase offset between the two pins moves these slacks one for one. A clk_ref
 edge that reaches its pin before the clk_smp edge uses up hold slack, and one
-that comes after it uses up setup slack. With the current layout the chip top
-must keep the clk_ref edge at the pin within 0.149 ns before and 8.894 ns after
+that comes after it uses up setup slack. With the release layout the chip top
+must keep the clk_ref edge at the pin within 0.310 ns before and 8.625 ns after
 the clk_smp edge, including the PLL's own phase error and the routing of both
-clocks to the block. The early bound is the lockup path at ff. The epoch
-crossing alone allows 0.175 ns.
+clocks to the block. The early bound is the epoch crossing at ff
+(epoch/strobe_epoch[15]). The lockup path alone allows 0.361 ns. The late bound
+is epoch/strobe_seen at ss.
 
 Test modes and the capture-clock protocol
 -----------------------------------------
@@ -247,12 +259,9 @@ What the ports show, from the RTL (``rtl/``) and the specification:
    * - dac_i, dac_q
      - 0
      - 0 until the first tap set has been activated and committed
-   * - scan_out[6:0]
+   * - scan_out[7:0]
      - unknown (the last register of each chain has no reset)
      - the same registers, with no meaning in func
-   * - scan_out[7]
-     - 0 (host/buffer_epoch bit 27 has a reset)
-     - the same register
 
 Inputs are ignored as follows. gen_* is ignored until frame lock. s_axis_*
 transfers are refused by s_axis_tready = 0. ep_strobe is captured on clk_ref
@@ -262,8 +271,10 @@ number that the next tap set must follow, so ep_strobe should be low when rst_n
 rises.
 
 The chains are stitched by placement, so their last registers belong to the
-*current layout*. Those above come from the chain report on
-``build/flow/6_final.odb`` (``make scan``).
+*release layout*. Those above come from its chain report
+(``build/flow/scan_chains.json``): 8 chains of 1,772 to 1,827 registers, 7
+lockup latches. The last registers are lane registers and
+engine/bank_slot[1][63], all scan flops without reset (sdfxtp, sedfxtp).
 
 Port timing
 -----------
@@ -317,10 +328,9 @@ same reference, so an input must not change before that mean arrival.
 * Every input is driven by a sky130_fd_sc_hd__buf_4 and every output sees a
   10 fF load in the SDC.
 * The slew limit is 0.75 ns on every pin.
-* In the *current layout* scan_clk reaches its three root muxes with no buffer
-  in between. On the closure layout a sky130_fd_sc_hd__clkbuf_4 stands at the
+* In the *release layout* a sky130_fd_sc_hd__clkbuf_4 stands at the scan_clk
   pin (``flow/port_buffers.tcl``) and sign-off's port-buffer item passes
-  (run 3).
+  (run 6).
 
 Pins
 ----
@@ -329,7 +339,8 @@ Signal pins sit on met2 on the north and south edges and on met3 on the west
 and east edges, below the power layers (``flow/pins.tcl``). Die 3,200.22 x
 2,010.08 um, origin at the south-west corner.
 
-*Current layout*: pin positions from ``build/flow/6_final.def``, in um.
+*Release layout*: pin centres from the hand-off LEF, in um. The view check
+finds 158 LEF pins for 158 layout ports.
 
 .. list-table::
    :header-rows: 1
@@ -383,16 +394,16 @@ drop is measured with ideal supplies at its met5 pins. The chip top's grid
 adds its own drop up to those pins, so the sum of both is what the chip's
 budget must cover.
 
-*Current layout*: power and static IR drop from sign-off run 2.
+*Release layout*: power and static IR drop from sign-off run 6.
 
 =========  ==================  ==================================================
 item       figure              note
 =========  ==================  ==================================================
-power      201.2 mW            tt_025C_1v80, func, activity of the ``workload``
-                               bench run. The 10 SRAMs draw 64.3 mW by their
+power      200.3 mW            tt_025C_1v80, func, activity of the ``workload``
+                               bench run. The 10 SRAMs draw 64.0 mW by their
                                Liberty.
-vccd1      0.031 %, 0.554 mV   worst at lanes[0].lane_unit/history[0].copy_a
-vssd1      0.043 %, 0.767 mV   worst at engine/epoch_memory
+vccd1      0.031 %, 0.550 mV   worst at lanes[3].lane_unit/history[0].copy_a
+vssd1      0.043 %, 0.766 mV   worst at engine/epoch_memory
 =========  ==================  ==================================================
 
 The hand-off sheet's IR budget assumes 3 mW per 256x32 macro and 4 mW per
@@ -415,8 +426,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8) a Liberty view at TT, 1.8 V, 25 C only.
 * Every slack, slew and power figure at an SRAM pin is therefore an estimate.
   This covers the half-cycle read paths into the capture registers at the
   macro faces and the hold at the macro inputs.
-* Sign-off run 2 found four SRAM ``dout1`` pins of the *current layout* over
-  their output capacitance limit at ss (worst 61.9 fF against 27.6 fF). The
-  flow now places a buffer beside every SRAM signal pin
-  (``flow/sram_buffers.tcl``); on the closure layout no pin is over its
-  capacitance limit (sign-off run 3).
+* The flow places a buffer beside every SRAM signal pin
+  (``flow/sram_buffers.tcl``). On the *release layout* no pin is over its
+  capacitance limit at any corner (sign-off run 6). The most loaded SRAM
+  output, lanes[3].lane_unit/history[0].copy_a ``dout1[10]``, sees 6.80 fF
+  against 27.56 fF at tt.

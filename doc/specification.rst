@@ -38,8 +38,9 @@ lane ``t`` renders tap ``t`` of every satellite (slot ``j = 3s + t`` goes to lan
 Size
 ----
 
-* Planned size, corrected: about 108,100 standard cells at ``LANES`` = 4 in the
-  synthesised netlist (108,112 at commit ff4a705; 108,496 before the lanes'
+* Planned size, corrected: about 108,300 standard cells at ``LANES`` = 4 in the
+  synthesised netlist (108,280 in the release build, sign-off run 6; 108,112
+  at commit ff4a705, before the ``LANES`` = 3 change; 108,496 before the lanes'
   active files became packed arrays), plus 10 SRAM macros. The hand-off sheet
   estimated about 38,000 instances; its ceiling of 1.5 times the planned cells
   is sign-off's ``size`` bar.

@@ -82,3 +82,12 @@ Next change
   buffers, cut level-1 items to about 700 and a branch level with them.
 - Judge the tree at the tree stage against the sizing targets above before a
   route.
+
+Release build
+-------------
+
+Own clock report on sign-off run 6's SPEF (``runs/release-build.rst``): at ss
+the latest sinks are clk_smp 3.771 ns, clk_ref 3.828, clk_host 3.756 and
+scan_clk 4.085 ns, all over 3.5 ns; scan_clk skew 0.632 ns is over 0.6 ns.
+Within at tt (at most 2.283 ns) and ff (at most 1.532 ns). The tree is the
+one described above; no tree change was made for the release.

@@ -166,3 +166,14 @@ Reading:
   family, 8 loads, 30 fF of wire) gave 0.240 ns at ss on the estimate, about
   146 ps at tt against sign-off's 150 ps. The ECO can only size a clock cell up;
   this one has no larger size.
+
+Release build
+~~~~~~~~~~~~~
+
+- Sign-off run 5 (first ``7_eco`` of the release build): 8 slew pins at up to
+  0.881 ns at ss, on one net whose driver (clkbuf_16 ``wire15031``) had no
+  stronger size; the wire's RC, not the driver (``runs/release-build.rst``).
+- Fix: buffers halfway to the far load groups of such a net (commit
+  b23f8f8). Sign-off run 6: electrical passes, 0 pins over in every mode and
+  corner; worst slew 0.141 ns at an SRAM ``addr1`` pin at ss (held to the
+  SDC's 0.75 ns as a listed macro pin).

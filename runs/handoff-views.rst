@@ -372,3 +372,17 @@ commit e30ac28:
   on outputs; ``s_axis_tready`` 0.28 ns), 1 at ff (``s_axis_tready`` 0.17 ns).
   Inputs within the 20 ps bound. ``make check-views`` failed. With the fix of
   the section View check it passes on the same database and SPEF.
+
+Release build
+-------------
+
+``make views check-views HANDOFF_ODB=build/flow/7_eco.odb``, an own check of
+the recording ``make signoff`` of the release build (``runs/release-build.rst``),
+on the ECO database that sign-off run 6 passed:
+
+- LEF: pass. Each corner's Liberty has 158 ports (max and min).
+- ss_100C_1v60 setup: 151 ports compared, worst model minus flat +4.3 ps at
+  ``gen_q[7]``; rst_n not compared (flat 9.835 ns, model 13.579 ns).
+- tt_025C_1v80 hold: 151 ports, worst +2.2 ps at ``gen_i[0]``.
+- ff_n40C_1v95 hold: 151 ports, worst +1.4 ps at ``gen_i[6]``.
+- Every corner within the 20 ps bound: pass.

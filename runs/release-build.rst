@@ -112,3 +112,59 @@ checks pass; drc, slack and electrical fail (``runs/signoff-run-5.rst``).
    - Seen to fail on a bad input: ``tests/cases/npc/pairs.txt`` (o21ai_0 |
      and2_0 and the kit's conb_1 | o21ai_0 flagged; two nand3_1 | a21boi_0
      pairs pass).
+
+ECO stage again, with the three fixes
+-------------------------------------
+
+``make eco`` in the same checkout after the fixes (flow files of commit
+9c5d8f4; sign-off's parasitics of ``6_final`` ran again, since their stamp
+counts the sign-off configuration):
+
+- First round: 220 slew pins on sign-off's SPEF; 151 resized, 56 buffers;
+  13,461 nets rerouted. Global-route estimate after it: 170 pins over.
+- Second round: 14 pins over after it.
+- Third round: 11, 2 and 1 drivers over 0.525 ns in three driver rounds;
+  ``wire15031`` (clkbuf_16) got two buf_8 halfway to its far load groups
+  (``eco_split_3_1``: 2 loads at 671, 201 um; ``eco_split_3_2``: 6 loads at
+  818, 31 um); 0 pins over on the estimate after the round.
+- NPC step: 61,925 abutting pairs, 1 bad (``_26069_`` | ``_26072_``);
+  ``_26072_`` moved one site, 26 nets rerouted; 0 bad pairs after.
+- Route: one attempt, 0 violations, 0 antenna nets; 7_eco written 21:48.
+
+Sign-off run 6 and the own checks
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the same checkout (flow files of
+commit a798d22, no stage rebuilt): SIGNOFF PASS, 28 checks pass, 6 not
+applicable (``runs/signoff-run-6.rst``).
+
+- Worst setup +0.442 ns (func, ss); worst hold +0.062 ns (ff, both modes).
+- electrical: 0 pins over in every mode and corner; drc: 0 markers.
+- Own checks beside it: util (47.84 %), scan (report and flush; each fails on
+  its broken copy), xcheck (2,000 cycles), hold-reports (0 endpoints below
+  zero), views and check-views (worst +4.3 ps) pass.
+- Own checks after it, on its SPEF: hold-share passes (0.05 %); clock-report
+  fails: insertion delay at ss over 3.5 ns in every domain (clk_smp 3.771,
+  clk_ref 3.828, clk_host 3.756, scan_clk 4.085 ns) and scan_clk skew 0.632 ns
+  at ss. Its lines::
+
+     clk_smp    ss_100C_1v60    13791    3.499    3.771    3.201    0.569     0.233
+     clk_ref    ss_100C_1v60       20    3.822    3.828    3.812    0.017     0.094
+     clk_host   ss_100C_1v60      612    3.716    3.756    3.532    0.224     0.180
+     scan_clk   ss_100C_1v60    14423    3.760    4.085    3.453    0.632     0.233
+     crossing clk_ref to clk_smp at ss_100C_1v60: 19 pairs, worst skew 0.378 ns
+     clk_smp    tt_025C_1v80    13791    1.971    2.106    1.776    0.330     0.141
+     scan_clk   tt_025C_1v80    14423    2.113    2.283    1.912    0.371     0.141
+     clk_smp    ff_n40C_1v95    13791    1.336    1.425    1.196    0.228     0.104
+     scan_clk   ff_n40C_1v95    14423    1.427    1.532    1.284    0.248     0.104
+
+  (columns: clock, corner, sinks, mean, max, min, skew, worst clock-pin
+  slew, in ns.)
+- Congestion map of this global route (run by hand, not by make, since a
+  make ran in the folder): met1 34.72 % against the router's 34.50, met2
+  30.35 against 29.52, met3 17.36 against 17.42, met4 7.39 against 8.41; the
+  map's check fails on met4 (1.02 points, bound 1). The router's only totals
+  come before the repair and incremental route that follow the first antenna
+  repair (commit 67fe308); the map reads the final routes.
+- Routed picture ``doc/img/routed.png`` and congestion picture
+  ``doc/img/congestion.png``: this build.

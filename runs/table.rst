@@ -19,6 +19,7 @@ closure ECO (e30ac28)     eco        108,112  +0.312 (so)  0.000     0.036 (so) 
 release (5c8bb6c)         tree       108,280  +0.50 (fl)   0.000     0.05 (fl)   --        --   release-build
 release (5c8bb6c)         groute     108,280  +0.16 (fl)   0.000     0.05 (fl)   0         --   release-build
 release ECO (5c8bb6c)     eco        108,280  -3.660 (so)  -3.660    0.062 (so)  --        0    release-build, signoff-run-5
+release ECO (a798d22)     eco        108,280  +0.442 (so)  0.000     0.062 (so)  --        0    release-build, signoff-run-6
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at
