@@ -8,6 +8,17 @@ source $sdc
 source $here/../constraints/flow_lockups.sdc
 set block [ord::get_db_block]
 
+# clock wire parasitics
+# With the platform's met3 values the placement estimate of the release layout's clock
+# wire exceeded sign-off's extraction at ss by 12 to 17 % on clk_smp's branch nets and by 3 to
+# 74 % on the trunks (routed clock wire shares met3 with met4, 0.148 fF/um); leaf nets agreed
+# within 2 %. The leaves then read 0.26 ns later than extracted, and clk_ref and clk_host,
+# balanced on that estimate by cell-dominated delay cells, landed 0.3 and 0.2 ns after
+# clk_smp. The tree is built, sized and balanced on a clock wire capacitance scaled to the
+# extraction of the branch nets (0.87 of met3's).
+set clock_wire_scale 0.87
+set_wire_rc -clock -resistance 1.567e-4 -capacitance [expr {$clock_wire_scale * 2.14962e-4}]
+
 # legalisation padding
 # conb_1 abutting some cells breaks npc.2, so it keeps one site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -172,6 +183,13 @@ set branch_fanouts {16 6 4 4 2 2 2}
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set trunk_step 1600
+# A branch cell whose load exceeds split_ratio times its level's median is split in two by
+# location. On the release layout the latest level-2 cells drove 0.23 to 0.29 pF of wire
+# against 0.10 to 0.15 for the earliest (0.41 ns of spread at ss); at the largest size they
+# cannot be made faster, so sizing held every other branch back to them. Levels of fewer
+# than split_min_cells cells are left whole: their loads are the die-wide top of the tree.
+set split_ratio 1.3
+set split_min_cells 8
 
 proc is_buffer {inst} {
     set liberty [sta::find_liberty_cell [[$inst getMaster] getName]]
@@ -232,6 +250,56 @@ proc drive_groups {groups master prefix} {
     return $inputs
 }
 
+# Total load in pF at the slow corner of the net that an instance drives.
+proc output_load {inst} {
+    set net [output_net $inst]
+    set file $::flow_dir/tree_load.rpt
+    report_net -digits 5 [$net getName] > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {Total capacitance: ([0-9.e-]+)} $text - range]} { error "tree: no load for [$net getName]" }
+    return [lindex [split $range -] end]
+}
+
+# Split each cell of a new level whose load exceeds split_ratio times the level's median: the
+# second half of its loads by location goes to a new cell of the same master at their centre.
+# Returns the level's inputs as items, the new cells' included.
+proc split_heavy {items prefix} {
+    global split_ratio split_min_cells
+    if {[llength $items] < $split_min_cells} { return $items }
+    estimate_parasitics -placement
+    set loads [lmap item $items { output_load [[lindex $item 0] getInst] }]
+    set median [lindex [lsort -real $loads] [expr {[llength $loads] / 2}]]
+    set index [llength $items]
+    set split 0
+    foreach item $items load $loads {
+        if {$load <= $split_ratio * $median} continue
+        set inst [[lindex $item 0] getInst]
+        set sinks [lmap iterm [[output_net $inst] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            concat [list $iterm] [pin_location $iterm]
+        }]
+        if {[llength $sinks] < 2} continue
+        lassign [split_by_location $sinks 2] first second
+        lassign [centre $first] x y
+        $inst setLocation $x $y
+        lassign [centre $second] x y
+        set copy [new_clock_buffer [[$inst getMaster] getName] ${prefix}_$index $x $y]
+        set net [output_net $copy]
+        foreach sink $second {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend items [list [$copy findITerm A] $x $y]
+        incr index
+        incr split
+    }
+    puts "tree: $prefix median load [format %.3f $median] pF, $split cells split"
+    return $items
+}
+
 # The net after the domain's root mux, or the port's net where there is none.
 proc mux_output_net {clock} {
     set net [[[ord::get_db_block] findBTerm $clock] getNet]
@@ -280,20 +348,19 @@ foreach {name root} $tree_roots {
     # Branch levels are inverters; the trunk is too, and it takes one more
     # cell where that makes the count of inverting stages even, so that every
     # register sees the rising edge.
+    # A split can leave a level one cell more than its fanout plans for, so levels are
+    # added until one cell remains.
     set levels 0
-    set count [llength $items]
-    foreach fanout $branch_fanouts {
-        if {$count <= 1} break
-        set count [expr {int(ceil($count / double($fanout)))}]
-        incr levels
-    }
-    if {$count != 1} { error "tree: $name ends with $count cells at the top" }
     set level 2
-    foreach fanout [lrange $branch_fanouts 0 [expr {$levels - 1}]] {
+    while {[llength $items] > 1} {
+        if {$levels >= [llength $branch_fanouts]} { error "tree: $name has [llength $items] cells after [llength $branch_fanouts] levels" }
+        set fanout [lindex $branch_fanouts $levels]
         set count [expr {int(ceil([llength $items] / double($fanout)))}]
         set items [drive_groups [split_by_location $items $count] $branch_cell ${name}_level$level]
-        puts "tree: $name level $level has $count cells"
+        set items [split_heavy $items ${name}_level$level]
+        puts "tree: $name level $level has [llength $items] cells"
         incr level
+        incr levels
     }
 
     # trunk from the root mux to the top cell

@@ -91,3 +91,48 @@ the latest sinks are clk_smp 3.771 ns, clk_ref 3.828, clk_host 3.756 and
 scan_clk 4.085 ns, all over 3.5 ns; scan_clk skew 0.632 ns is over 0.6 ns.
 Within at tt (at most 2.283 ns) and ff (at most 1.532 ns). The tree is the
 one described above; no tree change was made for the release.
+
+Second change: clock wire calibrated, overloaded branch cells split
+--------------------------------------------------------------------
+
+Read on the release build (``7_eco`` with sign-off run 6's ss SPEF against
+the placement estimate of the same database, every clock-tree cell):
+
+- Estimated clock wire capacitance over extracted: clk_smp branch nets 12 to
+  17 % (level 5 0.531 against 0.470 pF), trunks 28 to 45 %, clk_ref and
+  clk_host trunks 3 to 74 %; leaf nets within 2 %. The flow's estimate puts
+  all clock wire on met3 (0.215 fF/um); routed clock wire shares met3 with
+  met4 (0.148 fF/um).
+- So the leaves read 0.26 ns later than extracted, while the delay cells that
+  bring clk_ref and clk_host to clk_smp are cell-dominated: after extraction
+  clk_ref landed 0.33 ns and clk_host 0.26 ns after clk_smp's mean, and
+  scan_clk's latest sink (4.085 ns) is a clk_ref register.
+- Level 2 outputs spread over 0.41 ns extracted (3.18 to 3.59 ns): the latest
+  cells drove 0.23 to 0.29 pF of wire, the earliest 0.10 to 0.15 pF. At
+  clkinv_16, the largest inverter, they cannot be made faster, so sizing held
+  every other branch back to them.
+- Most leaves already sit at the largest size (588 of 671 clkbuf_16; 476 of
+  562 gate copies at sdlclkp_4), so the leaves cannot take up the branch
+  spread.
+
+Changes in ``flow/cts.tcl`` (one tree run):
+
+- Clock wire capacitance of the placement estimate scaled to 0.87 of met3's,
+  the extracted ratio of the branch nets; sizing and domain balance use it.
+- A branch cell whose load exceeds 1.3 times its level's median is split in
+  two by location (levels of 8 cells or more): 12 of 79 level-2 cells split
+  (median 0.177 pF), none at level 3; clk_smp levels now 91, 16, 4 and 1.
+
+Tree stage (``4_cts``, the same database at 6 and 8 threads), own clock report
+on the placement estimate with the calibrated clock wire, slow corner::
+
+   tree                clk_smp mean/max/skew    clk_ref max  clk_host max  scan_clk max/skew  crossing
+   release (a798d22)   3.521 / 3.895 / 0.640    3.889        3.701         4.142 / 0.640      0.387
+   this change         3.478 / 3.759 / 0.522    3.456        3.422         4.007 / 0.522      0.143
+
+- On the release build the same estimate read clk_smp's latest sink 0.124 ns
+  later than extraction (3.895 against 3.771 ns) and its mean within 0.022 ns.
+- Sizing: level 2 output spread 0.214 ns (0.318 before, on the uncalibrated
+  estimate); leaves 0.466 ns.
+- Worst slack after the tree stage: setup +0.48 ns, hold +0.06 ns (flow's
+  combined report).
