@@ -14,13 +14,31 @@ Released commit
 Verdicts
 --------
 
-Not run: one ``make signoff`` in one piece from a clean checkout of the
-released commit. The build folder holds what such a run makes: every stage
-reruns on the content of its inputs, the ECO stage ran again on the changed
-scripts, and the one-thread rerun of floorplan and placement gave files
-byte-equal to an eight-thread build (``runs/release-build.rst``). A clean run
-takes about 2 h 40 min on this machine (2 h 01 min to ``7_eco``, 38 min of
-sign-off).
+One ``make signoff`` in one piece from a clean checkout of commit 077cadf
+(flow, constraint and sign-off files those of the released commit), with an
+empty ``build/`` under ``/var/cache``, an empty HOME and the default settings
+(``THREADS`` = 8, detailed route 14, sign-off 11 jobs), on this machine's 15
+cores; a second build of another checkout ran beside it from its tree stage
+on:
+
+- Every stage from synthesis: 2 h 43 min 42 s to ``7_eco`` (placement 24 min,
+  tree 16, global route 14, detailed route 45, parasitics 11, ECO 52), sign-off
+  and own checks 47 min 54 s; 3 h 36 min 48 s in all.
+- ``7_eco.odb``, ``7_eco.v`` and ``7_eco.def`` are byte-equal to the release
+  build's, as are ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``,
+  ``5_2_route.odb`` and ``6_final.odb``. The GDS files differ in bytes (the
+  stream carries its write time); ``1_synth.v`` differs only in the checkout path of its source attributes.
+- Whole sign-off run: SIGNOFF PASS, 29 checks pass, ``record`` among them
+  (every figure compared with ``runs/signoff.csv``, run 6); not applicable:
+  lock (no locked limits beside a clean checkout), frozen, rebuilt, levels,
+  faults. Of sign-off's 97 figures only the RTL simulation time differs from
+  run 6 (2.499 s against 2.225 s).
+- Own checks: util, scan, xcheck, hold-reports, views and check-views,
+  hold-share pass, each with run 6's figures; clock-report fails with run 6's
+  figures (5 items over the limits). ``make signoff`` ends in failure on it.
+- Every figure of the README's targets table for release 1.0 stands.
+
+Earlier runs of the release build:
 
 - ``make signoff`` (clean checkout of commit 5c8bb6c, every stage from
   synthesis): stopped at its sign-off step with SIGNOFF ERROR (``--release``
