@@ -15,7 +15,11 @@ Where the figures come from
 ---------------------------
 
 Limits, budgets and protocols are those of the specification and the SDC.
-Measured figures come from the release layout and sign-off run 6:
+Measured figures come from the release layout (release 1.0, commit be85472)
+and sign-off run 6. The later calibrated-tree build (flow files of commit
+e5f8c8c, sign-off run 7) is not released; its clock figures differ (clk_smp
+3.687, clk_ref 3.397, clk_host 3.479 ns at ss) and stand in
+``runs/clock-insertion.rst``.
 
 * Layout: the ECO database ``7_eco`` of a clean-checkout ``make signoff`` with
   the flow scripts of commit a798d22. Database ``build/flow/7_eco.odb``.

@@ -136,3 +136,107 @@ on the placement estimate with the calibrated clock wire, slow corner::
   estimate); leaves 0.466 ns.
 - Worst slack after the tree stage: setup +0.48 ns, hold +0.06 ns (flow's
   combined report).
+
+Routed, before the ECO (``6_final`` of the build of this change, sign-off's
+SPEF from ``make eco``'s parasitics step), ``scripts/clock_report.tcl``::
+
+   clock      corner          sinks  mean_ns   max_ns   min_ns  skew_ns   slew_ns
+   clk_smp    ss_100C_1v60    13791    3.430    3.682    3.218    0.465     0.246
+   clk_ref    ss_100C_1v60       20    3.391    3.399    3.381    0.018     0.094
+   clk_host   ss_100C_1v60      612    3.454    3.490    3.274    0.216     0.178
+   scan_clk   ss_100C_1v60    14423    3.683    3.934    3.469    0.465     0.246
+   crossing clk_ref to clk_smp at ss_100C_1v60: 19 pairs, worst skew 0.146 ns
+   clk_smp    tt_025C_1v80    13791    1.930    2.051    1.791    0.260     0.149
+   scan_clk   tt_025C_1v80    14423    2.066    2.186    1.926    0.260     0.149
+   clk_smp    ff_n40C_1v95    13791    1.308    1.383    1.198    0.185     0.103
+   scan_clk   ff_n40C_1v95    14423    1.396    1.470    1.285    0.185     0.103
+
+- Within 3.5 ns now: clk_ref (3.399 ns) and clk_host (3.490 ns; 0.010 ns to
+  spare, not the 0.1 ns asked for). Skew within 0.6 ns in every domain
+  (scan_clk 0.465 ns, from 0.632). Crossing pairs 0.146 ns.
+- Still over at ss: clk_smp 3.682 ns, scan_clk 3.934 ns.
+- Global route: no overflow, 23.36 % of met1 to met4; detailed route 0
+  violations, 0 antenna nets.
+
+Latest clk_smp sink after this change, stage by stage at ss (extracted)::
+
+   stage                       cell        load (pF)  out arrival (ns)
+   root mux                    mux2_4      --         0.461
+   trunk0, trunk1              clkinv_16   0.142, 0.152   0.694, 0.924
+   level 5 (fanout 4)          clkinv_16   0.611      1.493
+   level 4, west (fanout 4)    clkinv_16   0.402      2.163
+   level 3, west (fanout 6)    clkinv_16   0.426      2.720
+   level 2, west (fanout 24)   clkinv_16   0.300      3.182
+   lane 0 gate copy (8 regs)   sdlclkp_4   0.027      3.681
+
+- The west branch is the latest at every level from level 4 down: its level-4
+  and level-3 cells carry the largest loads of their levels (0.402 and 0.426
+  pF) at clkinv_16, and lane 0's gate copies (sdlclkp_4, the largest gate)
+  take 0.46 to 0.52 ns.
+- scan_clk runs 0.25 ns behind clk_smp on the same sinks: its port buffer
+  (clkbuf_4, required at every port by sign-off) and the wire to the three
+  root muxes.
+
+After the ECO: sign-off run 7's SPEF
+------------------------------------
+
+``make clock-report REPORT_STAGE=7_eco
+REPORT_SPEF_DIR=build/signoff/duffel_mpr/parasitics`` on the calibrated-tree
+build (own checks run once more after run 7)::
+
+   clock      corner          sinks  mean_ns   max_ns   min_ns  skew_ns   slew_ns
+   clk_smp    ss_100C_1v60    13791    3.431    3.687    3.185    0.502     0.238
+   clk_ref    ss_100C_1v60       20    3.388    3.397    3.379    0.018     0.094
+   clk_host   ss_100C_1v60      612    3.442    3.479    3.260    0.219     0.178
+   scan_clk   ss_100C_1v60    14423    3.683    3.939    3.436    0.502     0.238
+   crossing clk_ref to clk_smp at ss_100C_1v60: 19 pairs, worst skew 0.141 ns
+   clk_smp    tt_025C_1v80    13791    1.931    2.053    1.774    0.279     0.142
+   clk_ref    tt_025C_1v80       20    1.882    1.887    1.876    0.011     0.059
+   clk_host   tt_025C_1v80      612    1.936    1.958    1.826    0.132     0.110
+   scan_clk   tt_025C_1v80    14423    2.066    2.188    1.909    0.279     0.142
+   crossing clk_ref to clk_smp at tt_025C_1v80: 19 pairs, worst skew 0.114 ns
+   clk_smp    ff_n40C_1v95    13791    1.308    1.384    1.190    0.194     0.100
+   clk_ref    ff_n40C_1v95       20    1.263    1.268    1.257    0.011     0.045
+   clk_host   ff_n40C_1v95      612    1.302    1.316    1.224    0.092     0.079
+   scan_clk   ff_n40C_1v95    14423    1.395    1.472    1.278    0.194     0.100
+   crossing clk_ref to clk_smp at ff_n40C_1v95: 19 pairs, worst skew 0.094 ns
+   FAIL clk_smp insertion delay 3.686822180881677 ns at ss_100C_1v60
+   FAIL scan_clk insertion delay 3.938565917849246 ns at ss_100C_1v60
+
+Against release 1.0 (run 6's SPEF), at ss:
+
+- clk_smp latest sink 3.687 ns (3.771), skew 0.502 ns (0.569).
+- clk_ref 3.397 ns (3.828) and clk_host 3.479 ns (3.756): within 3.5 ns.
+- scan_clk 3.939 ns (4.085), skew 0.502 ns (0.632): skew within 0.6 ns.
+- Crossing pairs 0.141 ns (0.378).
+- Sign-off run 7: SIGNOFF PASS; setup +0.430 ns, hold at ff +0.068 ns (func)
+  and +0.060 ns (shift); sign-off's port skew 0.170 ns (0.308).
+
+Next change
+-----------
+
+Two tree changes have been made; the third has not been run. From the
+stage-by-stage path above, what each part of the latest clk_smp path can give
+at ss, judged on the figures of this build:
+
+- Root mux and trunk (0.92 ns to the top cell): the mux2_4 takes 0.41 ns into
+  a light load and the kit's inverting mux is slower at every load, so the
+  root stays; the two trunk inverters exist for the inversion count.
+- Level 5 drives 0.611 pF. Two top cells, one a side, each driving two
+  level-4 cells, about halve that load for a heavier trunk: about 0.12 ns
+  estimated from the Liberty tables.
+- Levels 4 and 3 on the west side carry their levels' largest loads at the
+  largest inverter: splitting a cell whose fastest size still arrives over its
+  level's median by more than 0.05 ns (a tree-stage trial that split on the
+  sizing target instead split 9 of 16 level-3 cells and widened their spread
+  from 0.135 to 0.254 ns; stopped).
+- Leaves: sdlclkp_4 is the largest gate and takes 0.46 to 0.52 ns at 8
+  registers; fewer registers per copy adds level-1 items and a branch level.
+- scan_clk: its port buffer and the wire to three root muxes add 0.25 ns on
+  every sink; scan_clk needs clk_smp at about 3.25 ns to meet 3.5 ns.
+
+Estimated together, these bring clk_smp to about 3.5 ns, not the 3.4 ns that
+leaves 0.1 ns to spare, and not scan_clk to 3.5 ns. Meeting 3.5 ns with margin
+on every domain takes a shorter path than this tree has between the root mux
+and the registers of a 3,200 um wide die: six inverting stages (two trunk,
+four branch levels) and a leaf buffer or gate.

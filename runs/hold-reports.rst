@@ -70,3 +70,26 @@ Hold reports of the release layout
    worst shift ff_n40C_1v95 scan chains and lockups: 0.0617  lanes[2].lane_unit/interp_q[6]$_DFF_P_/Q -> lanes[2].lane_unit/interp_q[0]$_DFF_P_/SCD (scan data pins of 14396 scan flops, 7 lockup latches)
    worst shift ff_n40C_1v95 from lockups: 20.1031  scan_lockup_6_1/Q -> clkrst/ref_reset/first_stage$_DFF_PN0_/SCD (lockup latch to the next chain segment)
    endpoints shift ff_n40C_1v95: 66 under 0.1 ns, 0 below zero, worst 0.0617 ns
+
+Calibrated-tree build (sign-off run 7's database)
+-------------------------------------------------
+
+``make hold-reports HANDOFF_ODB=build/flow/7_eco.odb`` on the ECO database of
+the build with ``flow/cts.tcl`` of commit e5f8c8c, run once more after sign-off
+run 7. Endpoints under 0.1 ns and the worst path of each group at ff
+(ns)::
+
+   endpoints func  ss 0, tt 0, ff 11 under 0.1 ns; none below zero; worst 0.0684 at ff
+   endpoints shift ss 0, tt 0, ff 12 under 0.1 ns; none below zero; worst 0.0598 at ff
+   func  ff register to register   0.0923  host/u_outbound_fifo/u_read_gray_sync/first_stage[0] -> q[0]
+   func  ff inputs                 0.0684  scan_in[3] -> lanes[1].lane_unit/active_delay[83]/SCD
+   func  ff outputs                0.4395  host/u_outbound_fifo/read_data[5] -> m_axis_tdata[5]
+   func  ff SRAM inputs (estimate) 0.2749  lanes[2].lane_unit/read_addr_b[0] -> history[0].copy_a/macro/addr1[0]
+   func  ff clk_ref to clk_smp     0.2211  epoch/epoch_ref[1] -> epoch/strobe_epoch[1]
+   func  ff from lockups           0.2997  scan_lockup_6_2/Q -> lanes[3].lane_unit/product_i[1][17]/SCD
+   shift ff inputs                 0.0598  scan_in[3] -> lanes[1].lane_unit/active_delay[83]/SCD
+   shift ff register to register   0.0923  host/u_outbound_fifo/u_read_gray_sync/first_stage[0] -> q[0]
+
+- The worst hold endpoint at ff in both modes is now a scan input port, not a
+  register pair; release 1.0 had 46 (func) and 66 (shift) endpoints under
+  0.1 ns at ff.

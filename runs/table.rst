@@ -20,6 +20,9 @@ release (5c8bb6c)         tree       108,280  +0.50 (fl)   0.000     0.05 (fl)  
 release (5c8bb6c)         groute     108,280  +0.16 (fl)   0.000     0.05 (fl)   0         --   release-build
 release ECO (5c8bb6c)     eco        108,280  -3.660 (so)  -3.660    0.062 (so)  --        0    release-build, signoff-run-5
 release ECO (a798d22)     eco        108,280  +0.442 (so)  0.000     0.062 (so)  --        0    release-build, signoff-run-6
+tree calib. (e5f8c8c)     tree       108,280  +0.48 (fl)   0.000     0.06 (fl)   --        --   clock-insertion
+tree calib. (e5f8c8c)     groute     108,280  +0.17 (fl)   0.000     0.06 (fl)   0         --   clock-insertion
+tree calib. (e5f8c8c)     eco        108,280  +0.430 (so)  0.000     0.060 (so)  --        0    clock-insertion, signoff-run-7
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at

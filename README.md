@@ -9,38 +9,47 @@ moves every tap's delay, phase and amplitude every 1,024 clk_smp cycles.
 
 ![Routed layout](doc/img/routed.png)
 
-**Release 1.0: commit be85472.** The ECO database of the release build
-passes sign-off: whole sign-off run 6, SIGNOFF PASS (28 checks pass, 6 not
-applicable, none failed, empty pending list), and the release run (`signoff
-run --release`, lock and record compared) is SIGNOFF PASS with 30 checks
-(`runs/release-1.0.rst`). Two specification targets that
-sign-off does not judge are **not met**, and `make signoff` fails on them
-(own check `clock-report`): clock insertion delay at ss (clk_smp 3.771 ns,
-clk_ref 3.828, clk_host 3.756, scan_clk 4.085 against 3.5 ns) and scan_clk
-skew at ss (0.632 ns against 0.6 ns). Hold is clean at ss, tt and ff in both
-modes; hold cells are 0.05 % of the standard-cell area. The outline is the
-frozen one. The release's `make signoff` did not run in one piece from a
-clean checkout of be85472: the clean-checkout build ran at 5c8bb6c, and its
-ECO stage and sign-off were made again in that checkout with the fixes of
-sign-off run 5 (`runs/release-1.0.rst`).
+**Release 1.0: commit be85472, signed off.** The ECO database of the
+release build passes sign-off: whole sign-off run 6, SIGNOFF PASS (28 checks
+pass, 6 not applicable, none failed, empty pending list), and the release run
+(`signoff run --release`, lock and record compared) is SIGNOFF PASS with 30
+checks (`runs/release-1.0.rst`). One `make signoff` in one piece from a clean
+checkout of commit 077cadf (the release's flow files) rebuilt the release
+database byte for byte (`7_eco` odb, netlist and DEF) in 3 h 37 min: SIGNOFF
+PASS with the record compared, and every own check as before. Two
+specification targets that sign-off does not judge are **not met** in release
+1.0, and its `make signoff` fails on them (own check `clock-report`): clock
+insertion delay at ss (clk_smp 3.771 ns, clk_ref 3.828, clk_host 3.756,
+scan_clk 4.085 against 3.5 ns) and scan_clk skew at ss (0.632 ns against 0.6
+ns).
+
+**After the release (commit e5f8c8c on):** the tree step sizes and balances
+on clock wire calibrated to sign-off's extraction and splits overloaded
+branch cells. Sign-off run 7 of that build: SIGNOFF PASS (28 checks). Skew is
+within 0.6 ns in every domain (scan_clk 0.502 ns) and clk_ref and clk_host are
+within 3.5 ns; clk_smp (3.687 ns) and scan_clk (3.939 ns) are still over at ss,
+so `make signoff` still fails on `clock-report`. Hold is clean at ss, tt and
+ff in both modes; hold cells are 0.03 % of the standard-cell area. The outline
+is the frozen one. This build is not released: no `signoff run --release` was
+made of it. The targets table below is of run 7.
 
 ## Status
 
-- Layout: the release build, one `make signoff` from a clean checkout of
-  commit 5c8bb6c (every stage from synthesis, 2 h 01 min to `7_eco`), then the
-  ECO stage again with the fixes of sign-off run 5 (commits 4859e54, b23f8f8,
-  9c5d8f4): `runs/release-build.rst`.
-- Sign-off runs on it: run 5 (first `7_eco`, SIGNOFF FAIL on drc, slack and
-  electrical; `runs/signoff-run-5.rst`); run 6 (rebuilt `7_eco`, SIGNOFF PASS,
-  `--record`, flow files of commit a798d22; `runs/signoff-run-6.rst`);
-  `runs/signoff.csv` holds run 6; the release run (`--release`, same
-  database, commit be85472, `runs/signoff-release-1.0.rst`) passes too.
-- Own checks of run 6's `make signoff`: util, scan, xcheck, hold-reports,
-  views, check-views, hold-share pass; clock-report fails (above).
-- Commits after a798d22 change no stage input: records, README, integration
-  notes, specification text and `runs/signoff.csv`.
-- Figures below name their run. The README's figures come from runs 5 and 6
-  and the own checks of that `make signoff`.
+- Release build (release 1.0): one `make signoff` from a clean checkout of
+  commit 5c8bb6c, then the ECO stage again with the fixes of sign-off run 5
+  (`runs/release-build.rst`); sign-off runs 5 and 6 and the release run
+  (`runs/signoff-run-5.rst`, `runs/signoff-run-6.rst`,
+  `runs/signoff-release-1.0.rst`). One-piece `make signoff` of commit 077cadf:
+  byte-equal database, same figures (`runs/release-1.0.rst`).
+- Calibrated-tree build (current flow files, commit e5f8c8c): synthesis to
+  placement from the release build (byte-equal to the one-piece run's), the
+  tree stage and every later stage rebuilt; `make signoff
+  SIGNOFF_FLAGS=--record`: sign-off run 7 SIGNOFF PASS
+  (`runs/signoff-run-7.rst`); `runs/signoff.csv` holds run 7. Own checks run
+  once more on the same database afterwards: every one passes but
+  clock-report.
+- Figures below name their run. The README's figures come from run 7 and the
+  own checks on its database; release 1.0's are in `runs/release-1.0.rst`.
 - RTL freeze: declared at commit b29ebe9. Changes after it, each with its
   reason: packed active files (sign-off run 2's rtl item), LANES = 3 (review
   case C2; the LANES = 4 netlist passes sign-off's rtl check against the new
@@ -55,63 +64,71 @@ sign-off run 5 (`runs/release-1.0.rst`).
 
 ## Targets and results
 
-Runs: **run 6** = whole sign-off run 6 of the release build's ECO database
-(`7_eco`, flow files of commit a798d22); own checks = the own checks of the
-same `make signoff`, on run 6's SPEF where they read SPEF.
+Runs: **run 7** = whole sign-off run 7 of the calibrated-tree build's ECO
+database (`7_eco`, flow files of commit e5f8c8c); own checks = the own checks
+on the same database, run once more after run 7, on run 7's SPEF where they read
+SPEF. Release 1.0's figures (run 6): `runs/release-1.0.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 6, `goals` |
-| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 6, `goals` |
-| epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 6, `goals` |
-| bench runs bit-exact with the model | all runs | 18 of 18 items | run 6, `bench` |
-| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 6, `gatesim` |
-| coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 6, `coverage` |
-| mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 6, `mutants` |
-| cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 108,280 (105,639 without buffers and ties) | run 6, `size` |
-| final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 6, `rtl` |
-| final netlist equal to the synthesised one | proved | 6 of 6 items | run 6, `equiv` |
-| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 6, `goals` |
+| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 7, `goals` |
+| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 7, `goals` |
+| epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 7, `goals` |
+| bench runs bit-exact with the model | all runs | 18 of 18 items | run 7, `bench` |
+| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 7, `gatesim` |
+| coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 7, `coverage` |
+| mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 7, `mutants` |
+| cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 108,280 (105,639 without buffers and ties) | run 7, `size` |
+| final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 7, `rtl` |
+| final netlist equal to the synthesised one | proved | 6 of 6 items | run 7, `equiv` |
+| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 7, `goals` |
 | starting utilization | 45 to 48 % | 47.84 % | own checks, `make util` |
-| setup, every mode and corner | met | worst +0.442 ns (func, ss); tt +3.385, ff +4.491; shift +5.896 at ss | run 6, `slack` |
-| hold at ss, tt, ff, both modes | met | func: ss +0.379, tt +0.150, ff +0.062 ns; shift: ss +0.364, tt +0.150, ff +0.062 ns | run 6, `slack` |
-| hold cells | under 8 % of standard-cell area | 49 cells, 500.5 um2 of 1,028,488 um2, 0.05 %; tt hold +0.150 ns in func and shift | own checks, `make hold-share` |
-| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 141.1 ps at tt; port skew at most 0.308 ns (scan_clk, ss) | run 6, `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode (run 5: 8 pins at up to 0.881 ns at ss, one net) | run 6, `electrical` |
-| clock insertion delay per domain | at most 3.5 ns | **not met** at ss: clk_smp 3.771 ns, clk_ref 3.828, clk_host 3.756, scan_clk 4.085; within at tt (at most 2.283) and ff (at most 1.532) | own checks, `make clock-report` |
-| clock skew per domain | at most 0.6 ns | **not met** at ss for scan_clk (0.632 ns); clk_smp 0.569 at ss; at most 0.371 at tt, 0.248 at ff | own checks, `make clock-report` |
-| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.378 ns at ss (19 pairs) | own checks, `make clock-report` |
-| global route | no overflow | no overflow; 23.34 % of met1 to met4 resources | release build, `runs/release-build.rst` |
-| detailed route, DRC, LVS | clean | 0 router violations, 4,418,866 um of wire, met5 none; DRC 0 markers (236 KLayout rules; run 5: 1 npc.2); LVS pass | run 6, `routing`, `drc`, `lvs` |
-| antenna | clean | pass: 0 nets | run 6, `antenna` |
-| static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 6, `ir` |
-| power | reported | 200.3 mW at tt, func, workload run (SRAMs 64.0 mW) | run 6, `power` |
+| setup, every mode and corner | met | worst +0.430 ns (func, ss); tt +3.373, ff +4.480; shift +5.856 at ss | run 7, `slack` |
+| hold at ss, tt, ff, both modes | met | func: ss +0.373, tt +0.162, ff +0.068 ns; shift: ss +0.350, tt +0.150, ff +0.060 ns | run 7, `slack` |
+| hold cells | under 8 % of standard-cell area | 30 cells, 310.3 um2 of 1,028,074 um2, 0.03 %; tt hold +0.162 ns (func), +0.150 ns (shift) | own checks, `make hold-share` |
+| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 141.7 ps at tt; port skew at most 0.170 ns | run 7, `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 7, `electrical` |
+| clock insertion delay per domain | at most 3.5 ns | **not met** at ss for clk_smp (3.687 ns) and scan_clk (3.939); met for clk_ref (3.397) and clk_host (3.479); within at tt (at most 2.188) and ff (at most 1.472) | own checks, `make clock-report` |
+| clock skew per domain | at most 0.6 ns | met: at most 0.502 ns at ss (clk_smp and scan_clk), 0.279 at tt, 0.194 at ff | own checks, `make clock-report` |
+| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.141 ns at ss (19 pairs) | own checks, `make clock-report` |
+| global route | no overflow | no overflow; 23.36 % of met1 to met4 resources | calibrated-tree build, `5_1_grt` log |
+| detailed route, DRC, LVS | clean | 0 router violations, 4,419,703 um of wire, met5 none; DRC 0 markers; LVS pass | run 7, `routing`, `drc`, `lvs` |
+| antenna | clean | pass: 0 nets | run 7, `antenna` |
+| static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 7, `ir` |
+| power | reported | 200.3 mW at tt, func, workload run (SRAMs 64.0 mW) | run 7, `power` |
 | scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 3.10 %, 7 lockups; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain | own checks, `make scan` |
-| hand-off views against flat timing | within 20 ps | worst model minus flat +4.3 ps (setup, ss), +2.2 ps (hold, tt), +1.4 ps (hold, ff); LEF pass | own checks, `make check-views` |
-| hold endpoints under 0.1 ns | reported | 0 at ss and tt; 46 (func) and 66 (shift) at ff, none below zero | own checks, `make hold-reports` (`runs/hold-reports.rst`) |
+| hand-off views against flat timing | within 20 ps | worst model minus flat +4.2 ps (setup, ss), +2.1 ps (hold, tt), +3.4 ps (hold, ff); LEF pass | own checks, `make check-views` |
+| hold endpoints under 0.1 ns | reported | 0 at ss and tt; 11 (func) and 12 (shift) at ff, none below zero | own checks, `make hold-reports` |
 
 ![Global-route congestion](doc/img/congestion.png)
 
 Congestion above: usage over capacity per global-routing cell, all layers,
-from the congestion map of the release build's global route; SRAMs dark blue.
-Its own agreement check fails on this layout: met4 reads 7.39 % against the
-router's 8.41 % (1.02 points, bound 1 point), since the router's only total
-comes before the repair and the incremental route that follow the first
-antenna repair; met1 to met3 agree within 0.83 points.
+from the congestion map of the calibrated-tree build's global route; SRAMs
+dark blue. Its agreement check passes on this layout, narrowly: met4 reads
+7.53 % against the router's 8.49 % (0.96 points, bound 1 point), met1 to
+met3 within 0.78 points. On release 1.0's layout it failed by 0.02 points on
+met4. The cause stands: the router's only total comes before the repair and
+the incremental route that follow the first antenna repair. Routed picture at
+the top: the same build's `7_eco`.
 
 ## Clock trees
 
 - Each domain has a tree of uniform depth built by `flow/cts.tcl`: register
   leaves of up to 20 registers, gate copies of up to 8, one buffer per SRAM
   clock pin, clkinv_16 branch levels, every level sized to one arrival.
-- Release build, clk_smp: 671 leaf buffers, 562 sdlclkp gate copies (230 of
-  the engine gate, 77 to 89 of each lane gate), branch levels of 79, 14, 4
-  and 1 inverters, two trunk inverters from the root mux (counted in
-  `7_eco`). The ECO found one gate copy over the clock-pin bound at ss
-  (`gate_leaf226`, 0.235 ns; already the largest sdlclkp); sign-off's
-  clock-pin slew at tt is 141.1 ps.
+- The tree step estimates clock wire at 0.87 of met3's capacitance, the ratio
+  of sign-off's extraction to the estimate on the release build's branch nets,
+  and splits a branch cell whose load exceeds 1.3 times its level's median
+  (commit e5f8c8c).
+- Calibrated-tree build, clk_smp: 671 leaf buffers, 562 sdlclkp gate copies,
+  branch levels of 91 (12 split), 16, 4 and 1 inverters, two trunk inverters
+  from the root mux. The ECO sized one leaf buffer up for the clock-pin bound;
+  sign-off's clock-pin slew at tt is 141.7 ps (run 7).
 - clk_ref and clk_host have trees of their own, brought to the mean arrival of
-  clk_smp by two delay cells each, since scan_clk runs all three in shift.
+  clk_smp by delay cells (two on clk_ref, one on clk_host), since scan_clk
+  runs all three in shift.
+- Release 1.0's tree (branch levels 79, 14, 4, 1 on the uncalibrated
+  estimate) is described in `runs/clock-insertion.rst`.
 - Figures per domain and corner: `runs/clock-insertion.rst`; earlier trees:
   `runs/routed-design.rst`, `runs/uniform-clock-tree.rst`.
 
@@ -165,7 +182,11 @@ count is a setting, so every stage runs at `THREADS` = 8 (detailed route at 14).
 | `make clock-report hold-share REPORT_STAGE=7_eco REPORT_SPEF_DIR=DIR` | insertion delay and skew per domain and corner, hold-cell share and tt hold, on sign-off's SPEF in DIR |
 | `make views check-views hold-reports HANDOFF_ODB=build/flow/7_eco.odb` | hand-off views per corner, their check against flat timing, hold reports per corner and mode |
 
-`make signoff` rebuilds every result from committed files. CI runs `.ci/run`,
+`make signoff` rebuilds every result from committed files: 3 h 37 min from a
+clean checkout on this machine's 15 cores with another build beside it
+(release 1.0, `runs/release-1.0.rst`). Two sign-off runs side by side ran
+out of the machine's 47 GB (one sign-off process held 11 GB when the kernel
+stopped it): run one at a time. CI runs `.ci/run`,
 which installs what it uses and calls `make ci`.
 
 ## Closed
@@ -189,9 +210,9 @@ which installs what it uses and calls `make ci`.
 * Mutant survivors 11 and 21 of the earlier draws explained as equivalent at
   the ports; both simulator behaviours explained (`runs/verification-findings.rst`).
 * rtl check: the lanes' active files as packed arrays; the final netlist
-  matches the RTL (run 6).
-* Whole sign-off of the ECO database: SIGNOFF PASS, run 6, with an empty
-  pending list.
+  matches the RTL (runs 6 and 7).
+* Whole sign-off of the ECO database: SIGNOFF PASS, run 6 (release 1.0) and
+  run 7 (calibrated tree), each with an empty pending list.
 * Electrical classes fixed at their cause in the flow: buffers beside every
   SRAM signal pin, a buffer tree by lane on the tap broadcast, the scan_clk
   port buffer, repair_design with 20 % margin at three stages and again after
@@ -207,35 +228,50 @@ which installs what it uses and calls `make ci`.
 * Func-mode bound on the scan path from clk_host into clk_ref
   (`constraints/func_scan_crossings.sdc`, sign-off run 5's slack item).
 * Hand-off views per corner (`make views`, one OpenROAD session per corner
-  and mode) and their check: LEF, and port slacks within 4.3 ps of flat
+  and mode) and their check: LEF, and port slacks within 4.3 ps (release 1.0)
+  and 4.2 ps (run 7) of flat
   timing (`make check-views`; fails on broken views, `runs/handoff-views.rst`).
   Hold reports per corner and mode (`make hold-reports`, `runs/hold-reports.rst`).
-* `make signoff`: run from a clean checkout (release build); every stage, the
-  whole sign-off run and the own checks.
+* `make signoff` in one piece from a clean checkout (commit 077cadf, release
+  1.0's flow files): every stage from synthesis, the whole sign-off run and
+  the own checks in 3 h 37 min; the database byte-equal to the release
+  build's, every figure as recorded (`runs/release-1.0.rst`).
+* Clock skew within 0.6 ns in every domain at every corner (scan_clk 0.502
+  ns at ss, from 0.632), clk_ref (3.397 ns) and clk_host (3.479 ns) insertion
+  within 3.5 ns, crossing pairs 0.141 ns: the calibrated tree
+  (`runs/clock-insertion.rst`, run 7's SPEF).
 * Scan: 8 chains stitched by location, 3.10 % balance, 7 dlxtn lockups; chain
   report and flush test pass on the ECO database and fail on a broken chain.
 
 ## Open
 
 * Clock insertion delay at ss over the specification's 3.5 ns: clk_smp
-  3.771 ns, clk_ref 3.828, clk_host 3.756, scan_clk 4.085 (own clock report on
-  run 6's SPEF); within at tt and ff. The tree's stage-by-stage cause and the
-  next change are in `runs/clock-insertion.rst`. `make signoff` fails on it.
-* scan_clk skew at ss 0.632 ns against 0.6 ns (same report); clk_smp 0.569 ns.
-* Congestion map check (`make congestion-map`): met4 1.02 points from the
-  router's total on the release build (bound 1 point); the router prints its
-  totals before the post-antenna repair and incremental route, and the map
-  reads the final routes. Listed miss.
-* Mutant survivors in run 6's draw: 11 (a history macro's csb1 held active,
+  3.687 ns and scan_clk 3.939 ns (own clock report on run 7's SPEF); clk_host
+  3.479 ns is within with 0.021 ns to spare, not the 0.1 ns asked for. Within
+  at tt and ff. Two tree changes have been made; the stage-by-stage cause
+  (clkinv_16 at 0.3 to 0.43 pF per branch level, sdlclkp_4 at 0.46 to 0.52 ns,
+  scan_clk's port buffer 0.25 ns) and the next change are in
+  `runs/clock-insertion.rst`. `make signoff` fails on it.
+* The calibrated-tree build is not released: no `signoff run --release` of it,
+  and its sign-off ran in a checkout without the locked limits beside it (lock
+  not compared). The integration notes describe release 1.0; the hand-off views
+  are not committed, and `make views` builds them from the database it is
+  given (run 7's passed `make check-views`).
+* Congestion map check (`make congestion-map`): it compares the final routes
+  with the router's totals from before the post-antenna repair and
+  incremental route. It failed by 0.02 points on met4 on release 1.0's
+  layout and passes by 0.04 points on the calibrated-tree build's; the
+  comparison itself is not fixed.
+* Mutant survivors in the draw of runs 6 and 7: 11 (a history macro's csb1 held active,
   power only), 20 (`engine.first_slot[0]` inverted, equivalent at the ports)
   and 28 (`decide_birth || decide_live` stuck at 1 into
   `engine.epoch_read_enable`: extra epoch-memory reads, no port difference in
   13 simulation runs; the miter proof stayed undecided after 1,200 s of PDR,
   `runs/verification-findings.rst`).
 * The rtl proof is not complete: 384 of 47,577 compare points rest on random
-  cycles (run 6, `rtl` note).
-* Hold at ff: +0.062 ns in both modes; 46 endpoints under 0.1 ns in func, 66
-  in shift (`make hold-reports`).
+  cycles (runs 6 and 7, `rtl` note).
+* Hold at ff: +0.068 ns (func) and +0.060 ns (shift), run 7; 11 endpoints
+  under 0.1 ns in func, 12 in shift (`make hold-reports`).
 * The NPC abutment step runs in the ECO only: placement and the tree step can
   still make a bad pair, which the ECO then moves (one in the release build).
 * `LANES` = 3 is not placed or timed; its 4:1 data select ahead of the lane
