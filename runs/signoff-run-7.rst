@@ -3,7 +3,7 @@ Sign-off run 7: the build of the calibrated tree, commit e5f8c8c
 
 - Verdict: SIGNOFF PASS.
 - Report: report.json of ``make signoff SIGNOFF_FLAGS=--record`` (``signoff run signoff/duffel_mpr.toml -j 11 --record``, signoff 1.6d) in a checkout of commit 077cadf with ``flow/cts.tcl`` of commit e5f8c8c (every other stage input equal to e5f8c8c's), with an empty HOME. Synthesis, floorplan and placement came from the release build (byte-equal to the one-piece run's, ``runs/release-1.0.rst``); the tree stage and every stage after it ran from the changed ``flow/cts.tcl``. Empty pending list.
-- lock N/A: that checkout has no locked limits beside it. record N/A: this run wrote ``runs/signoff.csv``.
+- lock N/A: that checkout has no locked limits beside it; ``signoff run --only lock`` (own ``--out``) beside them at commit e91cbd6: PASS, 2 of 2 items. record N/A: this run wrote ``runs/signoff.csv``.
 - A first ``make signoff`` of the same database ran its sign-off beside another build's; the kernel's out-of-memory killer stopped that sign-off (11 GB resident). This run's sign-off ran with no other sign-off beside it, but the first make's own checks were still running in the same build folder beside this run's own checks, so each own check was run once more afterwards; their figures in the README come from that last run. This make's closing line names sign-off among the failures: the first make, ending beside it, added its stopped sign-off to the shared list of failures; this run's sign-off exited 0 with SIGNOFF PASS.
 
 Checks by class

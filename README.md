@@ -252,9 +252,9 @@ which installs what it uses and calls `make ci`.
   (clkinv_16 at 0.3 to 0.43 pF per branch level, sdlclkp_4 at 0.46 to 0.52 ns,
   scan_clk's port buffer 0.25 ns) and the next change are in
   `runs/clock-insertion.rst`. `make signoff` fails on it.
-* The calibrated-tree build is not released: no `signoff run --release` of it,
-  and its sign-off ran in a checkout without the locked limits beside it (lock
-  not compared). The integration notes describe release 1.0; the hand-off views
+* The calibrated-tree build is not released: no `signoff run --release` of it.
+  Its sign-off ran in a checkout without the locked limits beside it; `signoff
+  run --only lock` beside them at commit e91cbd6 passes (2 of 2 items). The integration notes describe release 1.0; the hand-off views
   are not committed, and `make views` builds them from the database it is
   given (run 7's passed `make check-views`).
 * Congestion map check (`make congestion-map`): it compares the final routes
