@@ -25,11 +25,13 @@ STAGE_ENV := FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR)
 # Content stamps
 # A stage reruns when the content of its inputs changes, not their dates. A stage's stamp holds
 # the hashes of its inputs and its settings, and is rewritten only when they differ from the
-# last run, so its date moves only then. Each output depends on its stamp alone.
+# last run, so its date moves only then. Each output depends on its stamp alone. The scratch
+# copy is named by process: two make runs that share a stamp (the SRAM views' is read by every
+# own check) otherwise move each other's copy away.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' $(2); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # ---------------------------------------------------------------------------------------------
