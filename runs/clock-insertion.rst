@@ -215,16 +215,30 @@ Against release 1.0 (run 6's SPEF), at ss:
 Next change
 -----------
 
-Two tree changes have been made; the third has not been run. From the
+Two tree changes have been routed and signed off; a third (two top cells)
+was tried at the tree stage only. From the
 stage-by-stage path above, what each part of the latest clk_smp path can give
 at ss, judged on the figures of this build:
 
 - Root mux and trunk (0.92 ns to the top cell): the mux2_4 takes 0.41 ns into
   a light load and the kit's inverting mux is slower at every load, so the
   root stays; the two trunk inverters exist for the inversion count.
-- Level 5 drives 0.611 pF. Two top cells, one a side, each driving two
-  level-4 cells, about halve that load for a heavier trunk: about 0.12 ns
-  estimated from the Liberty tables.
+- Level 5 drives 0.611 pF. Two top cells, each driving two level-4 cells,
+  both driven by the last trunk inverter, about halve that load. Tree-stage
+  trial on the release placement (``flow/cts.tcl`` of commit e5f8c8c with
+  branch fanouts 16, 6, 4, 2 and the loop stopped at two top cells; not
+  routed, not in the flow), own clock report on the calibrated estimate,
+  slow corner::
+
+     tree                clk_smp mean/max/skew    clk_ref max  clk_host max  scan_clk max/skew  crossing
+     e5f8c8c (run 7)     3.478 / 3.759 / 0.522    3.456        3.422         4.007 / 0.522      0.143
+     two top cells       3.302 / 3.568 / 0.482    3.334        3.422         3.816 / 0.482      0.157
+
+  Level-2 sizing target 2.823 ns (2.974), leaves 3.120 ns (3.272). clk_host's
+  one delay cell now lands it 0.128 ns after clk_smp's mean. Run 7's tree read
+  0.07 ns later at this stage than extracted (3.759 against 3.687 ns), so the
+  trial points to about 3.50 ns for clk_smp and 3.75 ns for scan_clk after
+  routing.
 - Levels 4 and 3 on the west side carry their levels' largest loads at the
   largest inverter: splitting a cell whose fastest size still arrives over its
   level's median by more than 0.05 ns (a tree-stage trial that split on the
@@ -235,8 +249,8 @@ at ss, judged on the figures of this build:
 - scan_clk: its port buffer and the wire to three root muxes add 0.25 ns on
   every sink; scan_clk needs clk_smp at about 3.25 ns to meet 3.5 ns.
 
-Estimated together, these bring clk_smp to about 3.5 ns, not the 3.4 ns that
-leaves 0.1 ns to spare, and not scan_clk to 3.5 ns. Meeting 3.5 ns with margin
+Estimated together with the trial, these bring clk_smp to about 3.45 ns,
+not the 3.4 ns that leaves 0.1 ns to spare, and not scan_clk to 3.5 ns. Meeting 3.5 ns with margin
 on every domain takes a shorter path than this tree has between the root mux
 and the registers of a 3,200 um wide die: six inverting stages (two trunk,
 four branch levels) and a leaf buffer or gate.

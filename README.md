@@ -248,7 +248,9 @@ which installs what it uses and calls `make ci`.
 * Clock insertion delay at ss over the specification's 3.5 ns: clk_smp
   3.687 ns and scan_clk 3.939 ns (own clock report on run 7's SPEF); clk_host
   3.479 ns is within with 0.021 ns to spare, not the 0.1 ns asked for. Within
-  at tt and ff. Two tree changes have been made; the stage-by-stage cause
+  at tt and ff. Two tree changes have been routed; a third (two top cells
+  under the trunk) read clk_smp 0.19 ns earlier at the tree stage and was not
+  routed. The stage-by-stage cause
   (clkinv_16 at 0.3 to 0.43 pF per branch level, sdlclkp_4 at 0.46 to 0.52 ns,
   scan_clk's port buffer 0.25 ns) and the next change are in
   `runs/clock-insertion.rst`. `make signoff` fails on it.
