@@ -254,3 +254,59 @@ not the 3.4 ns that leaves 0.1 ns to spare, and not scan_clk to 3.5 ns. Meeting 
 on every domain takes a shorter path than this tree has between the root mux
 and the registers of a 3,200 um wide die: six inverting stages (two trunk,
 four branch levels) and a leaf buffer or gate.
+Third change: two top cells, faster roots, sharper level 2
+----------------------------------------------------------
+
+Read on the tree-stage trial of two top cells (``4_cts`` on the release
+placement, calibrated estimate, slow corner): the latest clk_smp registers
+sit behind lane gate copies (sdlclkp_4, 0.45 to 0.56 ns) whose level-2 driver
+arrives late with a slow edge. One such driver was a clkinv_8 at 0.20 pF (0.34
+ns of slew); the gate copies behind it took 0.53 ns against 0.45 ns behind a
+sharper edge. The root mux2_4 takes 0.45 ns into the first trunk inverter and
+scan_clk's clkbuf_4 port buffer 0.23 ns into the three root muxes.
+
+Trials at the tree stage (``flow/cts.tcl`` with the settings below, stopped
+after the domain balance; not routed), own clock report on the calibrated
+estimate, slow corner::
+
+   trial                         clk_smp mean/max/skew   clk_ref max  clk_host max  scan_clk max/skew  crossing
+   run-7 tree (e5f8c8c)          3.478 / 3.759 / 0.522   3.456        3.422         4.007 / 0.522      0.143
+   two top cells                 3.302 / 3.568 / 0.482   3.334        3.422         3.816 / 0.482      0.157
+   + mux2_8 roots, buf_8 port    3.224 / 3.490 / 0.482   3.293        2.993         3.683 / 0.676      0.194
+   + split at 1.15               3.230 / 3.466 / 0.429   3.293        3.437         3.659 / 0.429      0.173
+   + level-3 fanout 4 instead    3.492 / 3.681 / 0.470   3.481        3.437         3.874 / 0.470      0.163
+   split 1.15, second sizing     3.245 / 3.506 / 0.476   3.293        3.361         3.699 / 0.476      0.175
+   split 1.15, slew 0.30         3.235 / 3.447 / 0.421   3.293        3.437         3.640 / 0.421      0.219
+   split 1.15, slew 0.30, second 3.234 / 3.447 / 0.419   3.293        3.360         3.640 / 0.419      0.161
+
+- Rows from the third down have mux2_8 roots and a buf_8 port buffer; the
+  last three also take clkbuf_4 to clkbuf_16 as the last balance step.
+- The mux2_8 and buf_8 took 0.08 ns off clk_smp and 0.13 ns off scan_clk.
+  clk_host's one delay cell was then dropped (its gap 0.217 ns to clk_smp's
+  mean): scan_clk skew 0.676 ns.
+- Level-3 fanout 4 made five branch levels and three trunk inverters (the
+  trunk ran 1,619 um against the 1,600 um step): 0.2 ns later.
+- The branch slew limit of 0.30 ns took the latest sink from 3.466 to 3.447
+  ns. The second sizing pass alone made it later (3.506 ns); with the slew
+  limit it left clk_smp as it was and took clk_host from 3.437 to 3.360 ns.
+- Committed as the last row (commit 564aa23).
+
+Routed, before the ECO (``6_final`` of the build of commit 564aa23, sign-off's
+SPEF from ``make eco``'s parasitics step), ``scripts/clock_report.tcl``::
+
+   clock      corner          sinks  mean_ns   max_ns   min_ns  skew_ns   slew_ns
+   clk_smp    ss_100C_1v60    13791    3.236    3.470    2.988    0.482     0.258
+   clk_ref    ss_100C_1v60       20    3.188    3.197    3.177    0.020     0.094
+   clk_host   ss_100C_1v60      612    3.342    3.379    3.274    0.105     0.183
+   scan_clk   ss_100C_1v60    14423    3.433    3.662    3.180    0.482     0.258
+   crossing clk_ref to clk_smp at ss_100C_1v60: 19 pairs, worst skew 0.097 ns
+   clk_smp    tt_025C_1v80    13791    1.860    1.985    1.708    0.277     0.156
+   scan_clk   tt_025C_1v80    14423    1.969    2.092    1.814    0.277     0.156
+   clk_smp    ff_n40C_1v95    13791    1.263    1.348    1.155    0.193     0.114
+   scan_clk   ff_n40C_1v95    14423    1.335    1.419    1.226    0.193     0.114
+   FAIL scan_clk insertion delay 3.662 ns at ss_100C_1v60
+
+- The extracted latest clk_smp sink reads 0.023 ns later than the tree-stage
+  estimate (3.470 against 3.447 ns); run 7's read 0.07 ns earlier.
+- Tree stage: setup +0.42 ns, hold +0.05 ns; global route: setup +0.16 ns,
+  hold +0.06 ns (flow's combined report), no overflow, 23.36 % of met1 to met4.
