@@ -461,9 +461,12 @@ Measurement definitions
 * Standard-cell density: standard-cell area / (core area - macro area - halo
   area).
 * Insertion delay: per domain, source port to each register or macro clock
-  pin; mean and max.
+  pin; mean and max. Each pin is timed on the edge it acts on: a pin that acts
+  on the falling edge (the lockup latches' GATE_N) counts from the falling
+  source edge.
 * Skew: per domain, max minus min clock arrival over registers and macro clock
-  pins; crossing-pair skew: clk_ref launch against clk_smp capture arrival.
+  pins, on the same edges; crossing-pair skew: clk_ref launch against clk_smp
+  capture arrival.
 * Hold-buffer share: area of hold buffers and delay cells (``dlygate*``,
   ``dlymetal*``, and buffers that hold repair inserted) over standard-cell area.
 

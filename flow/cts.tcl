@@ -29,13 +29,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # scan_clk reaches the three muxes together and each tree starts at the pins.
 # They stay locked through the tree builder, which would move them back to
 # their sinks' centre.
-# Each root mux becomes a mux2_8 and scan_clk's port buffer a buf_8. At ss into the first
-# trunk inverter (about 0.05 pF) the mux2_4 of the RTL wrapper takes 0.45 ns to the rising
-# edge and the mux2_8 0.36; into the three muxes (about 0.01 pF) the clkbuf_4 of the
-# placement stage takes 0.23 ns and the buf_8 0.15. Both are the same function, so the
-# netlist stays equivalent to the RTL.
-set root_mux_cell sky130_fd_sc_hd__mux2_8
-set port_buffer_cell sky130_fd_sc_hd__buf_8
 set core [$block getCoreArea]
 set roots {}
 foreach clock [all_clocks] {
@@ -55,11 +48,7 @@ foreach clock [all_clocks] {
         lappend roots [get_name $clock] $inst
         puts "root: [$inst getName] beside pin [get_name $clock]"
         set liberty [sta::find_liberty_cell [$master getName]]
-        if {$liberty eq "NULL" || ![$liberty is_buffer]} {
-            $inst swapMaster [[ord::get_db] findMaster $root_mux_cell]
-            break
-        }
-        $inst swapMaster [[ord::get_db] findMaster $port_buffer_cell]
+        if {$liberty eq "NULL" || ![$liberty is_buffer]} break
         set net [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getNet }] 0]
     }
 }
@@ -173,8 +162,8 @@ foreach {clock inst} $roots { $inst setPlacementStatus LOCKED }
 #            gate_fanout registers) and one macro_cell beside each SRAM clock
 #            pin, so that a macro is clocked at leaf depth;
 #   level 2 and up: groups of the fanouts in branch_fanouts, each driven by a
-#            branch_cell at its centre, until two cells or fewer remain;
-#   then a trunk of trunk_cell from the root mux to those top cells.
+#            branch_cell at its centre, until one cell remains;
+#   then a trunk of trunk_cell from the root mux to that cell.
 # The tree builder's own trees spread the clk_smp registers over 1.3 ns at ss
 # on this placement (3.98 to 5.30 ns on the ungated leaves alone), since it
 # balances gated, free and macro branches coarsely.
@@ -190,10 +179,7 @@ set macro_cell sky130_fd_sc_hd__clkbuf_4
 # (662 leaves, 555 gate copies, 20 macro pins) need four branch levels, not
 # five: at ss each level cost 0.38 to 0.57 ns on the latest path of sign-off
 # run 2 (3.597 ns; pin to mux 0.44, trunk 0.31, five levels 2.34, gate 0.48).
-# Two top cells, each driving two level-4 cells, replace one top cell that drove all four
-# (0.61 pF and 0.57 ns at ss on sign-off run 7); the last trunk inverter drives both.
-set branch_fanouts {16 6 4 2 2 2 2}
-set top_cells 2
+set branch_fanouts {16 6 4 4 2 2 2}
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set trunk_step 1600
@@ -202,9 +188,7 @@ set trunk_step 1600
 # against 0.10 to 0.15 for the earliest (0.41 ns of spread at ss); at the largest size they
 # cannot be made faster, so sizing held every other branch back to them. Levels of fewer
 # than split_min_cells cells are left whole: their loads are the die-wide top of the tree.
-# At 1.3 on the tree-stage trial of the two top cells, 12 level-2 cells split and the latest
-# clk_smp register read 3.49 ns at ss on the estimate; at 1.15, 17 split and it read 3.47.
-set split_ratio 1.15
+set split_ratio 1.3
 set split_min_cells 8
 
 proc is_buffer {inst} {
@@ -365,10 +349,10 @@ foreach {name root} $tree_roots {
     # cell where that makes the count of inverting stages even, so that every
     # register sees the rising edge.
     # A split can leave a level one cell more than its fanout plans for, so levels are
-    # added until top_cells remain.
+    # added until one cell remains.
     set levels 0
     set level 2
-    while {[llength $items] > $top_cells} {
+    while {[llength $items] > 1} {
         if {$levels >= [llength $branch_fanouts]} { error "tree: $name has [llength $items] cells after [llength $branch_fanouts] levels" }
         set fanout [lindex $branch_fanouts $levels]
         set count [expr {int(ceil([llength $items] / double($fanout)))}]
@@ -379,10 +363,9 @@ foreach {name root} $tree_roots {
         incr levels
     }
 
-    # trunk from the root mux to the top cells
-    # Its first cell stands beside the mux, which drives a long wire slowly; its last
-    # drives the top cells from their centre.
-    lassign [centre $items] top_x top_y
+    # trunk from the root mux to the top cell
+    # Its first cell stands beside the mux, whose mux2_4 drives a long wire slowly.
+    lassign [lindex $items 0] top_input top_x top_y
     lassign [$root getLocation] root_x root_y
     set distance [expr {abs($top_x - $root_x) + abs($top_y - $root_y)}]
     set count [expr {max(1, int(ceil($distance / ($trunk_step * 1000.0))))}]
@@ -395,7 +378,7 @@ foreach {name root} $tree_roots {
         [$inst findITerm A] connect $net
         set net [output_net $inst]
     }
-    foreach item $items { [lindex $item 0] connect $net }
+    $top_input connect $net
     puts "tree: $name trunk has $count buffers over [expr {$distance / 1000}] um"
 }
 detailed_placement
@@ -415,11 +398,9 @@ estimate_parasitics -placement
 # arrivals are taken once a level, after the level above has changed.
 # Sizes whose output slew at ss exceeds the limit are not used: at the leaves
 # 0.26 ns at ss, about 0.15 ns at tt, sign-off's limit on clock pins; inside
-# the tree 0.30 ns. A level-2 clkinv_8 at 0.20 pF gives 0.34 ns of slew, and the
-# gate copies behind it took 0.53 ns against 0.45 behind a sharper edge: at 0.45 the
-# latest clk_smp register read 3.47 ns at ss on the tree-stage estimate, at 0.30 3.45.
+# the tree 0.45 ns, well inside the SDC's 0.75 ns.
 set leaf_slew_limit 0.26
-set branch_slew_limit 0.30
+set branch_slew_limit 0.45
 # Interchangeable cells of each kind, with their input and output pins. A
 # buffer leaf that drives few registers is too fast even as a clkbuf_1, so
 # the clock delay buffers are buffers too.
@@ -538,14 +519,6 @@ foreach {name root} $tree_roots {
         estimate_parasitics -placement
     }
     size_level $name $leaves $leaf_slew_limit leaves
-    # Leaf sizes change level 2's loads (a clkbuf_16 has twice a clkbuf_8's input
-    # capacitance), so level 2 and the leaves are sized once more on them.
-    if {[dict exists $by_level 2]} {
-        estimate_parasitics -placement
-        size_level $name [dict get $by_level 2] $branch_slew_limit "level 2, second pass"
-        estimate_parasitics -placement
-        size_level $name $leaves $leaf_slew_limit "leaves, second pass"
-    }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -558,12 +531,9 @@ estimate_parasitics -placement
 # clk_host, since scan_clk runs every tree in shift.
 set reference_clock clk_smp
 set balanced_clocks {clk_ref clk_host}
-# The last cell is chosen from all of them; the clkbuf_4 to clkbuf_16 give the smallest
-# steps (0.20 to 0.23 ns at ss into one cell input).
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
 set balance_tolerance 0.05
 

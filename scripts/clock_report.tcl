@@ -49,20 +49,29 @@ set ::clock_tree_built 1
 source [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
 set_propagated_clock [all_clocks]
 
-# Late arrival of the clock's rising edge at each register and macro clock
-# pin, in ns, and its slew there.
+# Late insertion delay of each register and macro clock pin, in ns, on the
+# clock edge that the pin acts on, and its slew there. The kit names a clock
+# pin that acts on the falling edge with _N (the dlxtn lockup latches' GATE_N
+# opens them on the falling edge): such a pin is timed on the falling source
+# edge, counted from that edge.
 proc latencies {clock corner} {
     sta::worst_slack_cmd max
     set found {}
     set scene [sta::find_scene $corner]
+    set fall_time [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]
     foreach pin [all_registers -clock_pins] {
         set vertex [lindex [$pin vertices] 0]
-        set paths [$vertex path_iterator rise max]
+        if {[string match *_N [get_property $pin lib_pin_name]]} {
+            lassign [list fall v $fall_time] edge mark start
+        } else {
+            lassign [list rise {\^} 0.0] edge mark start
+        }
+        set paths [$vertex path_iterator $edge max]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock" [$path tag]]} {
-                set slew [$vertex slew_scenes_string rise $scene max 0 4]
-                dict set found [get_full_name $pin] [list [expr {[$path arrival] * 1e9}] $slew]
+            if {[regexp "^\\S+ $corner \\S+ $clock $mark \\(clock" [$path tag]]} {
+                set slew [$vertex slew_scenes_string $edge $scene max 0 4]
+                dict set found [get_full_name $pin] [list [expr {[$path arrival] * 1e9 - $start}] $slew $edge]
             }
         }
         $paths finish
@@ -109,6 +118,12 @@ foreach corner $corners {
         set skew [expr {$latest - $earliest}]
         puts [format "%-10s %-14s %6d %8.3f %8.3f %8.3f %8.3f %9.3f" $name $corner [llength $values] $mean $latest $earliest $skew \
                   [tcl::mathfunc::max {*}$slews]]
+        set falling [lmap value [dict values $pins] { if {[lindex $value 2] ne "fall"} continue; lindex $value 0 }]
+        if {[llength $falling]} {
+            set rising [lmap value [dict values $pins] { if {[lindex $value 2] ne "rise"} continue; lindex $value 0 }]
+            puts [format "%-10s %-14s falling-edge sinks %d, latest %.3f ns; rising-edge sinks latest %.3f ns" $name $corner \
+                      [llength $falling] [tcl::mathfunc::max {*}$falling] [tcl::mathfunc::max {*}$rising]]
+        }
         if {$latest > $insertion_limit} { lappend failures "$name insertion delay $latest ns at $corner" }
         if {$skew > $skew_limit} { lappend failures "$name skew $skew ns at $corner" }
     }
