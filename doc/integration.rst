@@ -90,6 +90,12 @@ The specification's limit is 3.5 ns of insertion delay at every corner.
 * At tt_025C_1v80 and ff_n40C_1v95 every clock is within it.
 * Skew is within 0.6 ns except scan_clk at ss_100C_1v60 (0.632 ns).
 
+The seven dlxtn lockup latches of the scan chains open on the falling edge of
+their clock. Timed on that edge (the clock report as of commit 7ae0b84), the
+release layout reads at ss_100C_1v60: clk_ref 4.043 ns at its lockup, scan_clk
+4.288 ns with 0.834 ns of skew; clk_smp (3.771 ns) and clk_host (3.756 ns) keep
+their rising-edge figures. The lockups sit on scan paths only.
+
 clk_host is balanced up to the clk_smp mean because scan_clk runs every tree in
 shift.
 

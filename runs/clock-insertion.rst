@@ -289,7 +289,8 @@ estimate, slow corner::
 - The branch slew limit of 0.30 ns took the latest sink from 3.466 to 3.447
   ns. The second sizing pass alone made it later (3.506 ns); with the slew
   limit it left clk_smp as it was and took clk_host from 3.437 to 3.360 ns.
-- Committed as the last row (commit 564aa23).
+- Committed as the last row (commit 564aa23); taken back after sign-off run 8
+  (below).
 
 Routed, before the ECO (``6_final`` of the build of commit 564aa23, sign-off's
 SPEF from ``make eco``'s parasitics step), ``scripts/clock_report.tcl``::
@@ -310,3 +311,85 @@ SPEF from ``make eco``'s parasitics step), ``scripts/clock_report.tcl``::
   estimate (3.470 against 3.447 ns); run 7's read 0.07 ns earlier.
 - Tree stage: setup +0.42 ns, hold +0.05 ns; global route: setup +0.16 ns,
   hold +0.06 ns (flow's combined report), no overflow, 23.36 % of met1 to met4.
+
+After the ECO: sign-off run 8's SPEF
+------------------------------------
+
+``scripts/clock_report.tcl`` as ``make signoff`` ran it in that build
+(rising edge at every sink), on sign-off run 8's SPEF, slow corner::
+
+   clock      corner          sinks  mean_ns   max_ns   min_ns  skew_ns   slew_ns
+   clk_smp    ss_100C_1v60    13791    3.236    3.469    2.988    0.481     0.244
+   clk_ref    ss_100C_1v60       20    3.182    3.191    3.172    0.019     0.094
+   clk_host   ss_100C_1v60      612    3.342    3.383    3.271    0.112     0.181
+   scan_clk   ss_100C_1v60    14423    3.433    3.661    3.180    0.481     0.244
+   crossing clk_ref to clk_smp at ss_100C_1v60: 19 pairs, worst skew 0.101 ns
+
+Sign-off run 8 (``runs/signoff-run-8.rst``): SIGNOFF PASS, setup +0.321 ns,
+hold at ff +0.068 ns (func) and +0.064 ns (shift), 26 hold cells (0.03 %),
+clock-pin slew at tt 149.1 ps. Routed picture ``runs/img/run8-routed.png``,
+congestion map ``runs/img/run8-congestion.png`` (every layer within 0.85
+points of the router's totals; no overflow).
+
+Corrected measure: each sink on the edge it acts on
+---------------------------------------------------
+
+Sign-off's sink list for run 8 (``timing/func/ss_100C_1v60/sta.tsv``) put
+the latest clk_smp sink at ``scan_lockup_0_1/GATE_N``, 3.511 ns, where the
+own report had none over 3.469 ns. The dlxtn lockup latches open on the
+falling edge of GATE_N; the own report had timed every sink on the rising
+edge. An OpenSTA session on run 8's SPEF gave that pin 3.356 ns on the
+rising edge and 3.688 ns on the falling one (counted from the falling source
+edge, late derate).
+
+``scripts/clock_report.tcl`` now times a clock pin whose kit name ends in
+``_N`` on the falling source edge and prints those sinks apart. The three
+builds again, each on its own sign-off SPEF, slow corner (run 6 is release 1.0)::
+
+   build    clock      max_ns  skew_ns  falling-edge sinks, latest  rising-edge latest
+   run 6    clk_smp    3.771   0.569    5, 3.753                    3.771
+   run 6    clk_ref    4.043   0.232    1, 4.043                    3.828
+   run 6    clk_host   3.756   0.224    1, 3.747                    3.756
+   run 6    scan_clk   4.288   0.834    7, 4.288                    4.085
+   run 7    clk_smp    3.698   0.513    5, 3.698                    3.687
+   run 7    clk_ref    3.620   0.242    1, 3.620                    3.397
+   run 7    clk_host   3.479   0.219    1, 3.479                    3.479
+   run 7    scan_clk   3.939   0.502    7, 3.936                    3.939
+   run 8    clk_smp    3.687   0.699    5, 3.687                    3.469
+   run 8    clk_ref    3.487   0.315    1, 3.487                    3.191
+   run 8    clk_host   3.619   0.348    1, 3.619                    3.383
+   run 8    scan_clk   3.900   0.720    7, 3.900                    3.661
+
+- Crossing pairs: run 6 0.454 ns, run 7 0.269 ns, run 8 0.293 ns.
+- At tt and ff every domain is within 3.5 ns and 0.6 ns in runs 7 and 8 (at
+  most 2.244 and 1.498 ns) and in run 6 (at most 2.380 and 1.560 ns).
+- At ``scan_lockup_0_1/GATE_N`` (run 8) the falling edge arrives 0.33 ns
+  after the rising edge; clk_ref's lockup (run 7) lands 0.22 ns after
+  clk_ref's latest register. The root mux is the largest part of it:
+  at ss into 0.05 pF a mux2_8 takes 0.36 ns to the rising output edge and
+  0.65 ns to the falling one (mux2_4: 0.45 and 0.63 ns). The tree step sizes
+  and balances on the rising edge only.
+- Run 8 moved the registers' rising edge earlier (latest 3.469 ns, earliest
+  2.988 ns) and the lockups' falling edge did not follow, so its skew at ss
+  is over 0.6 ns in clk_smp (0.699 ns) and scan_clk (0.720 ns). Run 7 is
+  within 0.6 ns everywhere.
+- So the third change is taken back: ``flow/cts.tcl`` is again commit
+  e5f8c8c's, which built run 7, and the committed ``runs/signoff.csv`` is
+  run 7's. Run 8 stays recorded in ``runs/signoff-run-8.rst``.
+
+Three routed tree changes have now missed the 3.5 ns insertion target at ss
+(sign-off runs 3, 7 and 8). Best figures, run 7 on the corrected measure:
+clk_smp 3.698 ns, clk_ref 3.620, clk_host 3.479, scan_clk 3.939 ns.
+
+Next change
+~~~~~~~~~~~
+
+- Size and balance the tree on the edge each sink acts on: the lockups'
+  falling edge as a sink of its own level, so that the sizing target covers
+  it, or the lockups driven from the level above their leaf.
+- A root with even rise and fall (for example two nand2 stages in place of
+  the mux2), then the run-8 tree (two top cells, mux-side and port-buffer
+  sizes, the 0.30 ns branch slew limit), which brought the registers' rising
+  edge to 3.469 ns.
+- scan_clk adds its port buffer and the wire to three root muxes (0.19 ns in
+  run 8): it meets 3.5 ns only with clk_smp's latest sink near 3.3 ns.

@@ -23,12 +23,18 @@ release ECO (a798d22)     eco        108,280  +0.442 (so)  0.000     0.062 (so) 
 tree calib. (e5f8c8c)     tree       108,280  +0.48 (fl)   0.000     0.06 (fl)   --        --   clock-insertion
 tree calib. (e5f8c8c)     groute     108,280  +0.17 (fl)   0.000     0.06 (fl)   0         --   clock-insertion
 tree calib. (e5f8c8c)     eco        108,280  +0.430 (so)  0.000     0.060 (so)  --        0    clock-insertion, signoff-run-7
+two top cells (564aa23)   tree       108,280  +0.42 (fl)   0.000     0.05 (fl)   --        --   clock-insertion
+two top cells (564aa23)   groute     108,280  +0.16 (fl)   0.000     0.06 (fl)   0         --   clock-insertion
+two top cells (564aa23)   eco        108,280  +0.321 (so)  0.000     0.064 (so)  --        0    clock-insertion, signoff-run-8
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at
 ff_n40C_1v95). (fl): the flow's own report in its combined mode at its slow
 and fast corners, estimated wires, clocks propagated. Overflow is the global
 router's total; DRC is the detailed router's count after antenna repair.
+
+The two-top-cells rows are a tree change taken back after run 8 (its lockups'
+falling edge put clk_smp and scan_clk skew over 0.6 ns).
 
 Areas: 2.69 mm2 (stock adder map) and 2.81 mm2 (delay mapping), macros
 included. The second row was stopped in repair; it decided the scan_en tree.

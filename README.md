@@ -19,19 +19,28 @@ database byte for byte (`7_eco` odb, netlist and DEF) in 3 h 37 min: SIGNOFF
 PASS with the record compared, and every own check as before. Two
 specification targets that sign-off does not judge are **not met** in release
 1.0, and its `make signoff` fails on them (own check `clock-report`): clock
-insertion delay at ss (clk_smp 3.771 ns, clk_ref 3.828, clk_host 3.756,
-scan_clk 4.085 against 3.5 ns) and scan_clk skew at ss (0.632 ns against 0.6
-ns).
+insertion delay at ss (clk_smp 3.771 ns, clk_ref 4.043, clk_host 3.756,
+scan_clk 4.288 against 3.5 ns) and scan_clk skew at ss (0.834 ns against 0.6
+ns), each sink on the edge it acts on. On the rising edge alone, the measure
+at its release, clk_ref read 3.828 ns, scan_clk 4.085 ns and its skew
+0.632 ns.
 
 **After the release (commit e5f8c8c on):** the tree step sizes and balances
 on clock wire calibrated to sign-off's extraction and splits overloaded
-branch cells. Sign-off run 7 of that build: SIGNOFF PASS (28 checks). Skew is
-within 0.6 ns in every domain (scan_clk 0.502 ns) and clk_ref and clk_host are
-within 3.5 ns; clk_smp (3.687 ns) and scan_clk (3.939 ns) are still over at ss,
-so `make signoff` still fails on `clock-report`. Hold is clean at ss, tt and
-ff in both modes; hold cells are 0.03 % of the standard-cell area. The outline
-is the frozen one. This build is not released: no `signoff run --release` was
-made of it. The targets table below is of run 7.
+branch cells. Sign-off run 7 of that build: SIGNOFF PASS (28 checks). Hold is
+clean at ss, tt and ff in both modes; hold cells are 0.03 % of the
+standard-cell area. The outline is the frozen one. The own clock report now
+times each sink on the edge it acts on (the lockup latches on the falling
+edge). On that measure run 7 has skew within 0.6 ns in every domain (at most
+0.513 ns) and clk_host within 3.5 ns (3.479 ns); clk_smp (3.698 ns), clk_ref
+(3.620 ns) and scan_clk (3.939 ns) are over at ss, so `make signoff` fails on
+`clock-report`. A third tree change (commit 564aa23) was routed and signed off
+(run 8, SIGNOFF PASS) and taken back: its registers' latest edge came to
+3.469 ns, but its lockups' falling edge stayed late and put clk_smp and
+scan_clk skew over 0.6 ns. Three routed tree changes have missed the
+insertion target; it stands in `signoff/pending` as the project's own row.
+This build is not released: no `signoff run --release` was made of it. The
+targets table below is of run 7.
 
 ## Status
 
@@ -41,13 +50,19 @@ made of it. The targets table below is of run 7.
   (`runs/signoff-run-5.rst`, `runs/signoff-run-6.rst`,
   `runs/signoff-release-1.0.rst`). One-piece `make signoff` of commit 077cadf:
   byte-equal database, same figures (`runs/release-1.0.rst`).
-- Calibrated-tree build (current flow files, commit e5f8c8c): synthesis to
+- Calibrated-tree build (current flow files; `flow/cts.tcl` as at commit
+  e5f8c8c): synthesis to
   placement from the release build (byte-equal to the one-piece run's), the
   tree stage and every later stage rebuilt; `make signoff
   SIGNOFF_FLAGS=--record`: sign-off run 7 SIGNOFF PASS
   (`runs/signoff-run-7.rst`); `runs/signoff.csv` holds run 7. Own checks run
   once more on the same database afterwards: every one passes but
-  clock-report.
+  clock-report. Clock report again with the falling-edge sinks on run 7's
+  SPEF: figures in the table below.
+- Third tree change (commit 564aa23, taken back): same seeding, tree stage
+  onward rebuilt; `make signoff SIGNOFF_FLAGS=--record`: sign-off run 8
+  SIGNOFF PASS (`runs/signoff-run-8.rst`, pictures in `runs/img/`). The
+  committed `runs/signoff.csv` is run 7's.
 - Figures below name their run. The README's figures come from run 7 and the
   own checks on its database; release 1.0's are in `runs/release-1.0.rst`.
 - RTL freeze: declared at commit b29ebe9. Changes after it, each with its
@@ -67,7 +82,8 @@ made of it. The targets table below is of run 7.
 Runs: **run 7** = whole sign-off run 7 of the calibrated-tree build's ECO
 database (`7_eco`, flow files of commit e5f8c8c); own checks = the own checks
 on the same database, run once more after run 7, on run 7's SPEF where they read
-SPEF. Release 1.0's figures (run 6): `runs/release-1.0.rst`.
+SPEF; the clock rows come from the clock report of commit 7ae0b84 (each sink
+on the edge it acts on) on run 7's SPEF. Release 1.0's figures (run 6): `runs/release-1.0.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -88,9 +104,9 @@ SPEF. Release 1.0's figures (run 6): `runs/release-1.0.rst`.
 | hold cells | under 8 % of standard-cell area | 30 cells, 310.3 um2 of 1,028,074 um2, 0.03 %; tt hold +0.162 ns (func), +0.150 ns (shift) | own checks, `make hold-share` |
 | clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 141.7 ps at tt; port skew at most 0.170 ns | run 7, `clocks` |
 | slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 7, `electrical` |
-| clock insertion delay per domain | at most 3.5 ns | **not met** at ss for clk_smp (3.687 ns) and scan_clk (3.939); met for clk_ref (3.397) and clk_host (3.479); within at tt (at most 2.188) and ff (at most 1.472) | own checks, `make clock-report` |
-| clock skew per domain | at most 0.6 ns | met: at most 0.502 ns at ss (clk_smp and scan_clk), 0.279 at tt, 0.194 at ff | own checks, `make clock-report` |
-| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.141 ns at ss (19 pairs) | own checks, `make clock-report` |
+| clock insertion delay per domain | at most 3.5 ns | **not met** at ss for clk_smp (3.698 ns; registers and macros 3.687, lockups 3.698), clk_ref (3.620 at its lockup; registers 3.397) and scan_clk (3.939); met for clk_host (3.479); within at tt (at most 2.244) and ff (at most 1.498) | own checks, `make clock-report` |
+| clock skew per domain | at most 0.6 ns | met: at most 0.513 ns at ss (clk_smp), 0.343 at tt, 0.223 at ff | own checks, `make clock-report` |
+| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.269 ns at ss (19 pairs) | own checks, `make clock-report` |
 | global route | no overflow | no overflow; 23.36 % of met1 to met4 resources | calibrated-tree build, `5_1_grt` log |
 | detailed route, DRC, LVS | clean | 0 router violations, 4,419,703 um of wire, met5 none; DRC 0 markers; LVS pass | run 7, `routing`, `drc`, `lvs` |
 | antenna | clean | pass: 0 nets | run 7, `antenna` |
@@ -120,6 +136,8 @@ the top: the same build's `7_eco`.
   of sign-off's extraction to the estimate on the release build's branch nets,
   and splits a branch cell whose load exceeds 1.3 times its level's median
   (commit e5f8c8c).
+- The tree step sizes and balances on the rising edge at every sink; the
+  seven lockup latches act on the falling edge and are not balanced for it.
 - Calibrated-tree build, clk_smp: 671 leaf buffers, 562 sdlclkp gate copies,
   branch levels of 91 (12 split), 16, 4 and 1 inverters, two trunk inverters
   from the root mux. The ECO sized one leaf buffer up for the clock-pin bound;
@@ -150,7 +168,7 @@ the top: the same build's `7_eco`.
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages, floorplan to GDS |
 | `scripts/` | utilization, floorplan, clock, hold-share, hold reports, view check, scan, congestion and sign-off excerpt reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | run table, run records, `signoff.csv` |
+| `runs/` | run table, run records, `signoff.csv`, pictures of run 8 (`runs/img/`) |
 
 ## Tools
 
@@ -236,27 +254,37 @@ which installs what it uses and calls `make ci`.
   1.0's flow files): every stage from synthesis, the whole sign-off run and
   the own checks in 3 h 37 min; the database byte-equal to the release
   build's, every figure as recorded (`runs/release-1.0.rst`).
-* Clock skew within 0.6 ns in every domain at every corner (scan_clk 0.502
-  ns at ss, from 0.632), clk_ref (3.397 ns) and clk_host (3.479 ns) insertion
-  within 3.5 ns, crossing pairs 0.141 ns: the calibrated tree
-  (`runs/clock-insertion.rst`, run 7's SPEF).
+* Clock skew within 0.6 ns in every domain at every corner (at most 0.513 ns
+  at ss, scan_clk from 0.632), clk_host insertion within 3.5 ns (3.479 ns),
+  crossing pairs 0.269 ns: the calibrated tree (`runs/clock-insertion.rst`,
+  run 7's SPEF, each sink on the edge it acts on).
 * Scan: 8 chains stitched by location, 3.10 % balance, 7 dlxtn lockups; chain
   report and flush test pass on the ECO database and fail on a broken chain.
 
 ## Open
 
-* Clock insertion delay at ss over the specification's 3.5 ns: clk_smp
-  3.687 ns and scan_clk 3.939 ns (own clock report on run 7's SPEF); clk_host
-  3.479 ns is within with 0.021 ns to spare, not the 0.1 ns asked for. Within
-  at tt and ff. Two tree changes have been routed; a third (two top cells
-  under the trunk) read clk_smp 0.19 ns earlier at the tree stage and was not
-  routed. The stage-by-stage cause
-  (clkinv_16 at 0.3 to 0.43 pF per branch level, sdlclkp_4 at 0.46 to 0.52 ns,
-  scan_clk's port buffer 0.25 ns) and the next change are in
-  `runs/clock-insertion.rst`. `make signoff` fails on it.
+* Clock insertion delay at ss over the specification's 3.5 ns, run 7: clk_smp
+  3.698 ns, clk_ref 3.620 ns, scan_clk 3.939 ns; clk_host 3.479 ns is within
+  with 0.021 ns to spare, not the 0.1 ns asked for. Within at tt and ff.
+  Three routed tree changes (sign-off runs 3, 7 and 8) have missed it; the
+  miss stands in `signoff/pending` as the project's own row. Causes: four
+  branch levels of clkinv_16 at 0.3 to 0.45 pF, sdlclkp_4 gate copies at
+  0.45 to 0.55 ns, scan_clk's port buffer and the wire to three root muxes
+  (0.19 to 0.25 ns), and the lockup latches' falling edge, up to 0.33 ns after
+  the rising edge at the same pin (the root mux2 falls 0.18 to 0.29 ns slower
+  than it rises at ss, and the tree step balances the rising edge only). Run 8's tree
+  brought the registers' latest rising edge to 3.469 ns and was taken back
+  for its skew. Next change: `runs/clock-insertion.rst`. `make signoff` fails
+  on it.
+* Before commit 7ae0b84 the own clock report timed every sink on the rising edge,
+  so the lockup latches' falling edge went unmeasured in every earlier
+  record. Runs 6 (release 1.0), 7 and 8 were read again with the new report
+  (`runs/clock-insertion.rst`); earlier records keep their rising-edge
+  figures.
 * The calibrated-tree build is not released: no `signoff run --release` of it.
   Its sign-off ran in a checkout without the locked limits beside it; `signoff
-  run --only lock` beside them at commit e91cbd6 passes (2 of 2 items). The integration notes describe release 1.0; the hand-off views
+  run --only lock` beside them passes (2 of 2 items; at commit e91cbd6, and
+  with this README's pending row). The integration notes describe release 1.0; the hand-off views
   are not committed, and `make views` builds them from the database it is
   given (run 7's passed `make check-views`).
 * Congestion map check (`make congestion-map`): it compares the final routes
