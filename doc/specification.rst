@@ -466,7 +466,9 @@ Measurement definitions
   source edge.
 * Skew: per domain, max minus min clock arrival over registers and macro clock
   pins, on the same edges; crossing-pair skew: clk_ref launch against clk_smp
-  capture arrival.
+  capture arrival on every timed path between them. Paths to a scan data input
+  (SCD) or to a lockup latch are left out: they run only in shift, where every
+  register is on scan_clk.
 * Hold-buffer share: area of hold buffers and delay cells (``dlygate*``,
   ``dlymetal*``, and buffers that hold repair inserted) over standard-cell area.
 

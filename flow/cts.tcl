@@ -29,6 +29,33 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # scan_clk reaches the three muxes together and each tree starts at the pins.
 # They stay locked through the tree builder, which would move them back to
 # their sinks' centre.
+# Each root mux becomes a mux2i_4 and scan_clk's port buffer a buf_8. At ss into the first
+# trunk inverter (about 0.05 pF) the mux2_8 takes 0.40 ns to its rising output and 0.69 to
+# its falling one; the mux2i_4 takes 0.29 ns to the falling output that the registers'
+# rising edge becomes, and it inverts, so the trunk needs one inverter fewer for an even
+# count (sign-off run 8's trunk took 0.65 ns over two inverters to the top cells). Into
+# the three roots (about 0.03 pF) the clkbuf_4 of the placement stage takes 0.23 ns and
+# the buf_8 0.15. Registers see the same clock function through an even count of
+# inversions, so the netlist stays equivalent to the RTL.
+set root_cell sky130_fd_sc_hd__mux2i_4
+set port_buffer_cell sky130_fd_sc_hd__buf_8
+# A mux2 root gives way to a mux2i of the same inputs, under the same name: its output is
+# the inverse, which the trunk's count of inverters makes good.
+proc invert_root {inst} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {A0 A1 S X} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    set location [$inst getLocation]
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block [[ord::get_db] findMaster $::root_cell] $name]
+    foreach pin {A0 A1 S} { [$new findITerm $pin] connect [dict get $nets $pin] }
+    [$new findITerm Y] connect [dict get $nets X]
+    $new setLocation {*}$location
+    $new setPlacementStatus PLACED
+    puts "root: $name is now a [string map {sky130_fd_sc_hd__ {}} $::root_cell]"
+    return $new
+}
 set core [$block getCoreArea]
 set roots {}
 foreach clock [all_clocks] {
@@ -48,7 +75,12 @@ foreach clock [all_clocks] {
         lappend roots [get_name $clock] $inst
         puts "root: [$inst getName] beside pin [get_name $clock]"
         set liberty [sta::find_liberty_cell [$master getName]]
-        if {$liberty eq "NULL" || ![$liberty is_buffer]} break
+        if {$liberty eq "NULL" || ![$liberty is_buffer]} {
+            set inst [invert_root $inst]
+            set roots [lreplace $roots end end $inst]
+            break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $port_buffer_cell]
         set net [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getNet }] 0]
     }
 }
@@ -109,6 +141,7 @@ proc leaf_groups {sinks size span} {
     return $groups
 }
 
+set ::lockup_drivers {}
 set gates [lmap inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
     set inst
@@ -120,7 +153,12 @@ foreach gate $gates {
         if {[$iterm isOutputSignal]} continue
         concat [list $iterm] [sink_location $iterm]
     }]
+    # A lockup latch gets a copy of its own, which the tree hangs higher up (lockup taps).
+    set lockup_sinks [lmap sink $sinks { if {![string match *__dlxtn_* [[[[lindex $sink 0] getInst] getMaster] getName]]} continue; set sink }]
+    set sinks [lmap sink $sinks { if {[string match *__dlxtn_* [[[[lindex $sink 0] getInst] getMaster] getName]]} continue; set sink }]
     set groups [leaf_groups $sinks $gate_fanout $leaf_span]
+    set plain [llength $groups]
+    foreach sink $lockup_sinks { lappend groups [list $sink] }
     set count [llength $groups]
     set index 0
     foreach group $groups {
@@ -128,8 +166,9 @@ foreach gate $gates {
             set copy $gate
             set net $gated_net
         } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] ${name}_leaf$index]
-            set net [odb::dbNet_create $block ${name}_leaf${index}_gclk]
+            set suffix [expr {$index < $plain ? "leaf$index" : "lockup$index"}]
+            set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$suffix]
+            set net [odb::dbNet_create $block ${name}_${suffix}_gclk]
             foreach pin {CLK GATE SCE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
@@ -160,10 +199,11 @@ foreach {clock inst} $roots { $inst setPlacementStatus LOCKED }
 #            each driven by a leaf_cell at its centre;
 #   level 1: those leaf buffers, the gate copies (each drives about
 #            gate_fanout registers) and one macro_cell beside each SRAM clock
-#            pin, so that a macro is clocked at leaf depth;
+#            pin, so that a macro is clocked at leaf depth; each lockup latch has
+#            a leaf buffer or gate copy of its own, hung higher (lockup taps);
 #   level 2 and up: groups of the fanouts in branch_fanouts, each driven by a
-#            branch_cell at its centre, until one cell remains;
-#   then a trunk of trunk_cell from the root mux to that cell.
+#            branch_cell at its centre, until two cells or fewer remain;
+#   then a trunk of trunk_cell from the root mux to those top cells.
 # The tree builder's own trees spread the clk_smp registers over 1.3 ns at ss
 # on this placement (3.98 to 5.30 ns on the ungated leaves alone), since it
 # balances gated, free and macro branches coarsely.
@@ -179,7 +219,10 @@ set macro_cell sky130_fd_sc_hd__clkbuf_4
 # (662 leaves, 555 gate copies, 20 macro pins) need four branch levels, not
 # five: at ss each level cost 0.38 to 0.57 ns on the latest path of sign-off
 # run 2 (3.597 ns; pin to mux 0.44, trunk 0.31, five levels 2.34, gate 0.48).
-set branch_fanouts {16 6 4 4 2 2 2}
+# Two top cells, each driving two level-4 cells, replace one top cell that drove all four
+# (0.61 pF and 0.57 ns at ss on sign-off run 7); the last trunk inverter drives both.
+set branch_fanouts {16 6 4 2 2 2 2}
+set top_cells 2
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set trunk_step 1600
@@ -188,7 +231,9 @@ set trunk_step 1600
 # against 0.10 to 0.15 for the earliest (0.41 ns of spread at ss); at the largest size they
 # cannot be made faster, so sizing held every other branch back to them. Levels of fewer
 # than split_min_cells cells are left whole: their loads are the die-wide top of the tree.
-set split_ratio 1.3
+# At 1.3 on the tree-stage trial of the two top cells, 12 level-2 cells split and the latest
+# clk_smp register read 3.49 ns at ss on the estimate; at 1.15, 17 split and it read 3.47.
+set split_ratio 1.15
 set split_min_cells 8
 
 proc is_buffer {inst} {
@@ -322,6 +367,8 @@ foreach {name root} $tree_roots {
     set root_net [output_net $root]
     set registers {}
     set level1 {}
+    set lockups {}
+    set gated_lockups {}
     set macros 0
     foreach iterm [$root_net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -334,8 +381,21 @@ foreach {name root} $tree_roots {
             $iterm connect $net
             lappend level1 [list [$buffer findITerm A] $x $y]
             incr macros
+        } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [string match *_lockup* [$inst getName]]} {
+            # A lockup's own gate copy hangs on a lockup tap.
+            dict lappend ::lockup_drivers $name $inst
+            $iterm disconnect
+            lappend gated_lockups [concat [list $iterm] [sink_location $iterm]]
         } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
             lappend level1 [concat [list $iterm] [sink_location $iterm]]
+        } elseif {[string match *__dlxtn_* [[$inst getMaster] getName]]} {
+            # A lockup on the domain's own clock gets a leaf buffer for a lockup tap.
+            lassign [sink_location $iterm] x y
+            set buffer [new_clock_buffer $leaf_cell ${name}_lockup_[llength $lockups] $x $y]
+            dict lappend ::lockup_drivers $name $buffer
+            $iterm disconnect
+            $iterm connect [output_net $buffer]
+            lappend lockups [list [$buffer findITerm A] $x $y]
         } else {
             lappend registers [concat [list $iterm] [sink_location $iterm]]
         }
@@ -346,30 +406,36 @@ foreach {name root} $tree_roots {
     set items [concat $level1 [drive_groups $groups $leaf_cell ${name}_leaf]]
     puts "tree: $name has [llength $registers] registers in $count leaves, $gates gate copies and $macros macro pins at level 1"
     # Branch levels are inverters; the trunk is too, and it takes one more
-    # cell where that makes the count of inverting stages even, so that every
-    # register sees the rising edge.
+    # cell where that makes the count of inverting stages, the root's included,
+    # even, so that every register sees the rising edge.
     # A split can leave a level one cell more than its fanout plans for, so levels are
-    # added until one cell remains.
+    # added until top_cells remain.
     set levels 0
     set level 2
-    while {[llength $items] > 1} {
+    set level_items [dict create 2 $items]
+    while {[llength $items] > $top_cells} {
         if {$levels >= [llength $branch_fanouts]} { error "tree: $name has [llength $items] cells after [llength $branch_fanouts] levels" }
         set fanout [lindex $branch_fanouts $levels]
         set count [expr {int(ceil([llength $items] / double($fanout)))}]
         set items [drive_groups [split_by_location $items $count] $branch_cell ${name}_level$level]
-        set items [split_heavy $items ${name}_level$level]
+        # Only level 2 is split: on a tree-stage trial one split level-3 cell gave 17
+        # cells, five level-4 cells and a fifth branch level.
+        if {$level == 2} { set items [split_heavy $items ${name}_level$level] }
+        dict set level_items $level $items
         puts "tree: $name level $level has [llength $items] cells"
         incr level
         incr levels
     }
 
-    # trunk from the root mux to the top cell
-    # Its first cell stands beside the mux, whose mux2_4 drives a long wire slowly.
-    lassign [lindex $items 0] top_input top_x top_y
+    # trunk from the root mux to the top cells
+    # Its first cell stands beside the mux, which drives a long wire slowly; its last
+    # drives the top cells from their centre.
+    lassign [centre $items] top_x top_y
     lassign [$root getLocation] root_x root_y
     set distance [expr {abs($top_x - $root_x) + abs($top_y - $root_y)}]
     set count [expr {max(1, int(ceil($distance / ($trunk_step * 1000.0))))}]
-    if {($count + $levels) % 2} { incr count }
+    set root_inversions [expr {[string match *mux2i* [[$root getMaster] getName]] ? 1 : 0}]
+    if {($count + $levels + $root_inversions) % 2} { incr count }
     set net $root_net
     for {set k 0} {$k < $count} {incr k} {
         set x [expr {round($root_x + ($top_x - $root_x) * $k / double($count))}]
@@ -378,8 +444,31 @@ foreach {name root} $tree_roots {
         [$inst findITerm A] connect $net
         set net [output_net $inst]
     }
-    $top_input connect $net
+    foreach item $items { [lindex $item 0] connect $net }
     puts "tree: $name trunk has $count buffers over [expr {$distance / 1000}] um"
+    # lockup taps
+    # The dlxtn lockups open on the falling edge of GATE_N, and the tree sizes and balances
+    # the rising one. The falling source edge goes through the root's rising output (0.61
+    # ns at ss against 0.29 falling) and the inv_* levels' slower rise: at leaf level the
+    # lockups landed 0.3 to 0.4 ns after the registers' mean on a tree-stage trial, and
+    # were the latest sinks. So each lockup's leaf buffer or gate copy hangs two inverting
+    # stages above the level-2 cell nearest to it, on the input net of the cell that drives
+    # that level-2 cell (the leaves' polarity), and is sized on the falling edge below.
+    if {[llength [concat $lockups $gated_lockups]] && $levels == 0} { error "tree: $name has lockups but no level 2" }
+    foreach lockup [concat $lockups $gated_lockups] {
+        lassign $lockup input x y
+        set nearest {}
+        foreach item [dict get $level_items 2] {
+            set d [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$nearest eq "" || $d < [lindex $nearest 0]} { set nearest [list $d [lindex $item 0]] }
+        }
+        set above [[[[lindex $nearest 1] getNet] getFirstOutput] getInst]
+        set master [[$above getMaster] getName]
+        if {![string match *inv_* $master]} { error "tree: [$above getName] above a level-2 cell is a $master, not an inverter" }
+        set tap [[$above findITerm A] getNet]
+        $input connect $tap
+        puts "tree: [[$input getInst] getName] taps [$tap getName], the input of [$above getName]"
+    }
 }
 detailed_placement
 foreach {clock inst} $roots { $inst setPlacementStatus PLACED }
@@ -398,17 +487,25 @@ estimate_parasitics -placement
 # arrivals are taken once a level, after the level above has changed.
 # Sizes whose output slew at ss exceeds the limit are not used: at the leaves
 # 0.26 ns at ss, about 0.15 ns at tt, sign-off's limit on clock pins; inside
-# the tree 0.45 ns, well inside the SDC's 0.75 ns.
+# the tree 0.30 ns. A level-2 clkinv_8 at 0.20 pF gives 0.34 ns of slew, and the
+# gate copies behind it took 0.53 ns against 0.45 behind a sharper edge: at 0.45 the
+# latest clk_smp register read 3.47 ns at ss on the tree-stage estimate, at 0.30 3.45.
+# The kit's inv_8 to inv_16 fall faster than a clkinv_16 and rise slower (at ss, 0.4 pF and
+# 0.3 ns of input slew: 0.33 against 0.47 ns falling, 0.54 against 0.44 rising), so levels
+# whose output falls on the registers' rising edge take them where they land nearer the
+# target; on a tree-stage trial the leaves' target came 0.23 ns earlier and their spread
+# fell from 0.39 to 0.24 ns. The other edge carries the lockups and the SRAMs' read
+# launch, so its slew stays within other_slew_limit, inside the SDC's 0.75 ns.
 set leaf_slew_limit 0.26
-set branch_slew_limit 0.45
+set branch_slew_limit 0.30
+set other_slew_limit 0.60
 # Interchangeable cells of each kind, with their input and output pins. A
 # buffer leaf that drives few registers is too fast even as a clkbuf_1, so
 # the clock delay buffers are buffers too.
-set cell_kinds {
-    buffer {A X {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}}
-    inverter {A Y {clkinv_2 clkinv_4 clkinv_8 clkinv_16}}
-    gate {CLK GCLK {sdlclkp_1 sdlclkp_2 sdlclkp_4}}
-}
+set cell_kinds [list \
+    buffer {A X {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}} \
+    inverter {A Y {clkinv_2 clkinv_4 clkinv_8 clkinv_16 inv_8 inv_12 inv_16}} \
+    gate {CLK GCLK {sdlclkp_1 sdlclkp_2 sdlclkp_4}}]
 
 # Arrival in ns and edge (rise or fall) at a pin for the clock's rising source edge.
 proc source_rise_arrival {pin clock} {
@@ -468,7 +565,9 @@ proc size_level {clock insts slew_limit label} {
             $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$option]
             lassign [arc_delay $inst $input $in_edge $output $out_edge] delay slew
             set choice [list sky130_fd_sc_hd__$option [expr {$arrival + $delay}] $slew]
-            if {$slew <= $slew_limit} { lappend choices $choice }
+            # The other edge (lockups, the SRAMs' read launch) stays inside the SDC's limit.
+            lassign [arc_delay $inst $input [expr {$in_edge eq "rise" ? "fall" : "rise"}] $output [expr {$out_edge eq "rise" ? "fall" : "rise"}]] - other_slew
+            if {$slew <= $slew_limit && $other_slew <= $::other_slew_limit} { lappend choices $choice }
             if {$sharpest eq "" || $slew < [lindex $sharpest 2]} { set sharpest $choice }
         }
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
@@ -502,6 +601,61 @@ proc size_level {clock insts slew_limit label} {
     puts "sizing: $clock $label has [llength $insts] cells, $changed resized, target [format %.3f $target] ns, output spread [format %.3f $spread] ns at the slow corner"
 }
 
+# Late arrival in ns at a pin for the clock's falling source edge, counted from that edge.
+proc source_fall_arrival {pin clock} {
+    set fall_time [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]
+    set vertex [lindex [$pin vertices] 0]
+    set found ""
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ slow \\S+ $clock v \\(clock" [$path tag]]} { set found [expr {[$path arrival] * 1e9 - $fall_time}] }
+        }
+        $paths finish
+        if {$found ne ""} { return $found }
+    }
+    error "sizing: [get_full_name $pin] has no falling $clock arrival"
+}
+
+# Each lockup's leaf buffer or gate copy takes the size of its kind that puts the lockup's
+# GATE_N, on the falling source edge, nearest the mean rising-edge arrival of the domain's
+# registers at the slow corner.
+proc size_lockups {clock} {
+    global cell_kinds leaf_slew_limit
+    if {![dict exists $::lockup_drivers $clock]} return
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match *_N [get_property $pin lib_pin_name]]} continue
+        set found [source_rise_arrival $pin $clock]
+        if {[llength $found]} { lappend arrivals [lindex $found 0] }
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    foreach inst [dict get $::lockup_drivers $clock] {
+        set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+        set cells [lindex [dict get $cell_kinds [expr {[string match sdlclkp* $master] ? "gate" : "buffer"}]] 2]
+        set sink [lindex [lmap iterm [[output_net $inst] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0]
+        set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        set best {}
+        # A swap drops the estimated wire of the nets at the cell (a tree-stage trial read a
+        # lockup 0.37 ns early after swapping a cell out and back), so each size is timed
+        # on a fresh estimate.
+        foreach option $cells {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$option]
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set arrival [source_fall_arrival $pin $clock]
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $option $arrival] }
+        }
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $best 0]]
+        puts "sizing: $clock [$inst getName] is a [lindex $best 0], falling edge at [format %.3f [lindex $best 1]] ns against a register mean of [format %.3f $target] ns at the slow corner"
+    }
+    estimate_parasitics -placement
+}
+
 foreach {name root} $tree_roots {
     set by_level {}
     set leaves {}
@@ -510,6 +664,7 @@ foreach {name root} $tree_roots {
         if {[regexp "^${name}_level(\\d+)_" $cell - level]} { dict lappend by_level $level $inst; continue }
         if {[string match ${name}_leaf_* $cell] || [string match ${name}_macro_* $cell]} { lappend leaves $inst; continue }
         if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        if {[string match *_lockup* $cell]} continue
         # A gate copy belongs to the tree whose cell drives its CLK.
         set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
         if {[string match ${name}_* [$driver getName]]} { lappend leaves $inst }
@@ -519,6 +674,15 @@ foreach {name root} $tree_roots {
         estimate_parasitics -placement
     }
     size_level $name $leaves $leaf_slew_limit leaves
+    # Leaf sizes change level 2's loads (a clkbuf_16 has twice a clkbuf_8's input
+    # capacitance), so level 2 and the leaves are sized once more on them.
+    if {[dict exists $by_level 2]} {
+        estimate_parasitics -placement
+        size_level $name [dict get $by_level 2] $branch_slew_limit "level 2, second pass"
+        estimate_parasitics -placement
+        size_level $name $leaves $leaf_slew_limit "leaves, second pass"
+    }
+    size_lockups $name
 }
 detailed_placement
 estimate_parasitics -placement
@@ -531,9 +695,12 @@ estimate_parasitics -placement
 # clk_host, since scan_clk runs every tree in shift.
 set reference_clock clk_smp
 set balanced_clocks {clk_ref clk_host}
+# The last cell is chosen from all of them; the clkbuf_4 to clkbuf_16 give the smallest
+# steps (0.20 to 0.23 ns at ss into one cell input).
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
 set balance_tolerance 0.05
 

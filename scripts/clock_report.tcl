@@ -86,10 +86,26 @@ proc crossing_pairs {from to launch_pins} {
     set pairs {}
     foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
                      -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        # The flow's constraints leave scan_en free, so chain links between domains show up as
+        # crossings. They run only in shift, where every register is on scan_clk: a path to a
+        # scan data input (SCD) or to a lockup latch is no crossing.
+        set end_pin [$end pin]
+        if {[get_property $end_pin lib_pin_name] eq "SCD"} continue
+        if {[string match *__dlxtn_* [get_property [get_cells -of_objects $end_pin] ref_name]]} continue
+        set launch ""
         foreach pin [lreverse [[$end path] pins]] {
-            set launch [get_full_name $pin]
-            if {[dict exists $launch_pins $launch]} break
+            if {[dict exists $launch_pins [get_full_name $pin]]} { set launch [get_full_name $pin]; break }
         }
+        # A path that a lockup latch starts may hold no clock pin: its launch pin is then
+        # the start instance's own clock pin.
+        if {$launch eq ""} {
+            set start [get_full_name [get_property $end startpoint]]
+            set instance [string range $start 0 [expr {[string last / $start] - 1}]]
+            foreach candidate [dict keys $launch_pins] {
+                if {[string range $candidate 0 [expr {[string last / $candidate] - 1}]] eq $instance} { set launch $candidate }
+            }
+        }
+        if {$launch eq ""} { error "clock report: no $from clock pin launches the path to [get_full_name [$end pin]]" }
         set capture [get_full_name [[$end target_clk_path] pin]]
         lappend pairs [list $launch $capture]
     }

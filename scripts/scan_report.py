@@ -11,7 +11,8 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 BUFFER = re.compile(r"^(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|bufbuf)_\d+$")
 INVERTER = re.compile(r"^(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"^s?dlclkp_\d+$")
-MUX = re.compile(r"^mux2_\d+$")
+# The clock roots are mux2 cells in the netlist and mux2i (inverting) after the tree step.
+MUX = re.compile(r"^mux2i?_\d+$")
 LOCKUP = re.compile(r"^dlxt[np]_\d+$")
 PLAIN_FLOP = re.compile(r"^e?df[a-z]+_\d+$")
 
@@ -111,6 +112,8 @@ class Design:
                 gates.append(self.source(self.input_net(source, "GATE")))
                 net = self.input_net(source, "CLK")
             elif MUX.match(kind):
+                if kind.startswith("mux2i"):
+                    inverted = not inverted
                 leg0 = self.input_net(source, "A0")
                 leg1 = self.input_net(source, "A1")
                 if self.source(leg1) == self.scan_clock:
