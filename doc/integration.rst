@@ -99,6 +99,19 @@ their rising-edge figures. The lockups sit on scan paths only.
 clk_host is balanced up to the clk_smp mean because scan_clk runs every tree in
 shift.
 
+From commit 47b2852 the tree step replaces each root mux2_4 with a mux2i_4 of
+the same inputs and name (one trunk inverter fewer), lets inv_8 to inv_16
+drive the levels whose output falls on the registers' rising edge, and hangs
+each lockup latch two inverting stages higher, sized on its falling edge.
+What changes for the chip top:
+
+* The ports, their functions and the capture protocol stay as above.
+* The clock's falling edge at register and SRAM clock pins comes later after
+  the rising one than at the ports: the high phase inside the block is longer
+  than the port's, the low phase shorter, by the tree's rise-fall difference
+  (figures in `runs/clock-insertion.rst`, Fourth change). The SRAMs launch read data on
+  the falling edge; the block's own timing covers it.
+
 Port budgets count from each domain's mean clock arrival at its registers,
 midway between early and late, which the SDC takes from the layout
 (``at_mean_arrival``). The chip top should give the generator's, the DAC

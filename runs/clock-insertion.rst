@@ -393,3 +393,141 @@ Next change
   edge to 3.469 ns.
 - scan_clk adds its port buffer and the wire to three root muxes (0.19 ns in
   run 8): it meets 3.5 ns only with clk_smp's latest sink near 3.3 ns.
+
+Fourth change: inverting roots, fast falling levels, lockup taps
+----------------------------------------------------------------
+
+Read on the third change (run 8, corrected measure): the registers' rising
+edge reached 3.469 ns, the lockups' falling edge 3.687 ns, and the root and
+trunk took 1.06 ns to the top cells (mux2_8 0.41 ns, two trunk inverters 0.65
+ns); every branch level took 0.40 to 0.55 ns on clkinv_16. From the kit's
+tables at ss:
+
+- mux2_8 into 0.05 pF: 0.40 ns rising, 0.69 ns falling. mux2i_4: 0.61 ns
+  rising, 0.29 ns falling, and it inverts, so with four branch levels the
+  trunk needs one inverter, not two, for an even count.
+- inv_16 at 0.4 pF, 0.3 ns input slew: 0.33 ns falling, 0.54 ns rising;
+  clkinv_16 0.47 and 0.44 ns. Levels 5 and 3 fall on the registers' rising
+  edge.
+- Both favour the registers' rising edge and slow the falling one, which the
+  lockups (GATE_N) and the SRAMs' read launch use.
+
+Changes in ``flow/cts.tcl`` (one tree run, on the run-8 tree):
+
+- Each root mux2 becomes a mux2i_4 under the same name; the trunk's inverter
+  count includes the root's inversion (clk_smp: one trunk inverter over
+  1,369 um).
+- inv_8, inv_12 and inv_16 join the inverter sizes; a size is used only if
+  the other edge's output slew stays within 0.60 ns at ss (SDC 0.75 ns).
+- Each dlxtn lockup gets a leaf buffer of its own, or behind a lane gate a
+  gate copy of its own, hung on the input net of the cell that drives its
+  nearest level-2 cell: two inverting stages up, the leaves' polarity. That
+  cell is sized on the lockup's falling edge to the domain's register mean,
+  with a fresh placement estimate at each size.
+- Only level 2 is split (a split level-3 cell gave a fifth branch level on a
+  trial).
+
+Trials at the tree stage (release placement, calibrated estimate, slow
+corner; ``flow/cts.tcl`` variants stopped after the domain balance, not
+routed). Registers are the rising-edge sinks; a dash marks lockup figures of
+trials whose lockup taps had the wrong polarity (one inverting stage up) or
+whose lockup sizing read a wire-less estimate::
+
+   trial                              clk_smp regs mean/max   lockups latest   scan_clk regs max
+   run-8 tree (564aa23)               3.234 / 3.447           --               3.640
+   mux2i root                         3.140 / 3.351           3.761            3.576
+   mux2i, lockup taps                 3.174 / 3.374           --               3.599
+   mux2i, inv_*                       2.784 / 2.986           --               3.211
+   mux2_8, inv_*                      2.883 / 3.093           --               3.286
+   mux2i, inv_*, taps two stages up   2.811 / 2.966           3.152            3.191
+   mux2_8, inv_*, taps two stages up  2.911 / 3.078           3.364            3.282
+
+- The mux2i root took 0.10 ns off the registers; its single trunk inverter
+  drives 0.52 pF (0.59 ns), so the gain is less than the stage's 0.23 ns.
+- inv_* on the falling levels took a further 0.37 ns off the latest register
+  and cut the leaves' spread at the sizing step from 0.39 to 0.24 ns.
+- In the last mux2i trial the lockup sizing read each size after swapMaster
+  without a fresh estimate: the swap drops the estimated wire of the nets at
+  the cell, and a probe session read that lockup 0.37 ns early after swapping
+  it out and back. The committed step estimates again at each size.
+- SRAM read paths (launch on the falling edge) at ss on the same trials:
+  worst setup slack 2.69 ns, against 3.54 ns on the run-8 tree.
+
+Tree stage of the build of commit 47b2852 (``4_cts``, release placement, 8
+threads), own clock report on the calibrated estimate::
+
+   clock      corner          sinks  mean_ns   max_ns   min_ns  skew_ns   slew_ns
+   clk_smp    ss_100C_1v60    13791    2.659    2.890    2.517    0.374     0.255
+   clk_ref    ss_100C_1v60       20    2.607    2.626    2.373    0.253     0.094
+   clk_host   ss_100C_1v60      612    2.648    2.671    2.396    0.275     0.211
+   scan_clk   ss_100C_1v60    14423    2.883    3.112    2.606    0.506     0.255
+   crossing clk_ref to clk_smp at ss_100C_1v60: 17 pairs, worst skew 0.036 ns
+   clk_smp    tt_025C_1v80    13791    1.560    1.713    1.458    0.255     0.169
+   scan_clk   tt_025C_1v80    14423    1.687    1.830    1.483    0.347     0.169
+   clk_smp    ff_n40C_1v95    13791    1.093    1.196    1.004    0.192     0.133
+   scan_clk   ff_n40C_1v95    14423    1.180    1.270    1.010    0.260     0.133
+   clock report: within 3.5 ns insertion and 0.6 ns skew
+
+- Latest sinks at ss: clk_smp's lockups (falling edge) 2.890 ns, its
+  registers 2.816 ns; scan_clk 3.112 ns (lockups), 3.041 ns (registers).
+- Lockup sizing: the four lane lockups' gate copies came out sdlclkp_1 at
+  2.86 to 2.96 ns, clk_smp's own lockup leaf a clkbuf_1 at 2.84 ns, against a
+  register mean of 2.81 ns.
+- clk_ref and clk_host take one delay cell each (0.07 and 0.08 ns from clk_smp's
+  mean).
+- Worst slack after the tree stage (flow's combined report): setup +0.54 ns,
+  hold +0.07 ns; 21 hold buffers.
+- Crossing pairs: 17 under the report of commit 47b2852, which leaves out
+  paths to scan data inputs and lockups (they run only in shift, on
+  scan_clk); the earlier figures (19 pairs) counted every timed path.
+- SRAM clock pins at ss (same estimate, own OpenSTA session): rising edge
+  2.56 to 2.73 ns, falling edge 3.62 to 4.04 ns from the falling source edge,
+  0.97 to 1.31 ns after the rising one (run 8's mux2_8 root falls 0.29 ns
+  slower than it rises at ss; the other levels of run 8 were not read so). The SRAMs capture address, data and controls on the rising edge,
+  the edge the report times them on; they launch read data on the falling
+  one, which only the read paths' setup and hold see.
+
+Routed, before the ECO (``6_final`` of the build of commit 47b2852, sign-off's
+SPEF from ``make eco``'s parasitics step), ``scripts/clock_report.tcl``::
+
+   clock      corner          sinks  mean_ns   max_ns   min_ns  skew_ns   slew_ns
+   clk_smp    ss_100C_1v60    13791    2.708    2.893    2.520    0.373     0.278
+   clk_ref    ss_100C_1v60       20    2.520    2.537    2.316    0.221     0.096
+   clk_host   ss_100C_1v60      612    2.651    2.682    2.335    0.346     0.261
+   scan_clk   ss_100C_1v60    14423    2.931    3.117    2.550    0.567     0.278
+   crossing clk_ref to clk_smp at ss_100C_1v60: 17 pairs, worst skew 0.151 ns
+   clk_smp    tt_025C_1v80    13791    1.524    1.676    1.390    0.286     0.165
+   scan_clk   tt_025C_1v80    14423    1.651    1.794    1.427    0.366     0.165
+   crossing clk_ref to clk_smp at tt_025C_1v80: 17 pairs, worst skew 0.107 ns
+   clk_smp    ff_n40C_1v95    13791    1.009    1.115    0.910    0.205     0.119
+   scan_clk   ff_n40C_1v95    14423    1.096    1.190    0.930    0.260     0.119
+   crossing clk_ref to clk_smp at ff_n40C_1v95: 17 pairs, worst skew 0.076 ns
+   clock report: within 3.5 ns insertion and 0.6 ns skew
+
+- Within 3.5 ns in every domain at every corner; at ss 0.38 ns to spare on
+  scan_clk (3.117 ns), 0.61 ns on clk_smp (2.893 ns).
+- Latest sinks at ss are the lockups' falling edge (clk_smp 2.893 ns,
+  registers 2.868 ns); clk_ref's and clk_host's lockups land 0.22 and 0.35 ns
+  before their registers' latest.
+- Skew within 0.6 ns: scan_clk 0.567 ns at ss is the closest (0.033 ns to
+  spare); clk_smp 0.373 ns.
+- Global route: no overflow, 23.37 % of met1 to met4; detailed route 0
+  violations after the antenna rounds.
+
+After the ECO: sign-off run 9's SPEF
+------------------------------------
+
+In ``runs/signoff-run-9.rst``: insertion within 3.5 ns in every domain at
+every corner (at ss scan_clk 3.185 ns, clk_smp 2.966 ns); scan_clk skew at ss
+0.627 ns, over 0.6 ns, since the ECO put a buffer after clk_smp's mux2i root
+(its rising output was over the ECO's 0.525 ns slew bound) and so delayed
+clk_smp's tree alone by 0.10 ns. Crossing pairs 0.242 ns.
+
+Next change
+~~~~~~~~~~~
+
+- Give the mux2i root a load that keeps its rising output within the ECO's
+  bound (a smaller first trunk cell beside it, or the buffer in the tree step
+  with the balance after it), so that the ECO adds no stage to one tree.
+- Time each size of the level sizing on a fresh estimate, as the lockup
+  sizing does.

@@ -26,6 +26,9 @@ tree calib. (e5f8c8c)     eco        108,280  +0.430 (so)  0.000     0.060 (so) 
 two top cells (564aa23)   tree       108,280  +0.42 (fl)   0.000     0.05 (fl)   --        --   clock-insertion
 two top cells (564aa23)   groute     108,280  +0.16 (fl)   0.000     0.06 (fl)   0         --   clock-insertion
 two top cells (564aa23)   eco        108,280  +0.321 (so)  0.000     0.064 (so)  --        0    clock-insertion, signoff-run-8
+lockup taps (47b2852)     tree       108,280  +0.54 (fl)   0.000     0.07 (fl)   --        --   clock-insertion
+lockup taps (47b2852)     groute     108,280  +0.17 (fl)   0.000     0.08 (fl)   0         --   clock-insertion
+lockup taps (47b2852)     eco        108,280  see record   --        --          --        0    clock-insertion, signoff-run-9
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at
@@ -34,7 +37,9 @@ and fast corners, estimated wires, clocks propagated. Overflow is the global
 router's total; DRC is the detailed router's count after antenna repair.
 
 The two-top-cells rows are a tree change taken back after run 8 (its lockups'
-falling edge put clk_smp and scan_clk skew over 0.6 ns).
+falling edge put clk_smp and scan_clk skew over 0.6 ns). The lockup-taps eco
+row: sign-off run 9, FAIL on one slew pin; its record was written before the
+run ended and gives no slack table.
 
 Areas: 2.69 mm2 (stock adder map) and 2.81 mm2 (delay mapping), macros
 included. The second row was stopped in repair; it decided the scan_en tree.

@@ -27,20 +27,26 @@ at its release, clk_ref read 3.828 ns, scan_clk 4.085 ns and its skew
 
 **After the release (commit e5f8c8c on):** the tree step sizes and balances
 on clock wire calibrated to sign-off's extraction and splits overloaded
-branch cells. Sign-off run 7 of that build: SIGNOFF PASS (28 checks). Hold is
-clean at ss, tt and ff in both modes; hold cells are 0.03 % of the
-standard-cell area. The outline is the frozen one. The own clock report now
-times each sink on the edge it acts on (the lockup latches on the falling
-edge). On that measure run 7 has skew within 0.6 ns in every domain (at most
-0.513 ns) and clk_host within 3.5 ns (3.479 ns); clk_smp (3.698 ns), clk_ref
-(3.620 ns) and scan_clk (3.939 ns) are over at ss, so `make signoff` fails on
-`clock-report`. A third tree change (commit 564aa23) was routed and signed off
-(run 8, SIGNOFF PASS) and taken back: its registers' latest edge came to
-3.469 ns, but its lockups' falling edge stayed late and put clk_smp and
-scan_clk skew over 0.6 ns. Three routed tree changes have missed the
-insertion target; it stands in `signoff/pending` as the project's own row.
-This build is not released: no `signoff run --release` was made of it. The
-targets table below is of run 7.
+branch cells; sign-off run 7 of that build is SIGNOFF PASS (28 checks), with
+clock insertion over 3.5 ns at ss (clk_smp 3.698 ns, clk_ref 3.620, scan_clk
+3.939, each sink on the edge it acts on). A third tree change (commit 564aa23,
+sign-off run 8, SIGNOFF PASS) was taken back for its lockups' skew.
+
+**Current flow (commit 47b2852, fourth tree change):** each domain's root is a
+mux2i_4 (one trunk inverter fewer), inv_8 to inv_16 drive the levels whose
+output falls on the registers' rising edge, and each of the seven lockup
+latches hangs two inverting stages up, sized on its falling edge. Its ECO
+database meets the 3.5 ns insertion target in every domain at every corner:
+own clock report on sign-off run 9's SPEF, latest sink at ss 3.185 ns
+(scan_clk) and 2.966 ns (clk_smp). scan_clk skew at ss is 0.627 ns, over 0.6
+ns (0.567 ns before the ECO, which put a buffer after clk_smp's root). Sign-off
+run 9 of that database is **SIGNOFF FAIL** on one item: one pin over the 0.75
+ns slew limit at ss
+(`sram_in_buffer_18/A`, 0.766 ns, the EPOCH macro's write-port input buffer,
+driven by a buf_6 about 480 um away); every other check passes. `make signoff`
+fails on it and on the skew. This build is not released. The targets table
+below is of run 7 (flow of commit e5f8c8c) except its clock rows, which are
+run 9's.
 
 ## Status
 
@@ -50,7 +56,14 @@ targets table below is of run 7.
   (`runs/signoff-run-5.rst`, `runs/signoff-run-6.rst`,
   `runs/signoff-release-1.0.rst`). One-piece `make signoff` of commit 077cadf:
   byte-equal database, same figures (`runs/release-1.0.rst`).
-- Calibrated-tree build (current flow files; `flow/cts.tcl` as at commit
+- Fourth-tree-change build (current flow files, commit 47b2852): synthesis
+  to placement from the release build, the tree stage and every later stage
+  rebuilt; `make signoff SIGNOFF_FLAGS=--record` in a checkout with an empty
+  HOME: sign-off run 9 SIGNOFF FAIL on one slew pin
+  (`runs/signoff-run-9.rst`, pictures `runs/img/run9-*.png`, tree record
+  `runs/clock-insertion.rst`, Fourth change). The committed
+  `runs/signoff.csv` stays run 7's, the last whole run that passed.
+- Calibrated-tree build (`flow/cts.tcl` as at commit
   e5f8c8c): synthesis to
   placement from the release build (byte-equal to the one-piece run's), the
   tree stage and every later stage rebuilt; `make signoff
@@ -64,7 +77,7 @@ targets table below is of run 7.
   SIGNOFF PASS (`runs/signoff-run-8.rst`, pictures in `runs/img/`). The
   committed `runs/signoff.csv` is run 7's.
 - Figures below name their run. The README's figures come from run 7 and the
-  own checks on its database; release 1.0's are in `runs/release-1.0.rst`.
+  own checks on its database, the clock rows from run 9's SPEF; release 1.0's are in `runs/release-1.0.rst`.
 - RTL freeze: declared at commit b29ebe9. Changes after it, each with its
   reason: packed active files (sign-off run 2's rtl item), LANES = 3 (review
   case C2; the LANES = 4 netlist passes sign-off's rtl check against the new
@@ -79,7 +92,9 @@ targets table below is of run 7.
 
 ## Targets and results
 
-Runs: **run 7** = whole sign-off run 7 of the calibrated-tree build's ECO
+Runs: **run 9** (clock rows) = the clock report of commit 47b2852 on the
+fourth-tree-change build's `7_eco` with sign-off run 9's SPEF
+(`runs/signoff-run-9.rst`). **run 7** (every other row) = whole sign-off run 7 of the calibrated-tree build's ECO
 database (`7_eco`, flow files of commit e5f8c8c); own checks = the own checks
 on the same database, run once more after run 7, on run 7's SPEF where they read
 SPEF; the clock rows come from the clock report of commit 7ae0b84 (each sink
@@ -104,9 +119,9 @@ on the edge it acts on) on run 7's SPEF. Release 1.0's figures (run 6): `runs/re
 | hold cells | under 8 % of standard-cell area | 30 cells, 310.3 um2 of 1,028,074 um2, 0.03 %; tt hold +0.162 ns (func), +0.150 ns (shift) | own checks, `make hold-share` |
 | clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 141.7 ps at tt; port skew at most 0.170 ns | run 7, `clocks` |
 | slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 7, `electrical` |
-| clock insertion delay per domain | at most 3.5 ns | **not met** at ss for clk_smp (3.698 ns; registers and macros 3.687, lockups 3.698), clk_ref (3.620 at its lockup; registers 3.397) and scan_clk (3.939); met for clk_host (3.479); within at tt (at most 2.244) and ff (at most 1.498) | own checks, `make clock-report` |
-| clock skew per domain | at most 0.6 ns | met: at most 0.513 ns at ss (clk_smp), 0.343 at tt, 0.223 at ff | own checks, `make clock-report` |
-| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.269 ns at ss (19 pairs) | own checks, `make clock-report` |
+| clock insertion delay per domain | at most 3.5 ns | met in every domain at every corner: ss scan_clk 3.185 ns, clk_smp 2.966, clk_host 2.679, clk_ref 2.548; tt at most 1.797; ff at most 1.195 (run 7: clk_smp 3.698, clk_ref 3.620, scan_clk 3.939 at ss, not met) | run 9's SPEF, `scripts/clock_report.tcl` |
+| clock skew per domain | at most 0.6 ns | **not met** for scan_clk at ss: 0.627 ns; clk_smp 0.352, clk_host 0.343, clk_ref 0.223; at most 0.365 at tt, 0.261 at ff (run 7: met, at most 0.513) | run 9's SPEF, `scripts/clock_report.tcl` |
+| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.242 ns at ss (17 pairs; paths to scan data inputs and lockups left out) | run 9's SPEF, `scripts/clock_report.tcl` |
 | global route | no overflow | no overflow; 23.36 % of met1 to met4 resources | calibrated-tree build, `5_1_grt` log |
 | detailed route, DRC, LVS | clean | 0 router violations, 4,419,703 um of wire, met5 none; DRC 0 markers; LVS pass | run 7, `routing`, `drc`, `lvs` |
 | antenna | clean | pass: 0 nets | run 7, `antenna` |
@@ -119,36 +134,45 @@ on the edge it acts on) on run 7's SPEF. Release 1.0's figures (run 6): `runs/re
 ![Global-route congestion](doc/img/congestion.png)
 
 Congestion above: usage over capacity per global-routing cell, all layers,
-from the congestion map of the calibrated-tree build's global route; SRAMs
-dark blue. Its agreement check passes on this layout, narrowly: met4 reads
-7.53 % against the router's 8.49 % (0.96 points, bound 1 point), met1 to
-met3 within 0.78 points. On release 1.0's layout it failed by 0.02 points on
-met4. The cause stands: the router's only total comes before the repair and
-the incremental route that follow the first antenna repair. Routed picture at
-the top: the same build's `7_eco`.
+from the congestion map of the fourth-tree-change build's global route (no
+overflow, 23.37 % of met1 to met4); SRAMs dark blue. Its agreement check fails
+on this layout: met4 reads 7.56 % against the router's 8.61 % (1.05 points,
+bound 1 point); met1 to met3 are within 0.86 points. The cause stands: the
+router's only total comes before the repair and the incremental route that
+follow the first antenna repair. Routed picture at the top: the same build's
+`7_eco` (run 9).
 
 ## Clock trees
 
 - Each domain has a tree of uniform depth built by `flow/cts.tcl`: register
   leaves of up to 20 registers, gate copies of up to 8, one buffer per SRAM
-  clock pin, clkinv_16 branch levels, every level sized to one arrival.
-- The tree step estimates clock wire at 0.87 of met3's capacitance, the ratio
-  of sign-off's extraction to the estimate on the release build's branch nets,
-  and splits a branch cell whose load exceeds 1.3 times its level's median
-  (commit e5f8c8c).
-- The tree step sizes and balances on the rising edge at every sink; the
-  seven lockup latches act on the falling edge and are not balanced for it.
-- Calibrated-tree build, clk_smp: 671 leaf buffers, 562 sdlclkp gate copies,
-  branch levels of 91 (12 split), 16, 4 and 1 inverters, two trunk inverters
-  from the root mux. The ECO sized one leaf buffer up for the clock-pin bound;
-  sign-off's clock-pin slew at tt is 141.7 ps (run 7).
+  clock pin, inverting branch levels, every level sized to one arrival on the
+  registers' rising edge.
+- Clock wire is estimated at 0.87 of met3's capacitance, the ratio of
+  sign-off's extraction to the estimate on the release build's branch nets;
+  level-2 cells whose load exceeds 1.15 times the level's median are split.
+- Commit 47b2852: each root mux2 becomes a mux2i_4 under the same name (0.29
+  ns to its falling output at ss against 0.40 ns for a mux2_8's rising one),
+  and the trunk takes one inverter fewer; inv_8 to inv_16 may drive levels
+  whose output falls on the registers' edge (0.33 against 0.47 ns at 0.4 pF),
+  with the other edge's slew held within 0.60 ns; two top cells under the
+  trunk.
+- The falling edge comes later than the rising one at every sink: at the SRAM
+  clock pins 0.97 to 1.31 ns later at ss (tree-stage estimate). The SRAMs
+  capture on the rising edge and launch read data on the falling one; the
+  read paths' slack is sign-off's.
+- Each dlxtn lockup latch acts on the falling edge. It has a leaf buffer or a
+  gate copy of its own, hung on the net two inverting stages above its
+  nearest level-2 cell and sized on the falling edge to the registers' mean.
+- clk_smp in that build: 672 leaf buffers, 562 gate copies, branch levels of
+  95 (16 split), 16, 4 and 2 cells, one trunk inverter over 1,369 um. The ECO
+  put one buffer between clk_smp's root and its trunk inverter (the root's
+  rising output slew was over the ECO's 0.525 ns bound).
 - clk_ref and clk_host have trees of their own, brought to the mean arrival of
-  clk_smp by delay cells (two on clk_ref, one on clk_host), since scan_clk
-  runs all three in shift.
-- Release 1.0's tree (branch levels 79, 14, 4, 1 on the uncalibrated
-  estimate) is described in `runs/clock-insertion.rst`.
-- Figures per domain and corner: `runs/clock-insertion.rst`; earlier trees:
-  `runs/routed-design.rst`, `runs/uniform-clock-tree.rst`.
+  clk_smp by one delay cell each, since scan_clk runs all three in shift.
+- Figures per domain and corner, trials and earlier trees:
+  `runs/clock-insertion.rst`; `runs/routed-design.rst`,
+  `runs/uniform-clock-tree.rst`.
 
 ## What the repository holds
 
@@ -168,7 +192,7 @@ the top: the same build's `7_eco`.
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages, floorplan to GDS |
 | `scripts/` | utilization, floorplan, clock, hold-share, hold reports, view check, scan, congestion and sign-off excerpt reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | run table, run records, `signoff.csv`, pictures of run 8 (`runs/img/`) |
+| `runs/` | run table, run records, `signoff.csv`, pictures of runs 8 and 9 (`runs/img/`) |
 
 ## Tools
 
@@ -254,34 +278,45 @@ which installs what it uses and calls `make ci`.
   1.0's flow files): every stage from synthesis, the whole sign-off run and
   the own checks in 3 h 37 min; the database byte-equal to the release
   build's, every figure as recorded (`runs/release-1.0.rst`).
-* Clock skew within 0.6 ns in every domain at every corner (at most 0.513 ns
-  at ss, scan_clk from 0.632), clk_host insertion within 3.5 ns (3.479 ns),
-  crossing pairs 0.269 ns: the calibrated tree (`runs/clock-insertion.rst`,
-  run 7's SPEF, each sink on the edge it acts on).
+* Clock insertion delay within 3.5 ns in every domain at every corner, each
+  sink on the edge it acts on: the fourth tree change (commit 47b2852), at ss
+  3.185 ns at most (scan_clk) on sign-off run 9's SPEF, 0.315 ns to spare;
+  crossing pairs 0.242 ns (`runs/clock-insertion.rst`, Fourth change;
+  `runs/signoff-run-9.rst`).
 * Scan: 8 chains stitched by location, 3.10 % balance, 7 dlxtn lockups; chain
   report and flush test pass on the ECO database and fail on a broken chain.
 
 ## Open
 
-* Clock insertion delay at ss over the specification's 3.5 ns, run 7: clk_smp
-  3.698 ns, clk_ref 3.620 ns, scan_clk 3.939 ns; clk_host 3.479 ns is within
-  with 0.021 ns to spare, not the 0.1 ns asked for. Within at tt and ff.
-  Three routed tree changes (sign-off runs 3, 7 and 8) have missed it; the
-  miss stands in `signoff/pending` as the project's own row. Causes: four
-  branch levels of clkinv_16 at 0.3 to 0.45 pF, sdlclkp_4 gate copies at
-  0.45 to 0.55 ns, scan_clk's port buffer and the wire to three root muxes
-  (0.19 to 0.25 ns), and the lockup latches' falling edge, up to 0.33 ns after
-  the rising edge at the same pin (the root mux2 falls 0.18 to 0.29 ns slower
-  than it rises at ss, and the tree step balances the rising edge only). Run 8's tree
-  brought the registers' latest rising edge to 3.469 ns and was taken back
-  for its skew. Next change: `runs/clock-insertion.rst`. `make signoff` fails
-  on it.
+* Sign-off run 9 (current flow, commit 47b2852) is SIGNOFF FAIL on one
+  electrical item: `sram_in_buffer_18/A` at 0.766 ns of slew at ss against
+  0.75 ns, in func and shift. The net runs about 480 um north from a buf_6 to
+  the EPOCH macro's write-port buffer; the ECO's repair read it within its
+  bound on the global-route estimate. Not yet repaired: the next ECO round
+  on run 9's database. `make signoff` fails on it.
+* The ECO put a buffer between clk_smp's mux2i root and its trunk inverter:
+  the root's rising output (the falling source edge) exceeded the ECO's
+  0.525 ns slew bound. The tree step does not size the root's load for it.
+* Inside the block the clock's falling edge trails the rising one by up to
+  1.31 ns at the SRAM clock pins at ss (tree-stage estimate): the inv_* levels
+  and the mux2i root are fast on the registers' edge and slow on the other.
+  Sign-off times the SRAMs' falling-edge read launch; no own check bounds the
+  duty cycle.
+* The level sizing in `flow/cts.tcl` times each size after swapMaster, which
+  leaves the nets at the cell without their estimated wire: a probe read a
+  lockup 0.37 ns early after swapping its leaf out and back. The lockup sizing
+  estimates again at each size; the level sizing does not, and how much that
+  costs the tree is not measured.
+* scan_clk skew at ss: 0.627 ns on run 9's SPEF, over the 0.6 ns limit
+  (0.567 ns on `6_final`). The ECO's buffer after clk_smp's root (above) made
+  clk_smp's tree 0.10 ns later and no other. `make signoff` fails on it
+  (own check `clock-report`); it stands in `signoff/pending`.
 * Before commit 7ae0b84 the own clock report timed every sink on the rising edge,
   so the lockup latches' falling edge went unmeasured in every earlier
   record. Runs 6 (release 1.0), 7 and 8 were read again with the new report
   (`runs/clock-insertion.rst`); earlier records keep their rising-edge
   figures.
-* The calibrated-tree build is not released: no `signoff run --release` of it.
+* The calibrated-tree and fourth-tree-change builds are not released: no `signoff run --release` of it.
   Its sign-off ran in a checkout without the locked limits beside it; `signoff
   run --only lock` beside them passes (2 of 2 items; at commit e91cbd6, and
   with this README's pending row). The integration notes describe release 1.0; the hand-off views
@@ -290,8 +325,9 @@ which installs what it uses and calls `make ci`.
 * Congestion map check (`make congestion-map`): it compares the final routes
   with the router's totals from before the post-antenna repair and
   incremental route. It failed by 0.02 points on met4 on release 1.0's
-  layout and passes by 0.04 points on the calibrated-tree build's; the
-  comparison itself is not fixed.
+  layout, passed by 0.04 points on the calibrated-tree build's, and fails by
+  0.05 points on the fourth-tree-change build's (met4 7.56 % against the
+  router's 8.61 %); the comparison itself is not fixed.
 * Mutant survivors in the draw of runs 6 and 7: 11 (a history macro's csb1 held active,
   power only), 20 (`engine.first_slot[0]` inverted, equivalent at the ports)
   and 28 (`decide_birth || decide_live` stuck at 1 into
