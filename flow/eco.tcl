@@ -48,6 +48,71 @@ proc placements {} {
     return $found
 }
 
+# Driver and load helpers of the electrical rounds below.
+# stronger_cell: the next larger size of a cell's family that repair may use, or "".
+proc stronger_cell {master} {
+    if {![regexp {^(.*_)(\d+)$} $master - family size]} { return "" }
+    set best ""
+    foreach lib_cell [get_lib_cells */${family}*] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${family}(\\d+)\$" $name - other]} continue
+        if {$other <= $size || [get_property $lib_cell dont_use]} continue
+        if {$best eq "" || $other < $best_size} { set best $name; set best_size $other }
+    }
+    return $best
+}
+# A net whose driver is already the strongest of its family is slow by its wire, not by
+# its driver: in the release build the ECO's clkbuf_16 wire15031 drove 286 fF of wire to
+# SRAM input buffers 480 um and 580 um away, 0.37 ns at its pin and 0.88 ns at the far
+# ones in sign-off's extraction. The loads over the bound are grouped by place (split_reach
+# apart at most), and each group gets a buffer halfway between the driver and the group's
+# centre, which leaves each leg about half the wire and a quarter of its RC.
+set split_reach 150.0
+set split_cell sky130_fd_sc_hd__buf_8
+proc split_far_loads {driver pins round} {
+    global split_reach split_cell
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set groups {}
+    foreach pin [lsort -unique $pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            lassign [lindex $groups $g] x0 y0 members
+            if {abs($x - $x0) + abs($y - $y0) <= $split_reach} {
+                lset groups $g [list $x0 $y0 [concat $members [list [list $pin $x $y]]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $x $y [list [list $pin $x $y]]] }
+    }
+    set count 0
+    foreach group $groups {
+        set members [lindex $group 2]
+        set sx 0.0; set sy 0.0; set load_pins {}
+        foreach member $members {
+            lassign $member pin x y
+            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+            lappend load_pins $pin
+        }
+        set cx [expr {$sx / [llength $members]}]
+        set cy [expr {$sy / [llength $members]}]
+        set name eco_split_${round}_[incr count]_[$driver getName]
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        insert_buffer -buffer_cell $split_cell -load_pins $load_pins \
+            -location [list [expr {($driver_x + $cx) / 2}] [expr {($driver_y + $cy) / 2}]] \
+            -buffer_name $name -net_name ${name}_net
+        puts [format "eco: %s for %d loads at %.0f %.0f um, driver at %.0f %.0f um" $name [llength $load_pins] $cx $cy $driver_x $driver_y]
+    }
+    return $count
+}
+
 set pins_before [net_pins]
 set places_before [placements]
 
@@ -61,7 +126,63 @@ global_route -start_incremental
 # SRAM input-buffer pins were left between 0.75 and 0.88 ns at ss on sign-off's
 # extraction after the round (sign-off run 4).
 set repair_margin 20
+# The sign-off limit on every pin at ss, from the SDC.
+set slew_bound 0.75
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+
+# long nets left by the repair
+# repair_design judges each net on sign-off's extraction but sizes its fix on a wire
+# load model (EST-0027: no estimated parasitics), which gives a long wire no load: on
+# the extraction of sign-off run 9's 6_final it left 70 pins over its own bound of
+# 0.6 ns, among them eight SRAM input-buffer nets of engine/epoch_memory and
+# engine/state_memory, each a buf_6 about 500 um from its load. One of them,
+# engine/epoch_memory/net13276 (0.712 ns), was rerouted as a neighbour net and reached
+# 0.766 ns at sram_in_buffer_18/A, over the 0.75 ns limit. So every signal net that
+# the repair left untouched and that still has a load over the repair bound on the
+# extraction is mended once: loads further than split_reach from the driver get a
+# buffer halfway (split_far_loads), a net with only near loads a stronger driver.
+# Clock nets stay as the tree built them (see the third round).
+set repair_bound [expr {$slew_bound * (1 - $repair_margin / 100.0)}]
+set_max_transition $repair_bound [current_design]
+report_check_types -max_slew -violators > $reports/eco_extracted_left.rpt
+set_max_transition $slew_bound [current_design]
+set pins_repaired [net_pins]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set far_loads {}
+set near_drivers {}
+foreach line [split [exec cat $reports/eco_extracted_left.rpt] \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq "" || ![$pin is_load]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_repaired $name]} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] isBlock]} continue
+    lassign [[$net getFirstOutput] getAvgXY] - dx dy
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - lx ly
+    if {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu) > $split_reach} {
+        dict lappend far_loads [$driver getName] $pin
+    } else {
+        dict set near_drivers [$driver getName] 1
+    }
+}
+set split_buffers 0
+dict for {name pins} $far_loads {
+    incr split_buffers [split_far_loads [$block findInst $name] $pins 0]
+}
+set stronger 0
+foreach name [dict keys $near_drivers] {
+    if {[dict exists $far_loads $name]} continue
+    set inst [$block findInst $name]
+    set next [stronger_cell [[$inst getMaster] getName]]
+    if {$next eq ""} { puts "eco: driver $name is a [[$inst getMaster] getName], the strongest of its family, left"; continue }
+    puts "eco: driver $name from [[$inst getMaster] getName] to $next"
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    incr stronger
+}
+puts "eco: [dict size $far_loads] nets over $repair_bound ns on the extraction after the repair split by $split_buffers buffers, $stronger near-load drivers stronger"
 
 # clock-pin slew
 # Sign-off holds register clock pins to 150 ps of slew at tt. The tree sized
@@ -262,70 +383,6 @@ puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_round2_
 # The estimate margin covers that gap: 0.75 ns / (1.065 / 0.81) = 0.57 ns, so the
 # bound is 0.75 x (1 - 30 %) = 0.525 ns; the repair margin of 20 % (0.6 ns) let a
 # net at 0.6 ns on the estimate reach 0.79 ns in extraction.
-proc stronger_cell {master} {
-    if {![regexp {^(.*_)(\d+)$} $master - family size]} { return "" }
-    set best ""
-    foreach lib_cell [get_lib_cells */${family}*] {
-        set name [get_name $lib_cell]
-        if {![regexp "^${family}(\\d+)\$" $name - other]} continue
-        if {$other <= $size || [get_property $lib_cell dont_use]} continue
-        if {$best eq "" || $other < $best_size} { set best $name; set best_size $other }
-    }
-    return $best
-}
-# A net whose driver is already the strongest of its family is slow by its wire, not by
-# its driver: in the release build the ECO's clkbuf_16 wire15031 drove 286 fF of wire to
-# SRAM input buffers 480 um and 580 um away, 0.37 ns at its pin and 0.88 ns at the far
-# ones in sign-off's extraction. The loads over the bound are grouped by place (split_reach
-# apart at most), and each group gets a buffer halfway between the driver and the group's
-# centre, which leaves each leg about half the wire and a quarter of its RC.
-set split_reach 150.0
-set split_cell sky130_fd_sc_hd__buf_8
-proc split_far_loads {driver pins round} {
-    global split_reach split_cell
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set box [$driver getBBox]
-    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set groups {}
-    foreach pin [lsort -unique $pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set placed 0
-        for {set g 0} {$g < [llength $groups]} {incr g} {
-            lassign [lindex $groups $g] x0 y0 members
-            if {abs($x - $x0) + abs($y - $y0) <= $split_reach} {
-                lset groups $g [list $x0 $y0 [concat $members [list [list $pin $x $y]]]]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} { lappend groups [list $x $y [list [list $pin $x $y]]] }
-    }
-    set count 0
-    foreach group $groups {
-        set members [lindex $group 2]
-        set sx 0.0; set sy 0.0; set load_pins {}
-        foreach member $members {
-            lassign $member pin x y
-            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
-            lappend load_pins $pin
-        }
-        set cx [expr {$sx / [llength $members]}]
-        set cy [expr {$sy / [llength $members]}]
-        set name eco_split_${round}_[incr count]_[$driver getName]
-        regsub -all {[^A-Za-z0-9_]} $name _ name
-        insert_buffer -buffer_cell $split_cell -load_pins $load_pins \
-            -location [list [expr {($driver_x + $cx) / 2}] [expr {($driver_y + $cy) / 2}]] \
-            -buffer_name $name -net_name ${name}_net
-        puts [format "eco: %s for %d loads at %.0f %.0f um, driver at %.0f %.0f um" $name [llength $load_pins] $cx $cy $driver_x $driver_y]
-    }
-    return $count
-}
-
-set slew_bound 0.75
 set driver_rounds 3
 set estimate_margin 30
 set pins_before [net_pins]
@@ -343,6 +400,11 @@ for {set round 1} {$round <= $driver_rounds} {incr round} {
         if {$pin eq ""} continue
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        # Clock nets are the tree's. Their slew is judged on extraction, not on this estimate:
+        # in run 9 the estimate put clk_smp's mux2i_4 root net over the bound (0.566 ns on
+        # the extraction of 6_final), and the buffer that the split put behind the root
+        # delayed clk_smp's tree alone, which took scan_clk's skew from 0.567 to 0.627 ns.
+        if {[$net getSigType] eq "CLOCK"} continue
         set driver [[$net getFirstOutput] getInst]
         if {[[$driver getMaster] isBlock]} continue
         if {[$pin is_load]} { dict lappend drivers [$driver getName] $pin } else { dict lappend drivers [$driver getName] }
