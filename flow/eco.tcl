@@ -134,8 +134,8 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 # repair_design judges each net on sign-off's extraction but sizes its fix on a wire
 # load model (EST-0027: no estimated parasitics), which gives a long wire no load: on
 # the extraction of sign-off run 9's 6_final it left 70 pins over its own bound of
-# 0.6 ns, among them eight SRAM input-buffer nets of engine/epoch_memory and
-# engine/state_memory, each a buf_6 about 500 um from its load. One of them,
+# 0.6 ns, among them 13 SRAM input-buffer nets of engine/epoch_memory and
+# engine/state_memory, each driven from 465 to 607 um away. One of them,
 # engine/epoch_memory/net13276 (0.712 ns), was rerouted as a neighbour net and reached
 # 0.766 ns at sram_in_buffer_18/A, over the 0.75 ns limit. So every signal net that
 # the repair left untouched and that still has a load over the repair bound on the
