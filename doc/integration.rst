@@ -15,25 +15,22 @@ Where the figures come from
 ---------------------------
 
 Limits, budgets and protocols are those of the specification and the SDC.
-Measured figures come from the release layout (release 1.0, commit be85472)
-and sign-off run 6. The later calibrated-tree build (flow files of commit
-e5f8c8c, sign-off run 7) is not released; its clock figures differ (clk_smp
-3.687, clk_ref 3.397, clk_host 3.479 ns at ss) and stand in
-``runs/clock-insertion.rst``.
+Measured figures come from the *release layout*: the ECO database of the run-10
+build and sign-off run 10 (flow files of commit cf7515e; tree of commit
+47b2852). Release 1.0's layout (commit be85472, sign-off run 6) and its figures
+stand in ``runs/release-1.0.rst``; its clock insertion was over 3.5 ns at ss.
 
-* Layout: the ECO database ``7_eco`` of a clean-checkout ``make signoff`` with
-  the flow scripts of commit a798d22. Database ``build/flow/7_eco.odb``.
-* Parasitics and sign-off figures: sign-off run 6,
-  ``signoff run signoff/duffel_mpr.toml -j 11 --record`` at commit a798d22,
-  SIGNOFF PASS, with its SPEF per corner in ``build/signoff/duffel_mpr/parasitics``.
+* Layout: the ECO database ``7_eco`` of ``make signoff SIGNOFF_FLAGS=--record``
+  in a checkout of commit cf7515e. Database ``build/flow/7_eco.odb``.
+* Parasitics and sign-off figures: sign-off run 10, SIGNOFF PASS, with its
+  SPEF per corner in ``build/signoff/duffel_mpr/parasitics``
+  (``runs/signoff-run-10.rst``).
 * Insertion delay and crossing pairs: the project's clock report
-  (``scripts/clock_report.tcl``) on ``7_eco`` with run 6's SPEF. The step exits
-  with an error on its five misses of the limits, so the report file
-  ``build/flow/reports/clock_report_7_eco.txt`` was not written. The figures
-  below are read from that step's log.
+  (``scripts/clock_report.tcl``) on ``7_eco`` with run 10's SPEF
+  (``build/flow/reports/clock_report_7_eco.txt``).
 * Hand-off views, view check and hold reports: ``make views``, ``make
-  check-views`` and ``make hold-reports`` on ``7_eco``. Each views session
-  extracts its corner's SPEF, and it equals run 6's apart from the header.
+  check-views`` and ``make hold-reports`` on ``7_eco`` in the same ``make
+  signoff``. Each views session extracts its corner's SPEF.
 * Scan chains: the chain report of ``7_eco`` (``build/flow/scan_chains.json``).
 
 Every table below is of the release layout. The limits, budgets, pin sides and
@@ -53,64 +50,60 @@ clk_host    62.5 MHz    16.0 ns       0.5 ns             0.05 ns           async
 scan_clk    25 MHz      40.0 ns       1.0 ns             0.05 ns           shift only
 ==========  ==========  ============  =================  ================  =================================
 
-Each functional clock port feeds a root mux (sky130_fd_sc_hd__mux2_4) that
-selects scan_clk in shift, so scan_clk runs all three trees then. clk_host
+Each functional clock port feeds a root mux that selects scan_clk in shift, so
+scan_clk runs all three trees then. The tree step makes each root an inverting
+sky130_fd_sc_hd__mux2i_4 under the RTL's name (``clkrst/smp_root/mux`` and
+its two siblings), with an odd number of inverting stages below it to every
+sink. clk_host
 crosses into clk_smp only through the two host FIFOs (Gray pointers, two-flop
 synchronisers). All clock pins sit in the south centre gap (see "Pins").
 
 The project's clock report measures insertion delay from each clock port to
-every register and SRAM clock pin. A sink's figure is the latest arrival of the
-rising edge with the SDC's 5 % late derate. Insertion delay below: the release
-layout's ``7_eco`` on sign-off run 6's SPEF.
+every register and SRAM clock pin. A sink's figure is its latest arrival, with
+the SDC's 5 % late derate, on the edge it acts on: the rising edge for
+registers and SRAMs, the falling edge for the seven dlxtn lockup latches of the
+scan chains. Insertion delay below: the release layout's ``7_eco`` on sign-off
+run 10's SPEF.
 
 *Release layout*: insertion delay per clock and corner, in ns.
 
 ==========  ==============  ======  =====  =====  =====  =====
 clock       corner          sinks   mean   min    max    skew
 ==========  ==============  ======  =====  =====  =====  =====
-clk_smp     ss_100C_1v60    13,791  3.499  3.201  3.771  0.569
-clk_smp     tt_025C_1v80    13,791  1.971  1.776  2.106  0.330
-clk_smp     ff_n40C_1v95    13,791  1.336  1.196  1.425  0.228
-clk_ref     ss_100C_1v60    20      3.822  3.812  3.828  0.017
-clk_ref     tt_025C_1v80    20      2.140  2.133  2.145  0.012
-clk_ref     ff_n40C_1v95    20      1.437  1.432  1.442  0.011
-clk_host    ss_100C_1v60    612     3.716  3.532  3.756  0.224
-clk_host    tt_025C_1v80    612     2.120  2.008  2.143  0.135
-clk_host    ff_n40C_1v95    612     1.425  1.347  1.439  0.092
-scan_clk    ss_100C_1v60    14,423  3.760  3.453  4.085  0.632
-scan_clk    tt_025C_1v80    14,423  2.113  1.912  2.283  0.371
-scan_clk    ff_n40C_1v95    14,423  1.427  1.284  1.532  0.248
+clk_smp     ss_100C_1v60    13,791  2.711  2.519  2.895  0.376
+clk_smp     tt_025C_1v80    13,791  1.526  1.397  1.676  0.279
+clk_smp     ff_n40C_1v95    13,791  1.010  0.915  1.116  0.201
+clk_ref     ss_100C_1v60    20      2.520  2.315  2.538  0.222
+clk_ref     tt_025C_1v80    20      1.414  1.299  1.426  0.126
+clk_ref     ff_n40C_1v95    20      0.933  0.846  0.943  0.096
+clk_host    ss_100C_1v60    612     2.653  2.335  2.680  0.345
+clk_host    tt_025C_1v80    612     1.508  1.315  1.525  0.210
+clk_host    ff_n40C_1v95    612     1.023  0.864  1.035  0.171
+scan_clk    ss_100C_1v60    14,423  2.934  2.549  3.119  0.570
+scan_clk    tt_025C_1v80    14,423  1.652  1.427  1.794  0.367
+scan_clk    ff_n40C_1v95    14,423  1.097  0.930  1.190  0.260
 ==========  ==============  ======  =====  =====  =====  =====
 
-The specification's limit is 3.5 ns of insertion delay at every corner.
+The specification's limits are 3.5 ns of insertion delay at every corner and
+0.6 ns of skew per domain.
 
-* At ss_100C_1v60 all four clocks exceed it: clk_smp (latest sink 3.771 ns),
-  clk_ref (3.828 ns), clk_host (3.756 ns) and scan_clk (4.085 ns, behind its
-  port buffer).
-* At tt_025C_1v80 and ff_n40C_1v95 every clock is within it.
-* Skew is within 0.6 ns except scan_clk at ss_100C_1v60 (0.632 ns).
+* Every clock is within both at every corner. The latest sink is scan_clk's at
+  ss, 3.119 ns (0.381 ns to spare); the largest skew is scan_clk's at ss,
+  0.570 ns (0.030 ns to spare).
+* The latest sinks of clk_smp and scan_clk are lockups on the falling edge
+  (at ss 2.895 and 3.119 ns; the latest registers 2.866 and 3.092 ns). The
+  lockups of clk_ref and clk_host are those domains' earliest sinks (2.315 and
+  2.335 ns at ss).
+* clk_host is balanced up to the clk_smp mean because scan_clk runs every tree
+  in shift.
 
-The seven dlxtn lockup latches of the scan chains open on the falling edge of
-their clock. Timed on that edge (the clock report as of commit 7ae0b84), the
-release layout reads at ss_100C_1v60: clk_ref 4.043 ns at its lockup, scan_clk
-4.288 ns with 0.834 ns of skew; clk_smp (3.771 ns) and clk_host (3.756 ns) keep
-their rising-edge figures. The lockups sit on scan paths only.
-
-clk_host is balanced up to the clk_smp mean because scan_clk runs every tree in
-shift.
-
-From commit 47b2852 the tree step replaces each root mux2_4 with a mux2i_4 of
-the same inputs and name (one trunk inverter fewer), lets inv_8 to inv_16
-drive the levels whose output falls on the registers' rising edge, and hangs
-each lockup latch two inverting stages higher, sized on its falling edge.
-What changes for the chip top:
-
-* The ports, their functions and the capture protocol stay as above.
-* The clock's falling edge at register and SRAM clock pins comes later after
-  the rising one than at the ports: the high phase inside the block is longer
-  than the port's, the low phase shorter, by the tree's rise-fall difference
-  (figures in `runs/clock-insertion.rst`, Fourth change). The SRAMs launch read data on
-  the falling edge; the block's own timing covers it.
+The clock's falling edge at register and SRAM clock pins comes later after the
+rising one than at the ports: the high phase inside the block is longer than
+the port's and the low phase shorter, by the tree's rise-fall difference (at
+the SRAM clock pins 0.97 to 1.31 ns at ss on the tree-stage estimate,
+``runs/clock-insertion.rst``, Fourth change). The SRAMs launch read data on the
+falling edge; the block's own timing covers it. The chip top sees no
+difference at the ports.
 
 Port budgets count from each domain's mean clock arrival at its registers,
 midway between early and late, which the SDC takes from the layout
@@ -118,16 +111,16 @@ midway between early and late, which the SDC takes from the layout
 interface's and the host bridge's registers the same insertion delay, so that
 the budgets below are the whole time outside the block.
 
-*Release layout*: mean clock arrival at the registers (budget reference), in
-ns, from the ``clocks`` check of sign-off run 6.
+*Release layout*: mean clock arrival at the port registers (budget
+reference), in ns, from the ``clocks`` check of sign-off run 10.
 
 ==========  ======  ============  ============  ============
 clock       mode    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==========  ======  ============  ============  ============
-clk_smp     func    3.331         1.877         1.272
-clk_ref     func    3.648         2.043         1.370
-clk_host    func    3.538         2.019         1.357
-scan_clk    shift   3.580         2.012         1.359
+clk_smp     func    2.578         1.449         0.959
+clk_ref     func    2.397         1.344         0.886
+clk_host    func    2.524         1.433         0.972
+scan_clk    shift   2.790         1.570         1.041
 ==========  ======  ============  ============  ============
 
 clk_ref and clk_smp
@@ -142,17 +135,17 @@ relation of one clk_smp period and hold at the common edge. It has no
 synchroniser.
 
 Inside the block the clk_ref tree is brought to the clk_smp tree, so that the
-19 crossing register pairs are within the specification's 0.6 ns.
+17 crossing register pairs are within the specification's 0.6 ns.
 
 *Release layout*: the clk_ref to clk_smp paths per corner, in ns. Mean
-arrivals and pair skew come from the clock report above (19 pairs). Slacks come
-from ``report_checks -from [get_clocks clk_ref] -to [get_clocks clk_smp]``
-(OpenROAD 26Q2, one thread) on sign-off run 6's database of ``7_eco`` in mode
-``func``, with the libraries, SPEF and effective SDC of sign-off run 6 per
-corner. Each slack equals the per-endpoint slack of sign-off run 6's timing
-run where that run lists the path. The epoch crossing has 17 endpoints
-(epoch/strobe_seen and epoch/strobe_epoch). The 18th path starts at the scan
-lockup latch scan_lockup_6_2 on clk_ref and ends at the scan input of
+arrivals and pair skew come from the clock report above (17 pairs; paths to
+scan data inputs and lockups left out). Slacks come from ``find_timing_paths
+-from [get_clocks clk_ref] -to [get_clocks clk_smp]`` (OpenROAD 26Q2, one
+thread) on sign-off run 10's database of ``7_eco`` in mode ``func``, with the
+libraries, SPEF and effective SDC of sign-off run 10 per corner; 18 paths per
+corner. The epoch crossing has 17 endpoints (epoch/strobe_seen and
+epoch/strobe_epoch). The 18th path starts at the scan lockup latch
+scan_lockup_6_2 on clk_ref and ends at the scan input of
 lanes[3].lane_unit/product_i[1][17]. scan_en = 0 deselects it in function, but
 it is timed all the same.
 
@@ -167,35 +160,37 @@ it is timed all the same.
      - epoch crossing hold slack
      - lockup path hold slack
    * - ss_100C_1v60
-     - 3.822
-     - 3.499
-     - 0.378
-     - 8.625
-     - 1.274
-     - 1.227
+     - 2.520
+     - 2.711
+     - 0.156
+     - 9.324
+     - 0.447
+     - 0.592
    * - tt_025C_1v80
-     - 2.140
-     - 1.971
-     - 0.213
-     - 10.276
-     - 0.574
-     - 0.622
+     - 1.414
+     - 1.526
+     - 0.110
+     - 10.631
+     - 0.157
+     - 0.273
    * - ff_n40C_1v95
-     - 1.437
-     - 1.336
-     - 0.137
-     - 10.869
-     - 0.310
-     - 0.361
+     - 0.933
+     - 1.010
+     - 0.079
+     - 11.103
+     - 0.068
+     - 0.165
 
 A phase offset between the two pins moves these slacks one for one. A clk_ref
 edge that reaches its pin before the clk_smp edge uses up hold slack, and one
 that comes after it uses up setup slack. With the release layout the chip top
-must keep the clk_ref edge at the pin within 0.310 ns before and 8.625 ns after
+must keep the clk_ref edge at the pin within 0.068 ns before and 9.324 ns after
 the clk_smp edge, including the PLL's own phase error and the routing of both
-clocks to the block. The early bound is the epoch crossing at ff
-(epoch/strobe_epoch[15]). The lockup path alone allows 0.361 ns. The late bound
-is epoch/strobe_seen at ss.
+clocks to the block. The early bound is epoch/strobe_seen at ff, the block's
+worst hold path in ``func``; the worst epoch/strobe_epoch bit allows 0.223 ns
+and the lockup path 0.165 ns. The late bound is epoch/strobe_epoch[11] at ss.
+Release 1.0's layout allowed 0.310 ns early: its clk_ref tree came 0.1 ns after
+clk_smp's at ff, the release layout's comes 0.08 ns before it.
 
 Test modes and the capture-clock protocol
 -----------------------------------------
@@ -353,7 +348,7 @@ same reference, so an input must not change before that mean arrival.
 * The slew limit is 0.75 ns on every pin.
 * In the *release layout* a sky130_fd_sc_hd__clkbuf_4 stands at the scan_clk
   pin (``flow/port_buffers.tcl``) and sign-off's port-buffer item passes
-  (run 6).
+  (run 10).
 
 Pins
 ----
@@ -417,14 +412,14 @@ drop is measured with ideal supplies at its met5 pins. The chip top's grid
 adds its own drop up to those pins, so the sum of both is what the chip's
 budget must cover.
 
-*Release layout*: power and static IR drop from sign-off run 6.
+*Release layout*: power and static IR drop from sign-off run 10.
 
 =========  ==================  ==================================================
 item       figure              note
 =========  ==================  ==================================================
-power      200.3 mW            tt_025C_1v80, func, activity of the ``workload``
+power      196.7 mW            tt_025C_1v80, func, activity of the ``workload``
                                bench run. The 10 SRAMs draw 64.0 mW by their
-                               Liberty.
+                               Liberty; the clock network 27.5 mW.
 vccd1      0.031 %, 0.550 mV   worst at lanes[3].lane_unit/history[0].copy_a
 vssd1      0.043 %, 0.766 mV   worst at engine/epoch_memory
 =========  ==================  ==================================================
@@ -451,6 +446,6 @@ sky130_sram_2kbyte_1rw1r_32x512_8) a Liberty view at TT, 1.8 V, 25 C only.
   macro faces and the hold at the macro inputs.
 * The flow places a buffer beside every SRAM signal pin
   (``flow/sram_buffers.tcl``). On the *release layout* no pin is over its
-  capacitance limit at any corner (sign-off run 6). The most loaded SRAM
-  output, lanes[3].lane_unit/history[0].copy_a ``dout1[10]``, sees 6.80 fF
-  against 27.56 fF at tt.
+  capacitance limit at any corner (sign-off run 10). The most loaded SRAM
+  output, engine/epoch_memory ``dout1[3]``, sees 6.88 fF against 27.56 fF at
+  tt.

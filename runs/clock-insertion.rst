@@ -523,11 +523,20 @@ every corner (at ss scan_clk 3.185 ns, clk_smp 2.966 ns); scan_clk skew at ss
 (its rising output was over the ECO's 0.525 ns slew bound) and so delayed
 clk_smp's tree alone by 0.10 ns. Crossing pairs 0.242 ns.
 
+After the ECO change: sign-off run 10's SPEF
+--------------------------------------------
+
+The ECO of commit cf7515e leaves clock nets to the tree (``runs/signoff-run-10.rst``):
+no buffer behind clk_smp's root. On run 10's SPEF: insertion at ss scan_clk
+3.119 ns, clk_smp 2.895, clk_host 2.680, clk_ref 2.538 ns (before the ECO 3.117
+and 2.893); skew at ss scan_clk 0.570 ns, clk_smp 0.376 ns; crossing pairs
+0.156 ns. Every domain within 3.5 ns and 0.6 ns at every corner.
+
 Next change
 ~~~~~~~~~~~
 
-- Give the mux2i root a load that keeps its rising output within the ECO's
-  bound (a smaller first trunk cell beside it, or the buffer in the tree step
-  with the balance after it), so that the ECO adds no stage to one tree.
 - Time each size of the level sizing on a fresh estimate, as the lockup
   sizing does.
+- scan_clk skew at ss has 0.030 ns to spare: earliest sink 2.549 ns, latest
+  3.119 ns, a lockup on the falling edge (the latest register 3.092 ns). Which
+  sink is the earliest was not read.

@@ -29,6 +29,7 @@ two top cells (564aa23)   eco        108,280  +0.321 (so)  0.000     0.064 (so) 
 lockup taps (47b2852)     tree       108,280  +0.54 (fl)   0.000     0.07 (fl)   --        --   clock-insertion
 lockup taps (47b2852)     groute     108,280  +0.17 (fl)   0.000     0.08 (fl)   0         --   clock-insertion
 lockup taps (47b2852)     eco        108,280  see record   --        --          --        0    clock-insertion, signoff-run-9
+long-net ECO (cf7515e)    eco        108,280  +0.491 (so)  0.000     0.065 (so)  --        0    signoff-run-10
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at
@@ -39,7 +40,8 @@ router's total; DRC is the detailed router's count after antenna repair.
 The two-top-cells rows are a tree change taken back after run 8 (its lockups'
 falling edge put clk_smp and scan_clk skew over 0.6 ns). The lockup-taps eco
 row: sign-off run 9, FAIL on one slew pin; its record was written before the
-run ended and gives no slack table.
+run ended and gives no slack table. The long-net ECO row: the same
+``6_final`` with the ECO of commit cf7515e, sign-off run 10, SIGNOFF PASS.
 
 Areas: 2.69 mm2 (stock adder map) and 2.81 mm2 (delay mapping), macros
 included. The second row was stopped in repair; it decided the scan_en tree.

@@ -9,138 +9,111 @@ moves every tap's delay, phase and amplitude every 1,024 clk_smp cycles.
 
 ![Routed layout](doc/img/routed.png)
 
+**Release 1.1: commit 0d01c89, signed off, every target met.** Sign-off run
+10 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not applicable,
+none failed, empty pending list), the release run beside the locked limits is
+SIGNOFF PASS with 30 checks (lock and record compared,
+`runs/release-1.1.rst`), and the same `make signoff`
+passed every own check on that database: clock insertion within 3.5 ns and
+skew within 0.6 ns in every domain at every corner (at ss scan_clk 3.119 ns
+and 0.570 ns), hold cells 0.03 % of standard-cell area, utilization, scan
+chains and flush, four-state check, hold reports and hand-off views
+(`runs/signoff-run-10.rst`). Its tree is the fourth tree change (commit
+47b2852: mux2i_4 roots, inv_8 to inv_16 on the registers' edge, a leaf or gate
+copy per lockup); its ECO (commit cf7515e) mends the long nets that
+repair_design leaves on sign-off's extraction and leaves clock nets to the
+tree. The targets table below is run 10's. `runs/signoff.csv` holds run 10.
+
 **Release 1.0: commit be85472, signed off.** The ECO database of the
-release build passes sign-off: whole sign-off run 6, SIGNOFF PASS (28 checks
-pass, 6 not applicable, none failed, empty pending list), and the release run
-(`signoff run --release`, lock and record compared) is SIGNOFF PASS with 30
-checks (`runs/release-1.0.rst`). One `make signoff` in one piece from a clean
-checkout of commit 077cadf (the release's flow files) rebuilt the release
-database byte for byte (`7_eco` odb, netlist and DEF) in 3 h 37 min: SIGNOFF
-PASS with the record compared, and every own check as before. Two
-specification targets that sign-off does not judge are **not met** in release
-1.0, and its `make signoff` fails on them (own check `clock-report`): clock
-insertion delay at ss (clk_smp 3.771 ns, clk_ref 4.043, clk_host 3.756,
-scan_clk 4.288 against 3.5 ns) and scan_clk skew at ss (0.834 ns against 0.6
-ns), each sink on the edge it acts on. On the rising edge alone, the measure
-at its release, clk_ref read 3.828 ns, scan_clk 4.085 ns and its skew
-0.632 ns.
-
-**After the release (commit e5f8c8c on):** the tree step sizes and balances
-on clock wire calibrated to sign-off's extraction and splits overloaded
-branch cells; sign-off run 7 of that build is SIGNOFF PASS (28 checks), with
-clock insertion over 3.5 ns at ss (clk_smp 3.698 ns, clk_ref 3.620, scan_clk
-3.939, each sink on the edge it acts on). A third tree change (commit 564aa23,
-sign-off run 8, SIGNOFF PASS) was taken back for its lockups' skew.
-
-**Current flow (commit 47b2852, fourth tree change):** each domain's root is a
-mux2i_4 (one trunk inverter fewer), inv_8 to inv_16 drive the levels whose
-output falls on the registers' rising edge, and each of the seven lockup
-latches hangs two inverting stages up, sized on its falling edge. Its ECO
-database meets the 3.5 ns insertion target in every domain at every corner:
-own clock report on sign-off run 9's SPEF, latest sink at ss 3.185 ns
-(scan_clk) and 2.966 ns (clk_smp). scan_clk skew at ss is 0.627 ns, over 0.6
-ns (0.567 ns before the ECO, which put a buffer after clk_smp's root). Sign-off
-run 9 of that database is **SIGNOFF FAIL** on one item: one pin over the 0.75
-ns slew limit at ss
-(`sram_in_buffer_18/A`, 0.766 ns, the EPOCH macro's write-port input buffer,
-driven by a buf_6 about 480 um away); every other check passes. `make signoff`
-fails on it and on the skew. This build is not released. The targets table
-below is of run 7 (flow of commit e5f8c8c) except its clock rows, which are
-run 9's.
+release build passes sign-off (run 6 and the release run,
+`runs/release-1.0.rst`); one `make signoff` of commit 077cadf from a clean
+checkout rebuilt it byte for byte in 3 h 37 min. Release 1.0 misses two
+targets that sign-off does not judge: clock insertion at ss (clk_smp 3.771
+ns, clk_ref 4.043, clk_host 3.756, scan_clk 4.288 against 3.5 ns) and
+scan_clk skew at ss (0.834 ns against 0.6 ns), each sink on the edge it acts
+on; the current flow meets both.
 
 ## Status
 
-- Release build (release 1.0): one `make signoff` from a clean checkout of
-  commit 5c8bb6c, then the ECO stage again with the fixes of sign-off run 5
-  (`runs/release-build.rst`); sign-off runs 5 and 6 and the release run
-  (`runs/signoff-run-5.rst`, `runs/signoff-run-6.rst`,
-  `runs/signoff-release-1.0.rst`). One-piece `make signoff` of commit 077cadf:
-  byte-equal database, same figures (`runs/release-1.0.rst`).
-- Fourth-tree-change build (current flow files, commit 47b2852): synthesis
-  to placement from the release build, the tree stage and every later stage
-  rebuilt; `make signoff SIGNOFF_FLAGS=--record` in a checkout with an empty
-  HOME: sign-off run 9 SIGNOFF FAIL on one slew pin
-  (`runs/signoff-run-9.rst`, pictures `runs/img/run9-*.png`, tree record
-  `runs/clock-insertion.rst`, Fourth change). The committed
-  `runs/signoff.csv` stays run 7's, the last whole run that passed.
-- Calibrated-tree build (`flow/cts.tcl` as at commit
-  e5f8c8c): synthesis to
-  placement from the release build (byte-equal to the one-piece run's), the
-  tree stage and every later stage rebuilt; `make signoff
-  SIGNOFF_FLAGS=--record`: sign-off run 7 SIGNOFF PASS
-  (`runs/signoff-run-7.rst`); `runs/signoff.csv` holds run 7. Own checks run
-  once more on the same database afterwards: every one passes but
-  clock-report. Clock report again with the falling-edge sinks on run 7's
-  SPEF: figures in the table below.
-- Third tree change (commit 564aa23, taken back): same seeding, tree stage
-  onward rebuilt; `make signoff SIGNOFF_FLAGS=--record`: sign-off run 8
-  SIGNOFF PASS (`runs/signoff-run-8.rst`, pictures in `runs/img/`). The
-  committed `runs/signoff.csv` is run 7's.
-- Figures below name their run. The README's figures come from run 7 and the
-  own checks on its database, the clock rows from run 9's SPEF; release 1.0's are in `runs/release-1.0.rst`.
+- Run-10 build (current flow files, commit cf7515e): synthesis to placement
+  from the release build (byte-equal to the one-piece run's); the tree stage
+  to `6_final` from commit 47b2852 (run 9's stages, kept by their content
+  stamps); the ECO stage and everything after it from commit cf7515e. `make
+  signoff SIGNOFF_FLAGS=--record` in a checkout with an empty HOME: sign-off
+  run 10 SIGNOFF PASS, `make signoff: every check passed`
+  (`runs/signoff-run-10.rst`, picture `runs/img/run10-routed.png`). The
+  only later change to `flow/eco.tcl` is one comment line's count.
+- The locked limits: `signoff run --only lock` beside them, own `--out`,
+  commit e4b17c7's files: PASS, 2 of 2 items. Release run 1.1 (`--release`,
+  same files, `build/` a link to the run-10 build): SIGNOFF PASS, 30 checks,
+  record compared with run 10's figures (`runs/signoff-release-1.1.rst`).
+- Sign-off run 9 (commit 47b2852, the same `6_final`): SIGNOFF FAIL on one
+  slew pin, and scan_clk skew 0.627 ns after its ECO
+  (`runs/signoff-run-9.rst`); the cause of both is fixed in commit cf7515e.
+- Earlier builds: calibrated tree (run 7, SIGNOFF PASS, insertion over 3.5
+  ns), third tree change (run 8, SIGNOFF PASS, taken back for its lockups'
+  skew); release build (runs 5 and 6, release run). Records in `runs/`.
 - RTL freeze: declared at commit b29ebe9. Changes after it, each with its
   reason: packed active files (sign-off run 2's rtl item), LANES = 3 (review
   case C2; the LANES = 4 netlist passes sign-off's rtl check against the new
-  RTL, 7 of 7 items, run 6).
+  RTL, 7 of 7 items, runs 6, 7 and 10).
 - Frozen outline (a locked goal): die 3,200.22 x 2,010.08 um, die area
   6,432,698 um2; core 3,179.98 x 1,988.32 um (6,913 sites x 731 rows), fixed
-  figures in `flow/floorplan.tcl`; starting utilization 47.84 % (`make util`,
-  release build).
+  figures in `flow/floorplan.tcl`; starting utilization 47.84 % (`make util`).
 - Size: 108,280 standard cells at `LANES` = 4 in the synthesised netlist, the
   corrected planned size (specification, Size): the delay-oriented mapping
   that closes clk_smp at ss takes about twice the cells of the area mapping.
 
 ## Targets and results
 
-Runs: **run 9** (clock rows) = the clock report of commit 47b2852 on the
-fourth-tree-change build's `7_eco` with sign-off run 9's SPEF
-(`runs/signoff-run-9.rst`). **run 7** (every other row) = whole sign-off run 7 of the calibrated-tree build's ECO
-database (`7_eco`, flow files of commit e5f8c8c); own checks = the own checks
-on the same database, run once more after run 7, on run 7's SPEF where they read
-SPEF; the clock rows come from the clock report of commit 7ae0b84 (each sink
-on the edge it acts on) on run 7's SPEF. Release 1.0's figures (run 6): `runs/release-1.0.rst`.
+Runs: **run 10** = whole sign-off run 10 of the run-10 build's ECO database
+(`7_eco`, flow files of commit cf7515e, `runs/signoff-run-10.rst`); **own
+checks** = the project's own checks of the same `make signoff`, on the same
+database and, where they read SPEF, on run 10's SPEF. Release 1.0's figures
+(run 6): `runs/release-1.0.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 7, `goals` |
-| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 7, `goals` |
-| epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 7, `goals` |
-| bench runs bit-exact with the model | all runs | 18 of 18 items | run 7, `bench` |
-| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 7, `gatesim` |
-| coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 7, `coverage` |
-| mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 7, `mutants` |
-| cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 108,280 (105,639 without buffers and ties) | run 7, `size` |
-| final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 7, `rtl` |
-| final netlist equal to the synthesised one | proved | 6 of 6 items | run 7, `equiv` |
-| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 7, `goals` |
+| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 10, `goals` |
+| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 10, `goals` |
+| epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 10, `goals` |
+| bench runs bit-exact with the model | all runs | 18 of 18 items | run 10, `bench` |
+| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 10, `gatesim` |
+| coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 10, `coverage` |
+| mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 10, `mutants` |
+| cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 108,280 (105,640 without buffers and ties) | run 10, `size` |
+| final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 10, `rtl` |
+| final netlist equal to the synthesised one | proved | 6 of 6 items | run 10, `equiv` |
+| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 10, `goals` |
 | starting utilization | 45 to 48 % | 47.84 % | own checks, `make util` |
-| setup, every mode and corner | met | worst +0.430 ns (func, ss); tt +3.373, ff +4.480; shift +5.856 at ss | run 7, `slack` |
-| hold at ss, tt, ff, both modes | met | func: ss +0.373, tt +0.162, ff +0.068 ns; shift: ss +0.350, tt +0.150, ff +0.060 ns | run 7, `slack` |
-| hold cells | under 8 % of standard-cell area | 30 cells, 310.3 um2 of 1,028,074 um2, 0.03 %; tt hold +0.162 ns (func), +0.150 ns (shift) | own checks, `make hold-share` |
-| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 141.7 ps at tt; port skew at most 0.170 ns | run 7, `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 7, `electrical` |
-| clock insertion delay per domain | at most 3.5 ns | met in every domain at every corner: ss scan_clk 3.185 ns, clk_smp 2.966, clk_host 2.679, clk_ref 2.548; tt at most 1.797; ff at most 1.195 (run 7: clk_smp 3.698, clk_ref 3.620, scan_clk 3.939 at ss, not met) | run 9's SPEF, `scripts/clock_report.tcl` |
-| clock skew per domain | at most 0.6 ns | **not met** for scan_clk at ss: 0.627 ns; clk_smp 0.352, clk_host 0.343, clk_ref 0.223; at most 0.365 at tt, 0.261 at ff (run 7: met, at most 0.513) | run 9's SPEF, `scripts/clock_report.tcl` |
-| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.242 ns at ss (17 pairs; paths to scan data inputs and lockups left out) | run 9's SPEF, `scripts/clock_report.tcl` |
-| global route | no overflow | no overflow; 23.36 % of met1 to met4 resources | calibrated-tree build, `5_1_grt` log |
-| detailed route, DRC, LVS | clean | 0 router violations, 4,419,703 um of wire, met5 none; DRC 0 markers; LVS pass | run 7, `routing`, `drc`, `lvs` |
-| antenna | clean | pass: 0 nets | run 7, `antenna` |
-| static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 7, `ir` |
-| power | reported | 200.3 mW at tt, func, workload run (SRAMs 64.0 mW) | run 7, `power` |
+| setup, every mode and corner | met | worst +0.491 ns (func, ss); tt +3.393, ff +4.355; shift +8.421 at ss | run 10, `slack` |
+| hold at ss, tt, ff, both modes | met | func: ss +0.447, tt +0.157, ff +0.068 ns; shift: ss +0.433, tt +0.154, ff +0.065 ns | run 10, `slack` |
+| hold cells | under 8 % of standard-cell area | 25 cells, 260.2 um2 of 1,023,228 um2, 0.03 %; tt hold +0.157 ns (func), +0.154 ns (shift) | own checks, `make hold-share` |
+| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 147.92 ps at tt; port skew at most 0.190 ns (scan_clk, limit 1.2) and 0.104 ns (clk_host, limit 0.5) | run 10, `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 10, `electrical` |
+| clock insertion delay per domain | at most 3.5 ns | met in every domain at every corner: ss scan_clk 3.119 ns, clk_smp 2.895, clk_host 2.680, clk_ref 2.538; tt at most 1.794; ff at most 1.190 | own checks, `make clock-report` |
+| clock skew per domain | at most 0.6 ns | met: ss scan_clk 0.570 ns, clk_smp 0.376, clk_host 0.345, clk_ref 0.222; at most 0.367 at tt, 0.260 at ff | own checks, `make clock-report` |
+| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.156 ns at ss (17 pairs; paths to scan data inputs and lockups left out) | own checks, `make clock-report` |
+| global route | no overflow | no overflow; 23.37 % of met1 to met4 resources | run-10 build (run 9's stage), `5_1_grt` log |
+| detailed route, DRC, LVS | clean | 0 router violations, 4,424,250 um of wire, met5 none; DRC 0 markers; LVS pass | run 10, `routing`, `drc`, `lvs` |
+| antenna | clean | pass: 0 nets | run 10, `antenna` |
+| static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 10, `ir` |
+| power | reported | 196.7 mW at tt, func, workload run (SRAMs 64.0 mW) | run 10, `power` |
 | scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 3.10 %, 7 lockups; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain | own checks, `make scan` |
-| hand-off views against flat timing | within 20 ps | worst model minus flat +4.2 ps (setup, ss), +2.1 ps (hold, tt), +3.4 ps (hold, ff); LEF pass | own checks, `make check-views` |
-| hold endpoints under 0.1 ns | reported | 0 at ss and tt; 11 (func) and 12 (shift) at ff, none below zero | own checks, `make hold-reports` |
+| four-state check | no unknown control output | XCHECK PASS, 2,000 cycles | own checks, `make xcheck` |
+| hand-off views against flat timing | within 20 ps | worst model minus flat +7.6 ps (setup, ss), +4.0 ps (hold, tt), +2.5 ps (hold, ff); LEF pass | own checks, `make check-views` |
+| hold endpoints under 0.1 ns | reported | 0 at ss and tt; 2 (func) and 4 (shift) at ff, none below zero | own checks, `make hold-reports` |
 
 ![Global-route congestion](doc/img/congestion.png)
 
 Congestion above: usage over capacity per global-routing cell, all layers,
-from the congestion map of the fourth-tree-change build's global route (no
-overflow, 23.37 % of met1 to met4); SRAMs dark blue. Its agreement check fails
+from the congestion map of the run-10 build's global route (run 9's stage:
+no overflow, 23.37 % of met1 to met4); SRAMs dark blue. Its agreement check fails
 on this layout: met4 reads 7.56 % against the router's 8.61 % (1.05 points,
 bound 1 point); met1 to met3 are within 0.86 points. The cause stands: the
 router's only total comes before the repair and the incremental route that
 follow the first antenna repair. Routed picture at the top: the same build's
-`7_eco` (run 9).
+`7_eco` (run 10).
 
 ## Clock trees
 
@@ -165,9 +138,11 @@ follow the first antenna repair. Routed picture at the top: the same build's
   gate copy of its own, hung on the net two inverting stages above its
   nearest level-2 cell and sized on the falling edge to the registers' mean.
 - clk_smp in that build: 672 leaf buffers, 562 gate copies, branch levels of
-  95 (16 split), 16, 4 and 2 cells, one trunk inverter over 1,369 um. The ECO
-  put one buffer between clk_smp's root and its trunk inverter (the root's
-  rising output slew was over the ECO's 0.525 ns bound).
+  95 (16 split), 16, 4 and 2 cells, one trunk inverter over 1,369 um.
+- The ECO (commit cf7515e) leaves clock nets to the tree, apart from leaf
+  cells that it sizes up for the clock-pin slew bound (11 in run 10): clk_smp's
+  latest sink at ss moved 0.002 ns. Run 9's ECO had put a buffer behind
+  clk_smp's root (scan_clk skew 0.567 to 0.627 ns).
 - clk_ref and clk_host have trees of their own, brought to the mean arrival of
   clk_smp by one delay cell each, since scan_clk runs all three in shift.
 - Figures per domain and corner, trials and earlier trees:
@@ -192,7 +167,7 @@ follow the first antenna repair. Routed picture at the top: the same build's
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages, floorplan to GDS |
 | `scripts/` | utilization, floorplan, clock, hold-share, hold reports, view check, scan, congestion and sign-off excerpt reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | run table, run records, `signoff.csv`, pictures of runs 8 and 9 (`runs/img/`) |
+| `runs/` | run table, run records, `signoff.csv`, pictures of runs 8, 9 and 10 (`runs/img/`) |
 
 ## Tools
 
@@ -252,9 +227,11 @@ which installs what it uses and calls `make ci`.
 * Mutant survivors 11 and 21 of the earlier draws explained as equivalent at
   the ports; both simulator behaviours explained (`runs/verification-findings.rst`).
 * rtl check: the lanes' active files as packed arrays; the final netlist
-  matches the RTL (runs 6 and 7).
-* Whole sign-off of the ECO database: SIGNOFF PASS, run 6 (release 1.0) and
-  run 7 (calibrated tree), each with an empty pending list.
+  matches the RTL (runs 6, 7 and 10).
+* Whole sign-off of the ECO database: SIGNOFF PASS, run 10 (current flow,
+  commit cf7515e), run 6 (release 1.0) and run 7 (calibrated tree), each with
+  an empty pending list; in run 10's `make signoff` every own check passes
+  on the same database.
 * Electrical classes fixed at their cause in the flow: buffers beside every
   SRAM signal pin, a buffer tree by lane on the tap broadcast, the scan_clk
   port buffer, repair_design with 20 % margin at three stages and again after
@@ -267,36 +244,41 @@ which installs what it uses and calls `make ci`.
   route that clears the nets of a cell whose pin lost its access (DRT-1231).
   Release build: 220 slew pins on sign-off's SPEF repaired, one npc.2 pair
   moved, one route attempt, 0 violations, 0 antenna nets.
+* ECO long-net step (commit cf7515e): repair_design sizes its fixes on a wire
+  load model and left 70 pins over its 0.6 ns bound on the extraction of
+  run 9's `6_final`; each signal net that it left untouched and still over
+  gets a buffer halfway to its far loads (15 in run 10), and the
+  stronger-driver round leaves clock nets to the tree. Run 10: 0 pins over
+  0.75 ns (run 9: one at 0.766 ns), scan_clk skew 0.570 ns (run 9: 0.627 ns);
+  `runs/signoff-run-10.rst`.
 * Func-mode bound on the scan path from clk_host into clk_ref
   (`constraints/func_scan_crossings.sdc`, sign-off run 5's slack item).
 * Hand-off views per corner (`make views`, one OpenROAD session per corner
-  and mode) and their check: LEF, and port slacks within 4.3 ps (release 1.0)
-  and 4.2 ps (run 7) of flat
+  and mode) and their check: LEF, and port slacks within 4.3 ps (release 1.0),
+  4.2 ps (run 7) and 7.6 ps (run 10) of flat
   timing (`make check-views`; fails on broken views, `runs/handoff-views.rst`).
   Hold reports per corner and mode (`make hold-reports`, `runs/hold-reports.rst`).
 * `make signoff` in one piece from a clean checkout (commit 077cadf, release
   1.0's flow files): every stage from synthesis, the whole sign-off run and
   the own checks in 3 h 37 min; the database byte-equal to the release
   build's, every figure as recorded (`runs/release-1.0.rst`).
-* Clock insertion delay within 3.5 ns in every domain at every corner, each
-  sink on the edge it acts on: the fourth tree change (commit 47b2852), at ss
-  3.185 ns at most (scan_clk) on sign-off run 9's SPEF, 0.315 ns to spare;
-  crossing pairs 0.242 ns (`runs/clock-insertion.rst`, Fourth change;
-  `runs/signoff-run-9.rst`).
+* Clock insertion delay within 3.5 ns and skew within 0.6 ns in every domain
+  at every corner, each sink on the edge it acts on: the fourth tree change
+  (commit 47b2852) with the ECO of commit cf7515e, on sign-off run 10's SPEF
+  at ss 3.119 ns at most (scan_clk, 0.381 ns to spare) and skew 0.570 ns at
+  most (scan_clk); before the ECO 3.117 ns. Crossing pairs 0.156 ns
+  (`runs/clock-insertion.rst`; `runs/signoff-run-10.rst`).
 * Scan: 8 chains stitched by location, 3.10 % balance, 7 dlxtn lockups; chain
   report and flush test pass on the ECO database and fail on a broken chain.
 
 ## Open
 
-* Sign-off run 9 (current flow, commit 47b2852) is SIGNOFF FAIL on one
-  electrical item: `sram_in_buffer_18/A` at 0.766 ns of slew at ss against
-  0.75 ns, in func and shift. The net runs about 480 um north from a buf_6 to
-  the EPOCH macro's write-port buffer; the ECO's repair read it within its
-  bound on the global-route estimate. Not yet repaired: the next ECO round
-  on run 9's database. `make signoff` fails on it.
-* The ECO put a buffer between clk_smp's mux2i root and its trunk inverter:
-  the root's rising output (the falling source edge) exceeded the ECO's
-  0.525 ns slew bound. The tree step does not size the root's load for it.
+* Margins left in run 10: clock-pin slew at tt 147.92 ps against 150 ps
+  (run 7: 141.7 ps); scan_clk skew at ss 0.570 ns against 0.6 ns.
+* The flow's placement estimate reads long signal nets short
+  of sign-off's extraction (`engine/epoch_memory/net13276`: 0.275 ns on the
+  placement estimate, 0.712 ns extracted, 0.193 pF of wire for about 480 um);
+  the ECO's long-net step mends what is left, not the estimate.
 * Inside the block the clock's falling edge trails the rising one by up to
   1.31 ns at the SRAM clock pins at ss (tree-stage estimate): the inv_* levels
   and the mux2i root are fast on the registers' edge and slow on the other.
@@ -307,37 +289,36 @@ which installs what it uses and calls `make ci`.
   lockup 0.37 ns early after swapping its leaf out and back. The lockup sizing
   estimates again at each size; the level sizing does not, and how much that
   costs the tree is not measured.
-* scan_clk skew at ss: 0.627 ns on run 9's SPEF, over the 0.6 ns limit
-  (0.567 ns on `6_final`). The ECO's buffer after clk_smp's root (above) made
-  clk_smp's tree 0.10 ns later and no other. `make signoff` fails on it
-  (own check `clock-report`); it stands in `signoff/pending`.
 * Before commit 7ae0b84 the own clock report timed every sink on the rising edge,
   so the lockup latches' falling edge went unmeasured in every earlier
   record. Runs 6 (release 1.0), 7 and 8 were read again with the new report
   (`runs/clock-insertion.rst`); earlier records keep their rising-edge
   figures.
-* The calibrated-tree and fourth-tree-change builds are not released: no `signoff run --release` of it.
-  Its sign-off ran in a checkout without the locked limits beside it; `signoff
-  run --only lock` beside them passes (2 of 2 items; at commit e91cbd6, and
-  with this README's pending row). The integration notes describe release 1.0; the hand-off views
-  are not committed, and `make views` builds them from the database it is
-  given (run 7's passed `make check-views`).
+* Release 1.1's database was built in pieces: synthesis to placement from
+  the release-1.0 build, the tree stage from commit 47b2852, the ECO from
+  commit cf7515e, each stage kept by its content stamp. The hand-off views
+  are not committed; `make views` builds them from the database it is given
+  (run 10's passed `make check-views`).
+* The chip top's clk_ref phase allowance is 0.068 ns early (epoch/strobe_seen
+  hold at ff), against 0.310 ns in release 1.0: the clk_ref tree now comes
+  0.08 ns before clk_smp's at ff (`doc/integration.rst`, clk_ref and clk_smp).
 * Congestion map check (`make congestion-map`): it compares the final routes
   with the router's totals from before the post-antenna repair and
   incremental route. It failed by 0.02 points on met4 on release 1.0's
   layout, passed by 0.04 points on the calibrated-tree build's, and fails by
-  0.05 points on the fourth-tree-change build's (met4 7.56 % against the
-  router's 8.61 %); the comparison itself is not fixed.
-* Mutant survivors in the draw of runs 6 and 7: 11 (a history macro's csb1 held active,
+  0.05 points on the fourth-tree-change build's, whose global route run 10
+  shares (met4 7.56 % against the router's 8.61 %); the comparison itself is
+  not fixed: the router prints no totals after an incremental route.
+* Mutant survivors in the draw of runs 6, 7 and 10: 11 (a history macro's csb1 held active,
   power only), 20 (`engine.first_slot[0]` inverted, equivalent at the ports)
   and 28 (`decide_birth || decide_live` stuck at 1 into
   `engine.epoch_read_enable`: extra epoch-memory reads, no port difference in
   13 simulation runs; the miter proof stayed undecided after 1,200 s of PDR,
   `runs/verification-findings.rst`).
 * The rtl proof is not complete: 384 of 47,577 compare points rest on random
-  cycles (runs 6 and 7, `rtl` note).
-* Hold at ff: +0.068 ns (func) and +0.060 ns (shift), run 7; 11 endpoints
-  under 0.1 ns in func, 12 in shift (`make hold-reports`).
+  cycles (runs 6, 7 and 10, `rtl` note).
+* Hold at ff: +0.068 ns (func) and +0.065 ns (shift), run 10; 2 endpoints
+  under 0.1 ns in func, 4 in shift (`make hold-reports`).
 * The NPC abutment step runs in the ECO only: placement and the tree step can
   still make a bad pair, which the ECO then moves (one in the release build).
 * `LANES` = 3 is not placed or timed; its 4:1 data select ahead of the lane
