@@ -81,7 +81,14 @@ Open, with reasons
 
 - No one-piece ``make signoff`` of this commit from a clean checkout: the
   build's stages came from three commits (see above). A clean ``make eco`` of
-  commit 0d01c89 is recorded in the README's status where it finished.
+  commit 0d01c89 (empty ``build/``, empty HOME, default settings, 2 h 55 min,
+  its first hour beside the release run) rebuilt ``2_floorplan``,
+  ``3_place``, ``4_cts``, ``5_2_route``, ``6_final``, ``7_eco_prepare``,
+  ``7_eco_route`` and ``7_eco`` (odb, netlist, DEF) byte for byte;
+  ``1_synth.v`` differs only in the checkout path of its source attributes,
+  ``5_1_grt.odb`` in 39,381 bytes of record order with the same figures in its
+  log, the GDS in bytes (not compared further). No sign-off or own check ran
+  on that rebuild.
 - Margins: clock-pin slew at tt 2.1 ps; scan_clk skew 0.030 ns; the chip top's
   clk_ref phase allowance 0.068 ns early (the epoch crossing's
   epoch/strobe_seen hold at ff).

@@ -43,6 +43,15 @@ on; the current flow meets both.
   run 10 SIGNOFF PASS, `make signoff: every check passed`
   (`runs/signoff-run-10.rst`, picture `runs/img/run10-routed.png`). The
   only later change to `flow/eco.tcl` is one comment line's count.
+- Clean rebuild: `make eco` in a clean checkout of commit 0d01c89, empty
+  `build/` under `/var/cache`, empty HOME, default settings: 2 h 55 min to
+  `7_eco`, its first hour beside the release run. `2_floorplan`, `3_place`,
+  `4_cts`, `5_2_route`, `6_final`, `7_eco_prepare`, `7_eco_route` and
+  `7_eco` (odb, netlist, DEF) are byte-equal to the run-10 build's;
+  `1_synth.v` differs only in the checkout path of its source attributes;
+  `5_1_grt.odb` differs in 39,381 bytes of record order with the same router
+  and timing figures in its log; the GDS differs in bytes (not compared
+  further). Sign-off and the own checks were not run on that rebuild.
 - The locked limits: `signoff run --only lock` beside them, own `--out`,
   commit e4b17c7's files: PASS, 2 of 2 items. Release run 1.1 (`--release`,
   same files, `build/` a link to the run-10 build): SIGNOFF PASS, 30 checks,
@@ -144,7 +153,9 @@ follow the first antenna repair. Routed picture at the top: the same build's
   latest sink at ss moved 0.002 ns. Run 9's ECO had put a buffer behind
   clk_smp's root (scan_clk skew 0.567 to 0.627 ns).
 - clk_ref and clk_host have trees of their own, brought to the mean arrival of
-  clk_smp by one delay cell each, since scan_clk runs all three in shift.
+  clk_smp by one delay cell each, since scan_clk runs all three in shift: 0.072
+  and 0.083 ns from it on the tree-stage estimate at ss; on run 10's SPEF their
+  means come 0.191 and 0.058 ns before clk_smp's at ss.
 - Figures per domain and corner, trials and earlier trees:
   `runs/clock-insertion.rst`; `runs/routed-design.rst`,
   `runs/uniform-clock-tree.rst`.
@@ -294,9 +305,10 @@ which installs what it uses and calls `make ci`.
   record. Runs 6 (release 1.0), 7 and 8 were read again with the new report
   (`runs/clock-insertion.rst`); earlier records keep their rising-edge
   figures.
-* Release 1.1's database was built in pieces: synthesis to placement from
-  the release-1.0 build, the tree stage from commit 47b2852, the ECO from
-  commit cf7515e, each stage kept by its content stamp. The hand-off views
+* Release 1.1's signed-off database was built in pieces (synthesis to
+  placement from the release-1.0 build, the tree stage from commit 47b2852,
+  the ECO from commit cf7515e); a clean `make eco` of commit 0d01c89 rebuilt
+  it byte for byte, but no `make signoff` in one piece ran. The hand-off views
   are not committed; `make views` builds them from the database it is given
   (run 10's passed `make check-views`).
 * The chip top's clk_ref phase allowance is 0.068 ns early (epoch/strobe_seen
