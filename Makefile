@@ -93,7 +93,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 # The DFT scripts flow/scan_*.tcl are sourced by flow/place.tcl when present, so they count too.
 # The stitch script writes its chain description where SCAN_CHAINS_JSON points.
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/setup.tcl flow/settings.tcl \
-               flow/sram_buffers.tcl flow/port_buffers.tcl \
+               flow/sram_buffers.tcl flow/port_buffers.tcl flow/spares.tcl \
                constraints/duffel_mpr.sdc $(VIEWS) $(wildcard flow/scan_*.tcl)
 
 place: $(FLOW_DIR)/3_place.odb

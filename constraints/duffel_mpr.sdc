@@ -30,6 +30,21 @@ if {$functional} {
   set_clock_uncertainty -hold 0.05 [get_clocks clk_ref]
 }
 
+# clk_ref phase window
+# The clk_ref edge may reach its pin anywhere from 0.25 ns before to 0.25 ns after the clk_smp
+# edge, at every corner: the PLL's phase error and the chip top's routing of both clocks
+# (specification, Clocks, "clk_ref phase window"). An early clk_ref edge spends hold and a late
+# one setup, on the paths between the two clocks in either direction. An inter-clock
+# uncertainty replaces each clock's own on those paths, so each value is the capture clock's
+# own uncertainty plus the window, for setup and for hold.
+if {$functional} {
+  set phase_window 0.25
+  set_clock_uncertainty -from [get_clocks clk_ref] -to [get_clocks clk_smp] -setup [expr {0.35 + $phase_window}]
+  set_clock_uncertainty -from [get_clocks clk_ref] -to [get_clocks clk_smp] -hold [expr {0.05 + $phase_window}]
+  set_clock_uncertainty -from [get_clocks clk_smp] -to [get_clocks clk_ref] -setup [expr {2.0 + $phase_window}]
+  set_clock_uncertainty -from [get_clocks clk_smp] -to [get_clocks clk_ref] -hold [expr {0.05 + $phase_window}]
+}
+
 # clk_host
 if {$functional} {
   create_clock -name clk_host -period 16.0 [get_ports clk_host]

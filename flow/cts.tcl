@@ -689,12 +689,20 @@ estimate_parasitics -placement
 
 # domain balance
 # clk_ref and clk_host clock few registers, so their trees are much shorter
-# than clk_smp's. Delay buffers ahead of each tree bring their mean latency at
-# the slow corner to that of the clk_smp registers they meet: the capture
-# registers of the epoch crossing for clk_ref, and every register for
-# clk_host, since scan_clk runs every tree in shift.
+# than clk_smp's. Delay buffers ahead of each tree bring their mean latency to
+# that of the clk_smp registers they meet: the capture registers of the epoch
+# crossing for clk_ref, and every register for clk_host, since scan_clk runs
+# every tree in shift.
+# clk_host is balanced at the slow corner. clk_ref is brought to arrive
+# balance_lag ns after its capture registers at the corner where it comes
+# earliest: balanced at the slow corner alone, release 1.1's clk_ref tree came
+# 0.08 ns ahead of clk_smp's at ff, which left the epoch crossing's hold 0.068 ns
+# against the 0.25 ns phase window (specification, Clocks, "clk_ref phase
+# window"). A later clk_ref spends setup only, of which the crossing has 9 ns.
 set reference_clock clk_smp
 set balanced_clocks {clk_ref clk_host}
+set balance_corners {clk_ref {slow fast} clk_host {slow}}
+set balance_lag {clk_ref 0.05 clk_host 0.0}
 # The last cell is chosen from all of them; the clkbuf_4 to clkbuf_16 give the smallest
 # steps (0.20 to 0.23 ns at ss into one cell input).
 set delay_cells {
@@ -747,16 +755,33 @@ proc remove_delay_cell {inst} {
     odb::dbNet_destroy $output
 }
 
-set reference [latencies $reference_clock slow]
+# Gap of a clock to its targets: the largest, over its corners, of target plus
+# lag less its mean latency; positive while the clock comes too early.
+proc balance_gap {clock targets lag} {
+    set gaps {}
+    dict for {corner target} $targets {
+        lappend gaps [expr {$target + $lag - [mean [dict values [latencies $clock $corner]]]}]
+    }
+    return [tcl::mathfunc::max {*}$gaps]
+}
+
+set reference [dict create]
+foreach corner {slow fast} { dict set reference $corner [latencies $reference_clock $corner] }
 foreach clock $balanced_clocks {
     if {[get_clocks -quiet $clock] eq ""} continue
-    set target [mean [dict values $reference]]
     set capture [crossing_capture_pins $clock $reference_clock]
-    if {[llength $capture]} {
-        set target [mean [lmap pin $capture { dict get $reference $pin }]]
+    set targets [dict create]
+    foreach corner [dict get $balance_corners $clock] {
+        set at [dict get $reference $corner]
+        set target [mean [dict values $at]]
+        if {[llength $capture]} {
+            set target [mean [lmap pin $capture { dict get $at $pin }]]
+        }
+        dict set targets $corner $target
     }
+    set lag [dict get $balance_lag $clock]
     set net [mux_output_net $clock]
-    set gap [expr {$target - [mean [dict values [latencies $clock slow]]]}]
+    set gap [balance_gap $clock $targets $lag]
     set step 0
     while {$gap > $balance_tolerance} {
         set last_gap $gap
@@ -768,14 +793,14 @@ foreach clock $balanced_clocks {
                       -buffer_name ${clock}_balance$step -net_name ${clock}_balance${step}_clock]
         set inst [sta::sta_to_db_inst $cell]
         estimate_parasitics -placement
-        set gap [expr {$target - [mean [dict values [latencies $clock slow]]]}]
+        set gap [balance_gap $clock $targets $lag]
         if {$gap >= -$balance_tolerance} continue
         # The last cell overshoots: keep the delay cell that lands closest, or none.
         set best [list [expr {abs($gap)}] [lindex $delay_cells 0]]
         foreach master [lrange $delay_cells 1 end] {
             $inst swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -placement
-            set trial [expr {$target - [mean [dict values [latencies $clock slow]]]}]
+            set trial [balance_gap $clock $targets $lag]
             if {abs($trial) < [lindex $best 0]} { set best [list [expr {abs($trial)}] $master] }
         }
         if {$last_gap < [lindex $best 0]} {
@@ -785,10 +810,14 @@ foreach clock $balanced_clocks {
             $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
         }
         estimate_parasitics -placement
-        set gap [expr {$target - [mean [dict values [latencies $clock slow]]]}]
+        set gap [balance_gap $clock $targets $lag]
         break
     }
-    puts "balance: $clock has $step delay cells, [format %.3f $gap] ns from $reference_clock at the slow corner"
+    set report {}
+    dict for {corner target} $targets {
+        lappend report "$corner [format %.3f [expr {[mean [dict values [latencies $clock $corner]]] - $target}]]"
+    }
+    puts "balance: $clock has $step delay cells; its mean latency less its targets' (ns): [join $report {, }]"
 }
 detailed_placement
 

@@ -89,7 +89,8 @@ check_placement -verbose
 check_antennas -report_file $reports/antennas_global_route.rpt
 
 # results
-estimate_parasitics -global_routing
+# The global-route estimate is kept as SPEF for the wire correlation against sign-off's extraction.
+estimate_parasitics -global_routing -spef_file $flow_dir/5_1_grt_estimate.spef
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/electrical_global_route.rpt
 puts "electrical: [llength [regexp -all -inline VIOLATED [exec cat $reports/electrical_global_route.rpt]]] pins over slew or capacitance limits on the global-route estimate"
 report_worst_slack -max

@@ -12,6 +12,12 @@ if {[file exists $here/scan_replace.tcl]} {
   source $here/scan_replace.tcl
 }
 
+# Spare cells (specification, Floorplan, "Spare cells"): placed and fixed before global
+# placement, so that the placer spreads the logic around them; after scan replacement, which
+# would otherwise count the spare flops among the design's.
+source $here/spares.tcl
+place_spare_cells
+
 # Global placement
 # Cells fill about a fifth of the free rows, and a target density of 0.45 keeps each unit's
 # logic together instead of spreading it over the whole centre band. A first pass by

@@ -289,6 +289,8 @@ proc scan_stitch_chains {} {
   set plain_flops 0
   foreach inst [$::scan_block getInsts] {
     set master [$inst getMaster]
+    # Spare flops stay off the chains: their inputs are tied until a metal fix uses them.
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
       lappend scan_flops $inst
     } elseif {[regexp {__e?df[a-z]+_[0-9]+$} [$master getName]]} {

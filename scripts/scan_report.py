@@ -15,6 +15,7 @@ CLOCK_GATE = re.compile(r"^s?dlclkp_\d+$")
 MUX = re.compile(r"^mux2i?_\d+$")
 LOCKUP = re.compile(r"^dlxt[np]_\d+$")
 PLAIN_FLOP = re.compile(r"^e?df[a-z]+_\d+$")
+SPARE_PREFIX = "spare_"
 
 
 def arguments():
@@ -226,7 +227,10 @@ def main():
     violations = []
     notes = []
 
-    scan_flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    # Spare flops (prefix spare_) stay off the chains until a metal fix uses them; their
+    # inputs and placement are judged by scripts/check_spares.tcl.
+    spare_flops = [inst for inst in block.getInsts() if is_scan_flop(inst) and inst.getName().startswith(SPARE_PREFIX)]
+    scan_flops = [inst for inst in block.getInsts() if is_scan_flop(inst) and not inst.getName().startswith(SPARE_PREFIX)]
     plain_flops = [inst.getName() for inst in block.getInsts() if PLAIN_FLOP.match(cell(inst))]
     if plain_flops:
         violations.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
@@ -350,7 +354,8 @@ def main():
     # Report
     print(f"scan report: {options.db}")
     print(f"scan flops {len(scan_flops)}, chains {len(chains)}, lockups {len(lockup_rows)}, "
-          f"synchroniser flops {len(sync_group)} ({len(first_stages)} first stages)")
+          f"synchroniser flops {len(sync_group)} ({len(first_stages)} first stages), "
+          f"spare flops off the chains {len(spare_flops)}")
     print()
     print(f"{'chain':>5} {'length':>7} {'lockups':>7} {'in um':>7} {'out um':>7}  first and last flop")
     for index, elements in enumerate(chains):
