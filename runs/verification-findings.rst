@@ -300,3 +300,92 @@ Status
   to the miter as assumptions.
 - Not run: sign-off's mutants check again, since neither the bench nor the
   RTL changed.
+
+Mutant survivors of sign-off run 10
+-----------------------------------
+
+Run: sign-off run 10 left three survivors of the 30 mutants drawn over all
+modules (27 caught): 11, 20 and 28. The bench now carries the engine memory
+check (Verification plan, "Mutant survivors"). Monitors bound into the SRAM
+models follow the pins of EPOCH port 1 and of both STATE ports, and the bench
+requires every EPOCH read that the specification's passes make and no other.
+Mutants 11 and 20 stay survivors, equivalent by the specification.
+
+Bad inputs
+~~~~~~~~~~
+
+Scratch copies of the RTL of commit a78d17f, and one of the bench, built with
+sign-off's Verilator settings, ran the twelve runs of design.json and
+``slot_order``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs failed
+     - first failure
+   * - commit a78d17f
+     - 0 of 13
+     - none
+   * - mutant 28 (line 916 stuck at 1)
+     - 6 of 13
+     - ``EPOCH read of record 0 word 3 at cycle 2126 is not due`` (``epochs``)
+   * - update-step-3 EPOCH read enable at 0
+     - 13 of 13
+     - ``EPOCH read of record 1 word 2 at cycle 2107 is not due``
+   * - STATE word 0 read dropped (line 913)
+     - 13 of 13
+     - ``STATE read of slot 0 word 2 at cycle 2100 is neither an update visit nor a binding read``
+   * - word 3 write of free slot 63 dropped
+     - 3 of 13
+     - ``536 EPOCH reads and 387 visits older than 64 cycles left unmatched`` (``slot_order``)
+   * - bench copy whose STATE monitor finds no instance
+     - 13 of 13
+     - ``1 EPOCH and 0 STATE monitors bound``
+   * - mutant 20 (first_slot bit 0 inverted, hold path included)
+     - 0 of 13
+     - none
+   * - mutant 11 (lanes[2] copy B rd_en at 1)
+     - 0 of 13
+     - none
+
+Mutant 28 fails ``epochs``, ``missing``, ``host_fast``, ``host_slow``,
+``lanes`` and ``slot_order``, the runs that have dying slots or free slots
+without a birth in an update pass. On the unchanged RTL the check matched
+every EPOCH read (6,104 in ``epochs``, 35,605 in ``missing``).
+
+Sign-off
+~~~~~~~~
+
+On the working tree (RTL of commit a78d17f, bench with the check)::
+
+   signoff run signoff/duffel_mpr.toml --only bench,coverage,mutants --out /var/cache/mutants-work/signoff -j 4
+   PASS  bench        18 of 18 items passed, 32 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 336 s
+           note: survivor 11 (all): rtl/mpr_sram_256x32.sv:12: '~rd_en' stuck at 0 at pin csb1 of lanes[2].lane_unit.history[0].copy_b.macro
+           note: survivor 20 (all): rtl/mpr_engine.sv:642: engine.first_slot[0] inverted (Yosys's $dff, pin Q, bit 0 of 6)
+   SIGNOFF PARTIAL duffel_mpr (not signed off): 3 passed
+
+   signoff run signoff/duffel_mpr.toml --only gatesim -D flow=/var/cache/duffel-t9-build/flow --out /var/cache/mutants-work/gatesim -j 4
+   PASS  gatesim      24 of 24 items passed, 410 s
+   SIGNOFF PARTIAL duffel_mpr (not signed off): 1 passed
+
+=====================  ===============  ===========
+mutants                sign-off run 10  this bench
+=====================  ===============  ===========
+all modules, caught    27 of 30         28 of 30
+control logic, caught  20 of 20         20 of 20
+survivors              11, 20, 28       11, 20
+=====================  ===============  ===========
+
+- Mutant 28 was caught in ``host_slow``. Coverage: lines 99.411 %, branches
+  98.02 %.
+- Gate-level: 96 runs on 1_synth.v and on the final netlist of the 7_eco
+  database, from seeds 1 to 3 and from all ones. Every run's
+  ``engine memory reads:`` line shows 0 reads and 0 visits left unmatched.
+- ``make extra-runs`` (``slot_order``) and ``make lanes-bench`` (LANES = 3 and
+  2) pass with the check, with VERIFY_OUT in a scratch folder.
+- Not run: the reset bench, which does not carry the check, and every other
+  sign-off check. The status of "Mutant 28: the EPOCH read enable in update
+  step 3" above is replaced: mutant 28 fails the bench.

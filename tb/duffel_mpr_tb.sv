@@ -1,7 +1,113 @@
-// Duffel-MPR top-level testbench: replays the vectors of tests/cases/RUN and checks every output.
+// Duffel-MPR top-level testbench: replays the vectors of tests/cases/RUN and checks every output, and the
+// engine's EPOCH reads against its passes (specification, Engine).
 `timescale 1ns / 1ps
 
+// Engine memory pins
+// Monitors bound into the SRAM models hand the bench the EPOCH and STATE pin activity of each clk_smp edge.
+// The macros keep their cell names in the RTL and in every netlist, so the check runs on all of them.
+package engine_memory_pins;
+  int epoch_monitors = 0;
+  int state_monitors = 0;
+
+  // port 1 reads latched at the latest clk1 edge, and the STATE data of the read latched one edge before
+  bit          epoch_read = 1'b0;
+  logic [8:0]  epoch_read_address = '0;
+  bit          state_read = 1'b0;
+  logic [7:0]  state_read_address = '0;
+  bit          state_data_ready = 1'b0;
+  logic [31:0] state_data = '0;
+
+  // port 0 write latched at the latest clk0 edge
+  bit          state_write = 1'b0;
+  logic [7:0]  state_write_address = '0;
+  logic [31:0] state_write_data = '0;
+endpackage
+
+module epoch_pin_monitor (
+  input logic       clk1,
+  input logic       csb1,
+  input logic [8:0] addr1
+);
+  import engine_memory_pins::*;
+
+  initial epoch_monitors++;
+
+  always @(posedge clk1) begin
+    epoch_read = !csb1;
+    epoch_read_address = addr1;
+  end
+endmodule
+
+// Bound into every 256x32 model. Only STATE reports. Its instance name holds "state_memory" in the RTL and in
+// both netlists, and the bench fails unless exactly one instance does.
+module state_pin_monitor (
+  input logic        clk0,
+  input logic        csb0,
+  input logic        web0,
+  input logic [7:0]  addr0,
+  input logic [31:0] din0,
+  input logic        clk1,
+  input logic        csb1,
+  input logic [7:0]  addr1,
+  input logic [31:0] dout1
+);
+  import engine_memory_pins::*;
+
+  bit is_state = 1'b0;
+  bit read_latched = 1'b0;
+
+  function automatic bit holds(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    is_state = holds($sformatf("%m"), "state_memory");
+    if (is_state) state_monitors++;
+  end
+
+  // The macro turns dout1 unknown 1 ns after the edge, so the data of the previous read is still there.
+  always @(posedge clk1) begin
+    if (is_state) begin
+      state_data_ready = read_latched;
+      state_data = dout1;
+      read_latched = !csb1;
+      state_read = !csb1;
+      state_read_address = addr1;
+    end
+  end
+
+  always @(posedge clk0) begin
+    if (is_state) begin
+      state_write = !csb0 && !web0;
+      state_write_address = addr0;
+      state_write_data = din0;
+    end
+  end
+endmodule
+
+bind sky130_sram_2kbyte_1rw1r_32x512_8 epoch_pin_monitor engine_epoch_pins (
+  .clk1(clk1),
+  .csb1(csb1),
+  .addr1(addr1)
+);
+
+bind sky130_sram_1kbyte_1rw1r_32x256_8 state_pin_monitor engine_state_pins (
+  .clk0(clk0),
+  .csb0(csb0),
+  .web0(web0),
+  .addr0(addr0),
+  .din0(din0),
+  .clk1(clk1),
+  .csb1(csb1),
+  .addr1(addr1),
+  .dout1(dout1)
+);
+
 module duffel_mpr_tb;
+  import engine_memory_pins::*;
 
   // Vector limits
   localparam int GEN_LINES = 1 << 20;
@@ -756,6 +862,254 @@ module duffel_mpr_tb;
     measure_epoch_latency();
   endtask
 
+  // Engine memory reads (specification, Engine)
+  // An update pass visits each slot in four cycles and reads its record only where the slot is bound: all four
+  // words for a live slot and for a free slot that binds a waiting birth, the phase rate (word 2) for a dying
+  // entry, nothing for a dying slot or a free slot without a birth. A binding pass reads word 3 of each slot and
+  // word 0 of each record. The check rebuilds the visits from STATE's pins, where an update visit reads the four
+  // words of one slot in four consecutive cycles, and takes EPOCH's reads in the order of the visits. A free
+  // slot's outcome is its next word 3 write. The buffer half of a read is not checked.
+
+  localparam longint MEMORY_LOOKAHEAD = 4;
+  localparam longint MEMORY_SETTLE_CYCLES = 64;
+  localparam logic [1:0] SLOT_FREE = 2'd0;
+  localparam logic [1:0] SLOT_LIVE = 2'd1;
+  localparam logic [1:0] SLOT_DYING = 2'd2;
+  localparam logic [1:0] SLOT_DYING_ENTRY = 2'd3;
+
+  typedef enum int {VISIT_BINDING, VISIT_FREE, VISIT_BIRTH, VISIT_LIVE, VISIT_DYING, VISIT_ENTRY} visit_kind_t;
+
+  typedef struct packed {
+    longint      cycle;
+    int          slot;
+    int          word;
+    logic [31:0] data;
+  } state_read_t;
+
+  typedef struct packed {
+    longint cycle;
+    int     record;
+    int     word;
+  } epoch_read_t;
+
+  // known: every read that the visit makes is decided; words and records: reads still due
+  typedef struct packed {
+    longint      cycle;
+    visit_kind_t kind;
+    int          slot;
+    bit          known;
+    int          record;
+    logic [3:0]  words;
+    logic [63:0] records;
+  } visit_t;
+
+  state_read_t state_reads [$];
+  epoch_read_t epoch_reads [$];
+  visit_t visits [$];
+  bit binding_open = 1'b0;
+  longint binding_last = 0;
+  int visit_counts [6] = '{default: 0};
+  int epoch_reads_matched = 0;
+
+  function automatic string visit_text(input visit_t visit);
+    case (visit.kind)
+      VISIT_BINDING: return "the binding pass";
+      VISIT_FREE: return $sformatf("the visit of free slot %0d", visit.slot);
+      VISIT_BIRTH: return $sformatf("the visit of free slot %0d binding record %0d", visit.slot, visit.record);
+      VISIT_LIVE: return $sformatf("the visit of live slot %0d bound to record %0d", visit.slot, visit.record);
+      VISIT_DYING: return $sformatf("the visit of dying slot %0d", visit.slot);
+      default: return $sformatf("the visit of dying-entry slot %0d of record %0d", visit.slot, visit.record);
+    endcase
+  endfunction
+
+  function automatic string due_text(input visit_t visit);
+    if (visit.kind == VISIT_BINDING) return $sformatf("word 0 of records %016h", visit.records);
+    if (visit.words == 4'd0) return "nothing";
+    return $sformatf("words %04b of record %0d", visit.words, visit.record);
+  endfunction
+
+  task automatic clear_memory_reads();
+    state_reads.delete();
+    epoch_reads.delete();
+    visits.delete();
+    binding_open = 1'b0;
+  endtask
+
+  // pin activity of the latest edge
+  task automatic take_memory_pins();
+    if (state_data_ready && state_reads.size() > 0 && state_reads[state_reads.size() - 1].cycle == cycle - 1) begin
+      state_reads[state_reads.size() - 1].data = state_data;
+    end
+    if (state_read) begin
+      state_reads.push_back('{cycle: cycle, slot: int'(state_read_address[7:2]), word: int'(state_read_address[1:0]),
+                              data: '0});
+    end
+    if (state_write && state_write_address[1:0] == 2'd3) resolve_free_visit(int'(state_write_address[7:2]), state_write_data);
+    if (epoch_read) begin
+      epoch_reads.push_back('{cycle: cycle, record: int'(epoch_read_address[7:2]), word: int'(epoch_read_address[1:0])});
+    end
+  endtask
+
+  // A free slot binds a waiting birth when its next word 3 is live, with the record that it names.
+  task automatic resolve_free_visit(input int slot, input logic [31:0] word);
+    for (int i = 0; i < visits.size(); i++) begin
+      if (visits[i].kind == VISIT_FREE && !visits[i].known && visits[i].slot == slot) begin
+        visits[i].known = 1'b1;
+        if (word[23:22] == SLOT_LIVE) begin
+          visits[i].kind = VISIT_BIRTH;
+          visits[i].record = int'(word[5:0]);
+          visits[i].words = 4'hF;
+        end
+        visit_counts[visits[i].kind] = visit_counts[visits[i].kind] + 1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit update_visit_ahead();
+    logic [3:0] words;
+    if (state_reads.size() < 4) return 1'b0;
+    words = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (state_reads[i].cycle != state_reads[0].cycle + i || state_reads[i].slot != state_reads[0].slot) return 1'b0;
+      words[state_reads[i].word] = 1'b1;
+    end
+    return words == 4'hF;
+  endfunction
+
+  // STATE reads, each decided once the next three cycles are known
+  task automatic build_visits();
+    while (state_reads.size() > 0 && cycle >= state_reads[0].cycle + MEMORY_LOOKAHEAD) begin
+      if (update_visit_ahead()) begin
+        visit_t visit;
+        logic [31:0] word;
+        if (binding_open) begin
+          visits[visits.size() - 1].known = 1'b1;
+          binding_open = 1'b0;
+        end
+        word = '0;
+        for (int i = 0; i < 4; i++) begin
+          if (state_reads[i].word == 3) word = state_reads[i].data;
+        end
+        visit = '{cycle: state_reads[0].cycle, kind: VISIT_FREE, slot: state_reads[0].slot, known: 1'b1,
+                  record: int'(word[5:0]), words: 4'd0, records: '0};
+        case (word[23:22])
+          SLOT_LIVE: begin
+            visit.kind = VISIT_LIVE;
+            visit.words = 4'hF;
+          end
+          SLOT_DYING_ENTRY: begin
+            visit.kind = VISIT_ENTRY;
+            visit.words = 4'b0100;
+          end
+          SLOT_DYING: visit.kind = VISIT_DYING;
+          default: visit.known = 1'b0;
+        endcase
+        if (visit.known) visit_counts[visit.kind] = visit_counts[visit.kind] + 1;
+        visits.push_back(visit);
+        for (int i = 0; i < 4; i++) state_reads.pop_front();
+      end else if (state_reads[0].word == 3) begin
+        if (!binding_open) begin
+          visits.push_back('{cycle: state_reads[0].cycle, kind: VISIT_BINDING, slot: 0, known: 1'b0, record: 0,
+                             words: 4'd0, records: '0});
+          visit_counts[VISIT_BINDING] = visit_counts[VISIT_BINDING] + 1;
+          binding_open = 1'b1;
+        end
+        visits[visits.size() - 1].records[state_reads[0].slot] = 1'b1;
+        binding_last = state_reads[0].cycle;
+        state_reads.pop_front();
+      end else begin
+        fail_check($sformatf("STATE read of slot %0d word %0d at cycle %0d is neither an update visit nor a binding read",
+                             state_reads[0].slot, state_reads[0].word, state_reads[0].cycle - lock_cycle));
+        state_reads.pop_front();
+      end
+    end
+    if (binding_open && cycle >= binding_last + MEMORY_LOOKAHEAD + 1) begin
+      visits[visits.size() - 1].known = 1'b1;
+      binding_open = 1'b0;
+    end
+  endtask
+
+  function automatic bit visit_takes(input visit_t visit, input epoch_read_t read);
+    if (visit.kind == VISIT_BINDING) return read.word == 0 && visit.records[read.record];
+    return read.record == visit.record && visit.words[read.word];
+  endfunction
+
+  // EPOCH reads against the visits, in order; an open visit may still take a read, a decided one may not
+  task automatic match_epoch_reads();
+    while (visits.size() > 0) begin
+      epoch_read_t read;
+      if (visits[0].known && visits[0].words == 4'd0 && visits[0].records == '0) begin
+        visits.pop_front();
+        continue;
+      end
+      if (epoch_reads.size() == 0) break;
+      read = epoch_reads[0];
+      if (visit_takes(visits[0], read)) begin
+        if (visits[0].kind == VISIT_BINDING) visits[0].records[read.record] = 1'b0;
+        else visits[0].words[read.word] = 1'b0;
+        epoch_reads_matched = epoch_reads_matched + 1;
+        epoch_reads.pop_front();
+        continue;
+      end
+      if (!visits[0].known) break;
+      fail_check($sformatf("EPOCH read of record %0d word %0d at cycle %0d is not due: %s (cycle %0d) comes first and reads %s",
+                           read.record, read.word, read.cycle - lock_cycle, visit_text(visits[0]),
+                           visits[0].cycle - lock_cycle, due_text(visits[0])));
+      epoch_reads.pop_front();
+    end
+  endtask
+
+  always @(negedge clk_smp) begin
+    if (reset_released && !finished) begin
+      if (!rst_n) begin
+        clear_memory_reads();
+      end else begin
+        take_memory_pins();
+        build_visits();
+        match_epoch_reads();
+      end
+    end
+  end
+
+  // What is left at the end. Reads and visits of the last cycles may still be in flight and are not judged.
+  task automatic report_memory_reads();
+    int stale_reads;
+    int stale_visits;
+    int unjudged;
+    stale_reads = 0;
+    stale_visits = 0;
+    unjudged = 0;
+    if (epoch_monitors != 1 || state_monitors != 1) begin
+      fail_check($sformatf("engine memory check: %0d EPOCH and %0d STATE monitors bound, expected one each",
+                           epoch_monitors, state_monitors));
+    end
+    foreach (epoch_reads[i]) begin
+      if (epoch_reads[i].cycle + MEMORY_SETTLE_CYCLES < cycle) stale_reads = stale_reads + 1;
+      else unjudged = unjudged + 1;
+    end
+    foreach (visits[i]) begin
+      if (visits[i].cycle + MEMORY_SETTLE_CYCLES < cycle) stale_visits = stale_visits + 1;
+    end
+    if (stale_reads > 0 || stale_visits > 0) begin
+      string first;
+      first = "no visit is open";
+      if (visits.size() > 0 && !visits[0].known) begin
+        first = $sformatf("the first open visit is %s (cycle %0d), with no word 3 write", visit_text(visits[0]),
+                          visits[0].cycle - lock_cycle);
+      end else if (visits.size() > 0) begin
+        first = $sformatf("the first open visit is %s (cycle %0d), which reads %s", visit_text(visits[0]),
+                          visits[0].cycle - lock_cycle, due_text(visits[0]));
+      end
+      fail_check($sformatf("engine memory check: %0d EPOCH reads and %0d visits older than %0d cycles left unmatched; %s",
+                           stale_reads, stale_visits, MEMORY_SETTLE_CYCLES, first));
+    end
+    $display("engine memory reads: %0d binding passes, update visits %0d live, %0d births, %0d dying entries, %0d dying, %0d free; %0d EPOCH reads matched; left unmatched %0d reads and %0d visits, %0d reads of the last %0d cycles not judged",
+             visit_counts[VISIT_BINDING], visit_counts[VISIT_LIVE], visit_counts[VISIT_BIRTH], visit_counts[VISIT_ENTRY],
+             visit_counts[VISIT_DYING], visit_counts[VISIT_FREE], epoch_reads_matched, stale_reads, stale_visits, unjudged,
+             MEMORY_SETTLE_CYCLES);
+  endtask
+
   // End of run
 
   task automatic report_unfinished();
@@ -776,6 +1130,7 @@ module duffel_mpr_tb;
     if (finished) return;
     reporting = 1'b1;
     if (setup_done) report_unfinished();
+    if (setup_done) report_memory_reads();
     if (setup_done) report_figures();
     $display("frames compared %0d, frame mismatches %0d, m_axis words compared %0d, m_axis mismatches %0d, failed checks %0d",
              frames_compared, frame_mismatches, maxis_compared, maxis_mismatches, error_count);
