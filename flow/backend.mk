@@ -149,13 +149,17 @@ $(BACKEND_REPORTS)/hold_share_$(REPORT_STAGE).txt: $(BACKEND_STAMPS)/hold_share_
 	grep -h "^hold" $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_func.log $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_shift.log | sort -u | tee $@
 
 # Congestion map of the global route: usage over capacity per routing cell and layer, as the
-# router counts them, checked against the router's own totals in the stage's log.
+# router counts them, checked against the router's totals of the same guides, which the stage
+# prints last in its log. The check runs first on its hand-written cases, good and broken.
 congestion-map: $(BACKEND_REPORTS)/congestion_map.png
 
+CONGESTION_CASES := tests/congestion/check_congestion_image.py tests/cases/congestion/map.csv tests/cases/congestion/grt.log
+
 $(BACKEND_STAMPS)/congestion_map: $(FLOW_DIR)/5_1_grt.odb FORCE
-	$(call backend_stamp,$(FLOW_DIR)/5_1_grt.odb scripts/congestion_map.tcl scripts/congestion_image.py,"$(OPENROAD_VERSION)")
+	$(call backend_stamp,$(FLOW_DIR)/5_1_grt.odb $(BACKEND_LOGS)/5_1_grt.log scripts/congestion_map.tcl scripts/congestion_image.py $(CONGESTION_CASES),"$(OPENROAD_VERSION)")
 
 $(BACKEND_REPORTS)/congestion_map.png: $(BACKEND_STAMPS)/congestion_map
+	python3 tests/congestion/check_congestion_image.py
 	$(call backend_run,scripts/congestion_map.tcl,congestion_map,MAP_CSV=$(BACKEND_REPORTS)/congestion_tracks.csv)
 	python3 scripts/congestion_image.py $(BACKEND_REPORTS)/congestion_tracks.csv $@ --router-log $(BACKEND_LOGS)/5_1_grt.log
 

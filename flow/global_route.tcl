@@ -97,5 +97,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# router's totals of the written guides
+# The incremental routes and the antenna repair print no totals, so the router's only report
+# would be its first route's. An incremental route with no changed net reroutes nothing and
+# reports the routes as written; make congestion-map checks its map against that report.
+puts "congestion: router totals of the written guides"
+global_route -start_incremental
+global_route -end_incremental -verbose
 write_guides $flow_dir/route.guide
 write_db $flow_dir/5_1_grt.odb

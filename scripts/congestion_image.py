@@ -6,9 +6,11 @@ usage and the tracks left for routing), one row per global-routing cell. The PNG
 pixels per cell, north up, coloured by the cell's usage over all layers, as the router's total
 row counts it: grey below 50 %, yellow to red up to 100 %, magenta where a layer is over
 capacity, dark blue where no layer has a track left (macros).
-With --router-log, the per-layer totals of the map are held to the last "Final congestion
-report" of that global-route log, and a layer more than 1 point apart fails (exit 1). A file
-without rows, a row that does not parse, or a log without that report also fails.
+With --router-log, the per-layer totals of the map are held to the router's totals of the
+written guides: the "Final congestion report" that follows the line "congestion: router totals
+of the written guides" in that global-route log. A layer more than 0.1 point apart fails (exit
+1). A file without rows, a row that does not parse, a log without that line or report, and a
+route change logged after the report also fail.
 
 usage: congestion_image.py CONGESTION_CSV OUT_PNG [--router-log LOG]
 """
@@ -19,9 +21,20 @@ import struct
 import sys
 import zlib
 
-# Points by which a layer's map total may differ from the router's, since the map reads the
-# final database and the router's report is its first full route, before repair reroutes nets.
-TOLERANCE_POINTS = 1.0
+# Points by which a layer's map total may differ from the router's totals of the same guides. On
+# a rerun of the release-1.1 global-route stage (guides byte-equal to the release's) they differed
+# by 0.01 point at most, on met1 and met2; met3 and met4 usage agreed to the track. The stage's
+# first report is no such total: the antenna repair and the incremental routes after it took met4
+# from 8.61 % to 7.56 % on that route.
+TOLERANCE_POINTS = 0.1
+
+# The global-route stage prints this line just before its last report, from an incremental route
+# that changes no net, so that the report counts the guides that the stage writes.
+ROUTER_TOTALS_LINE = "congestion: router totals of the written guides"
+
+# Messages of a route change: reroute, diodes, jumpers, resized cells and buffers
+ROUTE_CHANGE = re.compile(r"\[INFO (GRT-0009|GRT-0015|GRT-0302|RSZ-0038|RSZ-0039)\]")
+
 SCALE = 2
 
 
@@ -84,22 +97,34 @@ def read_map(path):
 
 
 def router_totals(path):
-    """Usage in percent per layer from the last final congestion report of the log."""
+    """Resource, demand and usage in percent per layer from the router's totals of the written guides."""
     with open(path) as handle:
-        text = handle.read()
-    start = text.rfind("Final congestion report:")
-    if start < 0:
-        fail(f"{path} has no final congestion report")
+        lines = handle.read().splitlines()
+    marks = [number for number, line in enumerate(lines) if line.strip() == ROUTER_TOTALS_LINE]
+    if not marks:
+        fail(f"{path} has no line '{ROUTER_TOTALS_LINE}', so no report counts the written guides")
+    following = lines[marks[-1]:]
+    starts = [number for number, line in enumerate(following) if "Final congestion report:" in line]
+    if not starts:
+        fail(f"{path} has no final congestion report after '{ROUTER_TOTALS_LINE}'")
     totals = {}
-    for line in text[start:].splitlines()[3:]:
+    end = None
+    for number in range(starts[0] + 3, len(following)):
+        line = following[number]
         if line.startswith("----"):
+            end = number
             break
         match = re.match(r"(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%", line)
         if not match:
             fail(f"{path}: congestion report line does not parse: {line}")
-        totals[match.group(1)] = float(match.group(4))
+        totals[match.group(1)] = (int(match.group(2)), int(match.group(3)), float(match.group(4)))
+    if end is None:
+        fail(f"{path}: the congestion report has no closing line")
     if not totals:
         fail(f"{path}: the congestion report has no layer lines")
+    changes = [line for line in following[end:] if ROUTE_CHANGE.search(line)]
+    if changes:
+        fail(f"{path}: {len(changes)} route changes follow the router's totals, first: {changes[0]}")
     return totals
 
 
@@ -131,12 +156,15 @@ def main():
     # totals
     print(f"global-routing cells: {len(cells)} ({len(xs)} x {len(ys)})")
     shares = {}
+    usage_of = {}
+    capacity_of = {}
     for index, layer in enumerate(layers):
         usage = sum(cell[2][index][0] for cell in cells)
         capacity = sum(cell[2][index][1] for cell in cells)
         open_cells = [cell[2][index] for cell in cells if cell[2][index][1]]
         over_90 = sum(100 * u > 90 * c for u, c in open_cells)
         over = sum(u > c for u, c in (cell[2][index] for cell in cells))
+        usage_of[layer], capacity_of[layer] = usage, capacity
         shares[layer] = 100.0 * usage / capacity if capacity else 0.0
         print(f"{layer}: usage {usage} of {capacity} tracks, {shares[layer]:.2f} %; "
               f"cells with capacity {len(open_cells)}, over 90 % {over_90}, over capacity {over}")
@@ -149,17 +177,20 @@ def main():
             if layer not in router:
                 misses.append(f"{layer} is not in the router's report")
                 continue
-            difference = shares[layer] - router[layer]
-            print(f"{layer}: map {shares[layer]:.2f} %, router {router[layer]:.2f} %, "
-                  f"difference {difference:+.2f} points")
+            resource, demand, share = router[layer]
+            # rounded as printed, so that no -0.00 shows
+            difference = round(shares[layer] - share, 2) + 0.0
+            print(f"{layer}: map {usage_of[layer]} of {capacity_of[layer]} tracks, {shares[layer]:.2f} %; "
+                  f"router {demand} of {resource}, {share:.2f} %; difference {difference:+.2f} points")
             if abs(difference) > TOLERANCE_POINTS:
                 misses.append(f"{layer} differs from the router by {difference:+.2f} points")
-        for layer, share in router.items():
+        for layer, (_, _, share) in router.items():
             if layer not in layers and share > 0:
                 misses.append(f"{layer} carries {share:.2f} % in the router's report but is not in the map")
         if misses:
             fail("FAIL " + "; ".join(misses))
-        print(f"congestion map: every layer within {TOLERANCE_POINTS} point of the router's report")
+        print(f"congestion map: every layer within {TOLERANCE_POINTS} point of the router's totals "
+              f"of the written guides")
 
 
 if __name__ == "__main__":
