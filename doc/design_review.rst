@@ -1,10 +1,14 @@
 Design review
 =============
 
-The plan was reviewed twice by reading it against the hand-off sheet. The
-first round found R1 to R11, the second C1 to C6. Each row gives the failing
-case, its severity, the fix taken and the test or run that covers it. The
-state column says what has been run on the design as it stands.
+The plan was reviewed twice by reading it against the hand-off sheet, and a
+third review read the release 1.2 change: spare cells and the clk_ref phase
+window. The first round found R1 to R11, the second C1 to C6, the third S1 to
+S15. Each row gives the failing case, its severity, the fix taken and the test
+or run that covers it. The state column says what has been run on the design
+as it stands. In the third round "open: release 1.2 build" marks what only
+that build's runs can show, and "holds" a finding that the text itself
+settles.
 
 First round
 -----------
@@ -87,10 +91,15 @@ First round
      - high
      - No macro flush with an edge. Channels of 60 um over EPOCH and 30 um over
        the other rows. Port 0 fed up each macro's west gap.
-     - floorplan; global route congestion map
-     - passes: global route has no overflow on any layer (router totals);
-       ``make congestion-map`` counts usage from the route guides and agrees
-       with the router's totals within 1 point per layer
+     - floorplan; global route congestion map (``make congestion-map``)
+     - no overflow on any layer in the router's totals. The map counts usage
+       from the route guides and is checked against the router's totals of
+       the same guides, within 0.1 point per layer. On a rerun of release
+       1.1's global-route stage that prints those totals last (route guides
+       byte-equal to the release's), the two agree within 0.01 point (met4
+       7.56 % in both). Release 1.1's own stage log has only the first
+       route's totals, taken before the antenna repair and incremental
+       routes, so the check fails on that log.
    * - R10
      - The planned outline exceeds 48 % once taps count.
      - medium
@@ -167,3 +176,209 @@ Second round
      - n is 9 bits and saturates at 511.
      - bench run ``missing``
      - passes
+
+Third round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - S1
+     - Release 1.1's figures left 1,710 um2 under 48 % for 108 groups.
+       Release 1.2's placement grew 1,341 um2 besides the spares, since its
+       timing-driven global placement keeps its repair buffers and the
+       correlated wire capacitance made it buffer more. It starts at 47.99 %
+       (47.994 % from its areas, 369 um2 under 48 %). The plan did not say
+       what gives way past 48 %.
+     - high
+     - Specification (Floorplan, "Spare cells"): a ceiling of 48 % compared
+       unrounded, a reserve of 1,341 um2, and fallback grids of 17 x 6
+       (102 groups, bound 142.6 um) and 16 x 6 (96 groups, 147.0 um), no
+       fewer than 96. The floorplan check (``scripts/check_floorplan.tcl``)
+       already compares the unrounded figure with 48 %.
+     - floorplan check in CI on the placed database (starting utilization 45
+       to 48 %)
+     - open: release 1.2 build
+   * - S2
+     - The count did not follow from the rule. Room for 130 groups admits
+       19 x 6 = 114 as well as 18 x 6 = 108.
+     - low
+     - Count derived from the distance target (at least 96 groups at six
+       rows) and the reserve (at most 112). Of all grids of at most 112
+       groups, 18 x 6 gives the shortest bound, 138.8 um. "Room for 130
+       groups" is dropped (specification, "Spare cells").
+     - the arithmetic in the specification
+     - holds
+   * - S3
+     - The window's deficits against release 1.1 were not stated. Sign-off
+       run 10's slacks less 0.25 ns give hold on epoch/strobe_seen of +0.197,
+       -0.093 and -0.182 ns at ss, tt and ff, the worst epoch/strobe_epoch
+       bit -0.027 ns at ff, the lockup path +0.342, +0.023 and -0.085 ns, and
+       setup 9.074, 10.381 and 10.853 ns.
+     - high
+     - Table in the specification (Clocks, resets and modes, "clk_ref phase
+       window") as release 1.2's target: every slack at least 0 ns with the
+       window.
+     - sign-off's ``func`` timing at ss, tt and ff with the window in the SDC
+     - open: release 1.2 build
+   * - S4
+     - The text said that the inter-clock uncertainty replaces each clock's
+       own, and that an early clk_ref spends hold in either direction. It
+       replaces the capture clock's own. From clk_smp to clk_ref an early
+       clk_ref spends setup and a late one hold. That direction has no
+       functional path (the clk_ref registers of mpr_epoch take only
+       ep_strobe and ep_num), so its entries cover the lockup and scan links
+       only.
+     - low
+     - Wording in the specification ("clk_ref phase window"). The SDC's
+       values were already the capture clock's own uncertainty plus 0.25 ns.
+       The comment of its "clk_ref phase window" block keeps the old wording.
+     - the text
+     - holds; the SDC comment is open
+   * - S5
+     - The lockup path from scan_lockup_6_2 launches on the clk_ref falling
+       edge (dlxtn, GATE_N) against the clk_smp rising edge at 48.8755 ns. A
+       window on the rising edge alone leaves that edge unbounded at the chip
+       top.
+     - medium
+     - The specification states the window for both clk_ref edges, a
+       duty-cycle requirement on the chip top (high time 48.8755 ns within
+       0.5 ns). The SDC's inter-clock uncertainty names no edge, so it already
+       applies to both (``constraints/duffel_mpr.sdc``, "clk_ref phase
+       window"). The integration notes do not yet state the falling-edge
+       bound.
+     - sign-off's ``func`` hold on the lockup path at ss, tt and ff
+     - open: release 1.2 build
+   * - S6
+     - The 0.05 ns lag alone does not clear epoch/strobe_seen at ff
+       (0.068 ns raised by 0.13 ns to about 0.198 ns, against 0.25 ns). No
+       tolerance was stated. In release 1.1 the tree-stage estimate differed
+       from the extraction by 0.119 ns at ss. tt is not a flow corner.
+     - high
+     - Specification: the clk_ref mean is at least the capture registers'
+       mean plus 0.05 ns at ss and ff on the tree-stage estimate, within the
+       balance tolerance of 0.05 ns (``flow/cts.tcl``, domain balance). Hold
+       repair closes the rest with the window in the SDC, at the tree stage,
+       at global route and in the ECO on sign-off's parasitics
+       (``flow/cts.tcl``, ``flow/global_route.tcl``, ``flow/eco.tcl``). tt is
+       judged by sign-off alone.
+     - the tree stage's balance line; sign-off's ``func`` hold at ss, tt and
+       ff
+     - open: release 1.2 build
+   * - S7
+     - Shift needs no window, but the balance cells sit behind the clk_ref
+       root mux, so the lag moves the clk_ref sinks later under scan_clk.
+       scan_clk skew at ss had 0.030 ns to spare in sign-off run 10. Capture
+       is timed as ``func`` and needs the window on both clk_ref edges.
+     - medium
+     - Specification ("clk_ref phase window" on shift; Clocks, resets and
+       modes, capture protocol: the clk_ref pulses keep the window on both
+       edges). The integration notes' capture protocol still has the clk_ref
+       and clk_smp pulses rise together and is to take the window on both
+       edges.
+     - own clock report (``make clock-report``) on the release 1.2 build's
+       SPEF: scan_clk skew within 0.6 ns at ss
+     - open: release 1.2 build
+   * - S8
+     - Hold cells for the window: at most 18 endpoints, about 440 um2, 0.043 %
+       of sign-off run 10's standard-cell area, against 8 %.
+     - none
+     - None needed. The budget is in the specification ("clk_ref phase
+       window").
+     - ``make hold-share`` on the release 1.2 build's SPEF
+     - holds
+   * - S9
+     - Full scan was not defined. The 108 spare sdfxtp_1 are off the chains,
+       and "its scan mux doubles as a 2:1 mux" contradicts staying full scan.
+     - medium
+     - Specification (DFT): full scan is every synthesised register and every
+       spare flop that a fix wires in. Unused spare flops are listed apart,
+       and a spare flop whose scan mux carries function is a listed non-scan
+       exception. Specification ("Spare cells"): the steps of a fix that uses
+       a spare flop. D, SCD and SCE are cut from spare_gNNN_lo, D goes to the
+       fix and SCE to the nearest scan_en net. The flop is spliced between two
+       clk_smp flops of one chain, since the group has no lockup, and reset
+       goes through the group's nor2_1 or a21oi_1 from the domain's reset
+       synchroniser. CLK is moved by metal for a gated clock or another
+       domain, and the tree is measured again. The chain report and the flush
+       test are updated.
+     - chain report (``make scan``), which counts the spare flops off the
+       chains (``scripts/scan_report.py``)
+     - holds
+   * - S10
+     - The spare flops are clock sinks. After the tree they are on a clk_smp
+       tree net, not the root net. They count in insertion delay, skew and
+       the clock-pin slew limit, and take about 0.5 mW of clock power. "No
+       spare is a tree cell" means that no spare drives a clock net.
+     - low
+     - Wording in the specification ("Spare cells", connections and the
+       excluded steps; Measurement definitions). The spare check already
+       accepts any net of clk_smp's network behind its root mux
+       (``scripts/check_spares.tcl``).
+     - own clock report and sign-off's slew check on the release 1.2 build;
+       ``make check-spares``
+     - open: release 1.2 build
+   * - S11
+     - The spare check does not judge the free site on each side of a spare,
+       or the placement's legality. Its master comparison is in the check,
+       but the broken copy has no spare of the wrong master, so it has not
+       been seen to fail.
+     - low
+     - None yet. Listed as open in the specification ("Spare cells", Open
+       items). Legality rests on ``check_placement`` in the flow's stages.
+     - none for the free sites; ``make check-spares-broken`` has no master
+       fault
+     - open
+   * - S12
+     - Each conb_1 LO drives 20 inputs (flop 3, mux2 3, nand2 4, nor2 4,
+       inverters 2, a21oi 3, buf_4 1), 51 fF of pin capacitance at tt against
+       LO's 2.047 pF. The text gave no count.
+     - low
+     - Count and load stated in the specification ("Spare cells",
+       connections).
+     - sign-off's capacitance and fanout checks
+     - holds
+   * - S13
+     - The 150 um distance bound had no derivation, the cells that it covers
+       were not defined, and the cells outside the band had no stated
+       treatment.
+     - low
+     - Specification ("Spare cells", distance; Measurement definitions). Half
+       the pitch diagonal, 123.3 um, plus the group's extent of about 15 um x
+       4 um gives about 139 um, under 150 um. The cells exclude taps, fill,
+       decaps, antenna diodes and spares. Outside the band the largest
+       distance is reported with no bound (593.2 um on release 1.2's
+       placement, commit dbf56ec, whose worst band-cell distance is
+       132.8 um).
+     - ``make check-spares`` on the hand-off database (bound 150 um)
+     - holds: the derivation; the hand-off database is open: release 1.2
+       build
+   * - S14
+     - The spare cells and the window are additions to the hand-off sheet,
+       which has clk_ref edge-aligned, and were not marked as such. "Size"
+       left the spare cells out.
+     - low
+     - Both marked as additions with their reasons (specification, "clk_ref
+       phase window" and "Spare cells"). "Size" gives the final netlist's
+       1,188 spare cells beyond synthesis (1.1 %).
+     - the text
+     - holds
+   * - S15
+     - No fault in the outline, IR drop, clock gates, crossing-pair skew or
+       insertion delay. The spares count in the hold-share denominator as
+       standard cells, and the spare buf_4 is not a hold buffer.
+     - none
+     - Stated in the specification (Measurement definitions). The hold-share
+       script (``scripts/hold_share.tcl``) counts every cell but macros, taps
+       and fill in the area, and only the dly* masters and hold* instances as
+       hold cells.
+     - ``make hold-share``, own clock report and sign-off's IR drop check on
+       the release 1.2 build
+     - holds: the plan; the figures are open: release 1.2 build

@@ -52,6 +52,9 @@ Size
   lanes' shadow and active tap files (4 lanes x 2 x 16 entries x 70 bits).
 * The size is neither padded nor cut: ``LANES`` = 4 gives the 64 live taps
   that the function asks for.
+* The final netlist holds 1,188 spare cells beyond synthesis (108 groups,
+  8,243 um2), 1.1 % of the synthesised cells. They are an addition to the
+  hand-off sheet (see "Spare cells").
 
 Ports
 -----
@@ -60,7 +63,7 @@ Ports
 port            dir    width   clock      function
 ==============  =====  ======  =========  ==========================================
 clk_smp         in     1       --         sample clock, 81.84 MHz (12.218875 ns)
-clk_ref         in     1       --         epoch clock, 10.23 MHz, clk_smp / 8, edge-aligned
+clk_ref         in     1       --         epoch clock, 10.23 MHz, clk_smp / 8, edges within the phase window
 clk_host        in     1       --         host stream clock, 62.5 MHz, asynchronous
 scan_clk        in     1       --         shift clock, 25 MHz, shift mode only
 rst_n           in     1       async      reset, active low, asserted asynchronously
@@ -93,9 +96,13 @@ clocks, scan, ``rst_n`` and ``ep_*`` south.
 Clocks, resets and modes
 ------------------------
 
-* clk_smp and clk_ref come from one PLL. clk_ref rises on every eighth clk_smp
-  rising edge. The SDC gives clk_smp 12.218875 ns and clk_ref 97.751 ns,
-  exactly 8:1, so the epoch crossing is timed with a 12.218875 ns relation.
+* clk_smp and clk_ref come from one PLL. clk_ref rises with every eighth
+  clk_smp rising edge and falls with the fourth one after it, each within the
+  phase window given below, so the edges are not assumed to meet at the pins
+  with no offset.
+* The SDC gives clk_smp 12.218875 ns and clk_ref 97.751 ns, exactly 8:1, both
+  rising at time 0, so the epoch crossing is timed with a 12.218875 ns
+  relation. The phase window is added to it as inter-clock uncertainty.
 * clk_host is asynchronous to both. It crosses only through the two host FIFOs.
 * Modes: ``func`` (scan_mode = 0, scan_en = 0) and ``shift`` (scan_mode = 1,
   scan_en = 1). In shift every flop runs on scan_clk through its domain's root
@@ -104,7 +111,9 @@ Clocks, resets and modes
 * Capture protocol (integration requirement): with scan_mode = 1 the chip's
   clock controller holds clk_smp, clk_ref and clk_host low around every scan_en
   edge and supplies the capture pulses, so each root mux switches only while
-  both of its inputs are low.
+  both of its inputs are low. The clk_ref capture pulses keep the phase window
+  on both edges against the clk_smp pulses, since capture is timed as
+  ``func``.
 * rst_n resets all three domains together. Assertion is asynchronous. Each
   domain leaves reset two of its own rising edges after rst_n rises (reset
   synchroniser). With scan_mode = 1 the synchronisers are bypassed and rst_n
@@ -116,6 +125,107 @@ Clocks, resets and modes
   reset; m_axis_tvalid is 0 while either is in reset.
 * After reset the engine runs a clearing pass (see "Engine") before it serves
   any strobe or tick.
+
+clk_ref phase window
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off sheet has clk_ref edge-aligned with clk_smp at the pins. The
+phase window is an addition to the sheet. The epoch crossing has no
+synchroniser, so its timing must name the offset between the two clocks that
+it tolerates, and a chip top cannot deliver two clocks with no offset.
+
+* Each clk_ref edge can reach its pin anywhere from 0.25 ns before to 0.25 ns
+  after the clk_smp rising edge that it goes with, at every corner. The
+  rising edge goes with every eighth clk_smp rising edge (time 0 in the SDC),
+  the falling edge with the fourth clk_smp rising edge after it (48.8755 ns).
+* The falling-edge bound is a duty-cycle requirement on the chip top: the
+  clk_ref high time is 48.8755 ns within 0.5 ns. It is needed because the scan
+  lockup latch on clk_ref (scan_lockup_6_2, a sky130_fd_sc_hd__dlxtn opened by
+  GATE_N) launches on the clk_ref falling edge into a clk_smp scan input, and
+  ``func`` times that path for hold against the clk_smp rising edge at
+  48.8755 ns.
+* The window covers the PLL's phase error and the chip top's routing of both
+  clocks to the block.
+* 0.25 ns is 2.05 % of the clk_smp period of 12.218875 ns.
+* On paths from clk_ref to clk_smp an early clk_ref edge spends hold slack and
+  a late one spends setup slack. On paths from clk_smp to clk_ref it is the
+  other way round: an early clk_ref edge spends setup and a late one hold.
+* No functional path runs from clk_smp to clk_ref. The clk_ref registers of
+  mpr_epoch take only ep_strobe and ep_num. The entries for that direction
+  cover the scan links between the two domains (chain links and lockups),
+  which ``func`` still times.
+* The SDC sets inter-clock uncertainty between clk_ref and clk_smp. On those
+  paths it replaces the capture clock's own uncertainty, so each value is the
+  capture clock's own uncertainty plus 0.25 ns. It names no edge, so it
+  applies to paths from and to both clk_ref edges:
+
+  ==================  =======  =======
+  paths               setup    hold
+  ==================  =======  =======
+  clk_ref to clk_smp  0.60 ns  0.30 ns
+  clk_smp to clk_ref  2.25 ns  0.30 ns
+  ==================  =======  =======
+
+* The flow repairs against these values, and sign-off times them in ``func``
+  at every corner.
+* Each clk_ref-to-clk_smp path needs at least 0.25 ns of hold slack beyond its
+  own 0.05 ns hold uncertainty, as timed without the window.
+* Each clk_ref-to-clk_smp path needs at least 0.25 ns of setup slack beyond
+  clk_smp's 0.35 ns setup uncertainty, as timed without the window.
+
+Release 1.1 falls short of the window. The table gives its slacks (commit
+0d01c89, sign-off run 10's database, Integration notes, "clk_ref and
+clk_smp") less 0.25 ns, which is what each path would have with the window.
+Release 1.2's target is a slack of at least 0 ns in every cell, as sign-off
+times it with the window. A dash marks a figure that the Integration notes do
+not give.
+
+=========================================  ========  ========  ========
+path in ``func``, with the window, ns      ss        tt        ff
+=========================================  ========  ========  ========
+hold, epoch/strobe_seen                    +0.197    -0.093    -0.182
+hold, worst epoch/strobe_epoch bit         --        --        -0.027
+hold, lockup path from scan_lockup_6_2     +0.342    +0.023    -0.085
+setup, epoch crossing                      +9.074    +10.381   +10.853
+=========================================  ========  ========  ========
+
+Release 1.2's flow closes the window in two steps.
+
+* Balance: the clk_ref mean latency is at least the capture registers' mean
+  plus 0.05 ns at both flow corners (ss and ff) on the tree-stage estimate,
+  within the balance tolerance of 0.05 ns. The capture registers are those of
+  the epoch crossing. Delay cells behind the clk_ref root mux are added until
+  clk_ref is no more than 0.05 ns short of that at either corner, so its mean
+  lands at least 0.00 ns after the capture registers' at both.
+* Release 1.1 balanced clk_ref at the slow corner alone, and its clk_ref tree
+  came 0.08 ns ahead of clk_smp's at ff.
+* The lag alone does not close the window. At ff, moving clk_ref from 0.08 ns
+  ahead to 0.05 ns behind raises the hold of epoch/strobe_seen from 0.068 ns
+  to about 0.198 ns, about 0.05 ns short of the 0.25 ns that the window takes.
+* The tree-stage estimate is not sign-off's extraction. In release 1.1 the
+  two differed by 0.119 ns at ss in the clk_ref mean latency less that of its
+  capture registers.
+* Hold repair closes the rest, with the window in the SDC: at the tree stage,
+  at global route, and in the ECO on sign-off's parasitics. It sees the
+  window on the 17 epoch crossing endpoints (epoch/strobe_seen and
+  epoch/strobe_epoch) and on the lockup path. For that the flow keeps the hold
+  checks between clk_ref and clk_smp through the lockup latches and drops only
+  their setup checks.
+* tt is not a flow corner. The flow balances and repairs at ss and ff, and
+  the tt slacks are judged by sign-off alone.
+* The later clk_ref spends setup only. With the window the epoch crossing
+  keeps 9.074 ns of setup slack at ss on release 1.1's layout.
+* Hold cells: at most 18 endpoints need padding for the window, about 440 um2
+  (an estimate). That is 0.043 % of sign-off run 10's standard-cell area of
+  1,023,228 um2, against the 8 % limit.
+* Shift needs no window, since every register runs on scan_clk and clk_ref
+  does not run. The balance delay cells are behind the clk_ref root mux,
+  though, so under scan_clk the clk_ref sinks move later by those cells'
+  delay. In release 1.1 scan_clk skew at ss had 0.030 ns to spare (sign-off
+  run 10).
+* The targets stay as they are: clk_ref to clk_smp crossing pairs within
+  0.6 ns, clk_ref insertion delay within 3.5 ns, scan_clk skew within 0.6 ns,
+  hold cells under 8 % of standard-cell area.
 
 Number formats
 --------------
@@ -453,15 +563,267 @@ macro row; a sky130_fd_sc_hd__dlxtn lockup latch at each change of domain; no
 chain ends on a synchroniser's first stage. Clock gates are sdlclkp with
 SCE = scan_en. Reset synchronisers are bypassed when scan_mode = 1.
 
+Full scan means that every register of the synthesised netlist is on a chain,
+and so is every spare flop that a metal fix wires in as a register. The spare
+flops that no fix uses stay off the chains, and the scan report lists them
+apart. A spare flop whose scan mux carries function cannot shift, and it is
+listed by name as a non-scan exception (see "Spare cells").
+
+Floorplan
+---------
+
+The floorplan stage (``flow/floorplan.tcl``) builds the outline from fixed
+figures and places the macros, keep-outs and taps by query. The outline was
+frozen at RTL freeze and is a locked goal, so a later change moves no edge.
+Figures are from release 1.1's build (commit 0d01c89), its floorplan stage
+and its ``make util``.
+
+* Die: 3,200.22 x 2,010.08 um, 6,432,698 um2.
+* Core: 3,179.98 x 1,988.32 um (6,913 sites x 731 rows of 0.46 x 2.72 um),
+  6,322,818 um2, aspect 1.60:1.
+* Die margin: 22 sites (10.12 um) west and east and 4 rows (10.88 um) south
+  and north, for pin access.
+* The core was sized for 47 % starting utilization at 1.6:1. Release 1.1
+  starts at 47.84 % (macros 2,000,951 um2, taps 68,984 um2, cells after global
+  placement 955,065 um2).
+
+Two macro rows, every macro fixed (FIRM):
+
+=====  ==================  ===========  ================================  ===================================
+row    west to east        orientation  y                                 faces
+=====  ==================  ===========  ================================  ===================================
+north  B0 B1 B2 B3 EPOCH   MX           B0-B3 1,514.60 to 1,912.10 um,    read port 1 faces the centre band,
+                                        EPOCH 1,516.26 to 1,932.80 um     EPOCH's write port the north edge
+south  A0 A1 A2 A3 STATE   R0           44.90 to 442.40 um                read port 1 faces the centre band
+=====  ==================  ===========  ================================  ===================================
+
+* Macro sizes: 479.78 x 397.50 um (256x32) and 683.10 x 416.54 um (512x32),
+  2,000,951 um2 together.
+* Every macro face carries pins, so no macro is flush with an edge.
+* Six equal gaps separate the north row's macros from each other and from the
+  west and east core edges: 96.14 um each.
+* A_L stands under B_L, so lane L's logic sits between its two copies. STATE
+  is centred under EPOCH.
+* Macro top edges sit 0.8 um above a multiple of 6.9 um, a phase of the met4
+  and met5 pitches at which the macro pins route.
+* North channel above EPOCH: at least 60 um (66.40 um), for the AXI nets and
+  EPOCH's write bus.
+* North channel above B0-B3: at least 30 um (87.10 um), for the history write
+  bus.
+* South channel below the south row: at least 30 um (34.02 um), for the
+  history write bus.
+* Halo: a hard blockage 10 um wide around every macro keeps cells off its
+  faces, so that its pins can escape. Tap insertion keeps the same 10 um.
+* Soft blockages keep global placement out of the north channel (above
+  1,912.10 um, full width), the south channel (below 44.90 um, full width),
+  every gap between two macros or a macro and a core edge, and 20 um of each
+  gap's mouth into the centre band. The buses to the macro faces find their
+  tracks there.
+* Centre band: the full-width strip that no blockage crosses, y 462.40 to
+  1,494.60 um (1,032.20 um tall).
+* Taps: sky130_fd_sc_hd__tapvpwrvgnd_1 in a 14 um checkerboard, within the
+  kit's 15 um, 68,984 um2.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a functional fix after tape-out be wired in metal only. They
+are an addition to the hand-off sheet, which names none. They are placed in
+groups on a grid over the centre band before global placement. Figures are
+from release 1.1's build (commit 0d01c89) and its ``make util`` unless they
+name release 1.2's placement (commit dbf56ec).
+
+=========================  =====  ========  ==================
+cell                       count  width     role
+=========================  =====  ========  ==================
+sky130_fd_sc_hd__sdfxtp_1  1      9.66 um   dff
+sky130_fd_sc_hd__mux2_1    1      4.14 um   mux2
+sky130_fd_sc_hd__nand2_1   2      1.38 um   nand2_0, nand2_1
+sky130_fd_sc_hd__nor2_1    2      1.38 um   nor2_0, nor2_1
+sky130_fd_sc_hd__inv_2     2      1.38 um   inv_0, inv_1
+sky130_fd_sc_hd__a21oi_1   1      1.84 um   a21oi
+sky130_fd_sc_hd__buf_4     1      2.76 um   buf
+sky130_fd_sc_hd__conb_1    1      1.38 um   tie
+=========================  =====  ========  ==================
+
+* A group has 11 cells of 28.06 um total width (kit LEF) and 76.32 um2.
+* conb_1 is the group's tie cell.
+* The flop is the scan flop, so a register that a metal fix adds can be
+  stitched into a chain by metal and the block stays full scan (see "DFT").
+* A fix may use the flop's scan mux as a 2:1 mux ahead of the register. That
+  flop cannot then be on a chain, and it is a listed non-scan exception.
+* a21oi_1 is the kit's smallest and-or cell. With the group's inverter it
+  makes an a21o.
+
+Connections:
+
+* Every spare input except the flop's CLK is tied low to the group's conb_1 LO
+  (net spare_gNNN_lo). Every spare output is open.
+* Each LO drives 20 inputs: 3 on the flop (D, SCD, SCE), 3 on mux2 (A0, A1,
+  S), 4 on the two nand2, 4 on the two nor2, 2 on the two inverters, 3 on
+  a21oi (A1, A2, B1) and 1 on buf_4. Their pin capacitance is 51 fF at tt
+  (kit Liberty), plus a wire of a few tens of um, against LO's
+  max_capacitance of 2.047 pF.
+* The flop is a sink of the clk_smp tree. Before the tree its CLK is on the
+  clk_smp root net (``smp_clk``, driven by the clk_smp root mux). The tree
+  builder then connects it to a leaf net of the clk_smp tree, as it does every
+  other clk_smp register.
+* The 108 spare flops therefore count in clk_smp's insertion delay and skew
+  and in the clock-pin slew limit. Their clock power is about 0.5 mW at
+  81.84 MHz, an estimate from the kit's tt Liberty (about 0.04 pJ of internal
+  energy per clock cycle at CLK, plus the charge of pin and wire). No power
+  run includes them yet.
+* Sign-off's constrained check needs check_setup to be clean, and a register
+  with a tied clock pin is an unclocked register. A probe on release 1.1's
+  placement printed "There is 1 unclocked register/latch pin" for one tied
+  spare flop.
+* A register that a fix wires in then runs at clk_smp's balanced latency.
+  clk_smp clocks the lanes, the engine and the output logic, where nearly all
+  of the logic is.
+* With D, SCD and SCE tied, no timing path starts or ends at a spare flop.
+* The spare flops carry no dont_touch, because the tree builder reconnects
+  their clock pins and stops with ODB-0370 on a dont_touch sink.
+
+Names: one prefix, ``spare_``.
+
+* Instances: spare_gNNN_ROLE, with the roles of the table above.
+* Tie nets: spare_gNNN_lo.
+* NNN = 000 to 107, numbered by grid row from the south and west to east
+  within a row (NNN = 18 x row + column).
+
+Band:
+
+* The band is the tallest full-width strip of the core that no blockage
+  crosses, hard (macros and their 10 um halos) or soft (channels, gaps and
+  the gaps' 20 um mouths). It is found by query from the database.
+* On release 1.1's floorplan the band is x 10.12 to 3,190.10 um, y 462.40 to
+  1,494.60 um (3,179.98 x 1,032.20 um).
+
+Room and count. The count is set by the distance target from below and by the
+utilization reserve from above.
+
+* Ceiling: 48 % starting utilization with the spares counted,
+  0.48 x 6,322,818 = 3,034,953 um2. It is compared unrounded: the floorplan
+  check (``scripts/check_floorplan.tcl``) compares the unrounded figure with
+  48 %. ``make util`` prints two decimals, so a printed 48.00 % can lie on
+  either side of the limit.
+* Room on release 1.1's placement: macros, taps and cells take
+  3,025,000 um2, which leaves 9,953 um2.
+* Reserve: 1,341 um2 of the room is held for growth of the placement itself
+  between builds. That is how much release 1.2's placement grew over release
+  1.1's besides the spares. Its timing-driven global placement keeps its
+  repair buffers, and the correlated wire capacitance made it buffer more.
+* Count ceiling: (9,953 - 1,341) / 76.32 = 112 groups.
+* Count floor: at six rows, 16 columns (96 groups) is the fewest that keeps
+  the distance bound (see "Distance") within 150 um, at 147.0 um. 15 columns
+  give 152.0 um.
+* Count: of all grids of at most 112 groups, 18 columns x 6 rows gives the
+  shortest distance bound, 138.8 um. 19 x 6 = 114 groups is over the ceiling.
+  That is 108 groups, 1,188 cells and 8,243 um2. The grid keeps the band's
+  aspect (3.08:1) with a near-square pitch.
+* Planned from release 1.1's figures, the starting utilization with the
+  spares was 47.97 %, 1,710 um2 under 48 %.
+* Release 1.2's placement starts at 47.99 % after global placement (47.994 %
+  from its areas; cells 964,649 um2 with the spares, against 955,065 um2
+  without them in release 1.1). That is 369 um2 under 48 %, so the reserve is
+  spent.
+* Fallback: a build whose starting utilization is over 48 % takes spare area
+  first. The grid goes to 17 x 6 (102 groups, 7,785 um2, 458 um2 less, bound
+  142.6 um) and then to 16 x 6 (96 groups, 7,327 um2, 916 um2 less, bound
+  147.0 um). Both keep the bound within 150 um, and both keep the six rows.
+* The count goes no lower than 96 groups, since the distance target would
+  fail. A build over 48 % at 96 groups misses the starting-utilization
+  target and is listed as a miss.
+
+Grid and group layout:
+
+* Grid points: the centres of 18 x 6 equal cells of the band, pitch 176.7 um
+  x 172.0 um.
+* A group takes the row nearest its grid point and the row above. The flop and
+  mux2 (13.80 um) are in the first row, the other nine cells (14.26 um) in the
+  second.
+* Each row of a group starts half its width west of the grid point, and each
+  cell takes the first free sites eastward from there.
+* Every spare keeps one free site on each side. The flow pads conb_1 for the
+  kit's npc.2 rule, and the ECO's npc.2 step moves the right cell of a bad
+  pair, which a fixed spare cannot be.
+* Spares are placed and fixed (FIRM) before global placement and after scan
+  replacement.
+
+Distance:
+
+* Every standard cell in the band lies in one of the 18 x 6 cells of the grid,
+  so within half that cell's diagonal of its grid point:
+  0.5 x sqrt(176.7^2 + 172.0^2) = 123.3 um.
+* A spare's centre lies within about 15 um east or west and 4 um north or
+  south of its grid point, from the rows of up to 14.26 um of cells with free
+  sites between them, and the group's two rows. That is at most about
+  15.5 um.
+* So every standard cell in the band is at most about 139 um (123.3 + 15.5)
+  from a spare of each type, under the bound of 150 um that the spare check
+  holds.
+* Standard cells for the distance: every placed cell with a signal pin except
+  macros, taps, fill, decaps, antenna diodes and the spares themselves.
+* Cells outside the band (in the channels and gaps, and the port buffers at
+  the edges) have no bound. The check reports their largest distance.
+* On release 1.2's placement the spare check gives 108 of 108 groups
+  complete, a worst band-cell distance of 132.8 um (buf_4), and 1,470 cells
+  outside the band with a largest distance of 593.2 um.
+
+Spares are kept out of the following steps:
+
+* Scan stitching. The stitch skips spare_* instances, and the scan report
+  counts the spare flops apart.
+* Resizing, buffering and moving. Every spare except the flops, and every tie
+  net, is dont_touch. The flops have no timing path.
+* Hold repair. No path starts or ends at a spare.
+* Clock tree building. No spare drives a clock net: the tree builder uses no
+  spare as a tree cell, and every spare output is open. The spare flops are
+  sinks of the clk_smp tree, as above.
+
+A fix that uses a spare flop as a register wires it in this way:
+
+1. Cut D, SCD and SCE from spare_gNNN_lo (the fix lifts dont_touch on the tie
+   net for that).
+2. Connect D to the fix's logic.
+3. Connect SCE to the nearest net of the scan_en tree.
+4. Splice the flop into a chain between two clk_smp flops of one chain: SCD
+   from the first one's Q, and Q to the second one's SCD. The group has no
+   lockup latch, so both neighbours must be on clk_smp.
+5. If the register needs a reset, gate D through the group's nor2_1 or
+   a21oi_1 with the output of the domain's reset synchroniser. sdfxtp_1 has
+   no reset pin.
+6. For ungated clk_smp, CLK stays on its leaf net. For a gated clock or
+   another domain, CLK is moved by metal to a net of that tree, and the tree is
+   measured again (insertion delay, skew, clock-pin slew).
+7. Update the chain report and the flush test for the new chain.
+
+``make signoff`` runs the project's own spare check
+(``scripts/check_spares.tcl``). It reports the count by type and the largest
+distance from any standard cell to the nearest spare of each type. It checks
+that every group is complete with the masters of the table, that every spare
+input is tied, that no spare output is loaded, that each flop's CLK is in
+clk_smp's network behind its root mux, that every spare is FIRM and dont_touch
+as stated above, and that no spare is on a scan chain or drives a clock net.
+
+Open on the spare check:
+
+* It does not judge the free site on each side of a spare, or the legality of
+  the placement. Legality rests on ``check_placement`` in the flow's stages.
+* Its master comparison has not been seen to fail: the broken copy that
+  ``make check-spares-broken`` checks has no spare of the wrong master.
+
 Measurement definitions
 -----------------------
 
 * Starting utilization: (standard cells after scan insertion + tap cells +
   macros) area / core area, after global placement, before the tree and repair.
+  Spare cells count as standard cells. The figure is compared with its limit
+  unrounded.
 * Standard-cell density: standard-cell area / (core area - macro area - halo
   area).
 * Insertion delay: per domain, source port to each register or macro clock
-  pin; mean and max. Each pin is timed on the edge it acts on: a pin that acts
+  pin; mean and max. The spare flops count as clk_smp registers. Each pin is timed on the edge it acts on: a pin that acts
   on the falling edge (the lockup latches' GATE_N) counts from the falling
   source edge.
 * Skew: per domain, max minus min clock arrival over registers and macro clock
@@ -471,19 +833,27 @@ Measurement definitions
   register is on scan_clk.
 * Hold-buffer share: area of hold buffers and delay cells (``dlygate*``,
   ``dlymetal*``, and buffers that hold repair inserted) over standard-cell area.
+  Spare cells count in the standard-cell area. The spare buf_4 is not a hold
+  buffer.
+* Spare distance: per spare type, the Euclidean distance in um from each
+  standard cell's centre to the centre of the nearest spare of that type.
+  Standard cells here are the placed cells with a signal pin, less macros,
+  taps, fill, decaps, antenna diodes and the spares.
 
 Review table
 ------------
 
-The findings of both reviews of the plan, with the fix taken, the test or run
-that shows it and its state, are in the design review page (Design review,
-First round and Second round).
+The findings of the three reviews of the plan, with the fix taken, the test or
+run that shows it and its state, are in the design review page (Design review,
+First round, Second round and Third round).
 
 Open items
 ----------
 
 * LANES = 3 is built and tested at RTL and synthesised; it is not placed or
   signed off.
+* The spare check does not judge the free sites beside the spares, and its
+  master comparison has not been seen to fail (see "Spare cells").
 
 Units and their interfaces
 --------------------------

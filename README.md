@@ -209,6 +209,7 @@ count is a setting, so every stage runs at `THREADS` = 8 (detailed route at 14).
 | `signoff run signoff/duffel_mpr.toml` | the whole sign-off run of `7_eco` (38 minutes on 11 cores, run 6; drc takes most of it); `-D final=6_final` judges the database before the ECO |
 | `make clock-report hold-share REPORT_STAGE=7_eco REPORT_SPEF_DIR=DIR` | insertion delay and skew per domain and corner, hold-cell share and tt hold, on sign-off's SPEF in DIR |
 | `make views check-views hold-reports HANDOFF_ODB=build/flow/7_eco.odb` | hand-off views per corner, their check against flat timing, hold reports per corner and mode |
+| `make check-spares check-spares-broken SPARES_DB=build/flow/7_eco.odb` | spare cells: 108 complete groups, each type within the specification's 150 um of every centre-band cell, inputs on the group's tie, flop clock behind clk_smp's root mux, outputs open, FIRM and dont_touch; then the check on a broken copy, which must report each of its faults and nothing else |
 
 `make signoff` rebuilds every result from committed files: 3 h 37 min from a
 clean checkout on this machine's 15 cores with another build beside it
