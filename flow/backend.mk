@@ -16,7 +16,7 @@ SRAM_VIEWS := $(foreach m,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1
                 $(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_slow.lib $(VIEWS_DIR)/$(m)_fast.lib)
 STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) constraints/flow_lockups.sdc $(SRAM_VIEWS)
 
-.PHONY: cts groute droute finish eco clock-report hold-share congestion-map routed-image FORCE
+.PHONY: cts groute droute finish eco clock-report hold-share congestion-map routed-image wire-correlation FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
@@ -175,3 +175,18 @@ $(BACKEND_REPORTS)/routed_$(IMAGE_STAGE).png: $(BACKEND_STAMPS)/routed_image_$(I
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_DIR)/$(IMAGE_STAGE).odb IMAGE=$(abspath $@) \
 	  openroad -no_init -threads $(THREADS) -gui -exit scripts/routed_image.tcl > $(BACKEND_LOGS)/routed_image_$(IMAGE_STAGE).log 2>&1 \
 	  || { tail -20 $(BACKEND_LOGS)/routed_image_$(IMAGE_STAGE).log; exit 1; }
+
+# Wire correlation: the flow's signal wire estimates against sign-off's extraction of 6_final
+# at ss, per layer and per routed length (specification, Measurement definitions). The
+# placement estimate is made afresh on 6_final's placement with flow/settings.tcl; the
+# global-route estimate is the one that the global-route stage wrote.
+WIRE_RC ?= met1=1.855e-4,met2=1.517e-4,met3=2.061e-4,met4=1.783e-4
+wire-correlation: $(BACKEND_REPORTS)/wire_correlation.txt
+
+$(BACKEND_STAMPS)/wire_correlation: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) FORCE
+	$(call backend_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(FLOW_DIR)/5_1_grt_estimate_slow.spef scripts/wire_estimate.tcl scripts/wire_correlation.py flow/settings.tcl,"$(OPENROAD_VERSION)" "$(WIRE_RC)")
+
+$(BACKEND_REPORTS)/wire_correlation.txt: $(BACKEND_STAMPS)/wire_correlation
+	$(call backend_run,scripts/wire_estimate.tcl,wire_estimate,ESTIMATE_DB=$(FLOW_DIR)/6_final.odb ESTIMATE_SPEF=$(FLOW_DIR)/6_final_estimate.spef)
+	python3 scripts/wire_correlation.py $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(FLOW_DIR)/6_final.def $(WIRE_RC) \
+	  placement=$(FLOW_DIR)/6_final_estimate_slow.spef global_route=$(FLOW_DIR)/5_1_grt_estimate_slow.spef | tee $@

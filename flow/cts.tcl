@@ -363,6 +363,7 @@ set tree_roots {}
 foreach {name inst} $roots { dict set tree_roots $name $inst }
 set tree_roots [dict filter $tree_roots script {name inst} { expr {![is_buffer $inst]} }]
 
+set spare_sinks {}
 foreach {name root} $tree_roots {
     set root_net [output_net $root]
     set registers {}
@@ -396,6 +397,9 @@ foreach {name root} $tree_roots {
             $iterm disconnect
             $iterm connect [output_net $buffer]
             lappend lockups [list [$buffer findITerm A] $x $y]
+        } elseif {[string match spare_*_dff [$inst getName]]} {
+            $iterm disconnect
+            lappend spare_sinks [concat [list $iterm] [sink_location $iterm]]
         } else {
             lappend registers [concat [list $iterm] [sink_location $iterm]]
         }
@@ -403,8 +407,32 @@ foreach {name root} $tree_roots {
     set gates [expr {[llength $level1] - $macros}]
     set groups [leaf_groups $registers $leaf_fanout $leaf_span]
     set count [llength $groups]
-    set items [concat $level1 [drive_groups $groups $leaf_cell ${name}_leaf]]
+    set leaves [drive_groups $groups $leaf_cell ${name}_leaf]
+    set items [concat $level1 $leaves]
     puts "tree: $name has [llength $registers] registers in $count leaves, $gates gate copies and $macros macro pins at level 1"
+    # spare flops
+    # The tree is built without the spare flops (specification, "Spare cells"). As sinks of
+    # their own, spread on the spare grid, each took a leaf of its own: on the first
+    # release-1.2 tree (commit dbf56ec) clk_smp had 796 leaves against release 1.1's 672, a
+    # sixth branch level and a trunk of 1,806 um against 1,369, and read 3.925 ns latest and
+    # 0.943 ns of skew at ss on the tree-stage estimate (release 1.1: 2.890 and 0.374).
+    # Each goes onto the nearest leaf of its domain instead, before the leaves are sized.
+    set spare_reach 0
+    foreach spare $spare_sinks {
+        lassign $spare iterm x y
+        if {![llength $leaves]} { error "tree: $name has spare flops but no leaves" }
+        set nearest {}
+        foreach leaf $leaves {
+            set d [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+            if {$nearest eq "" || $d < [lindex $nearest 0]} { set nearest [list $d [lindex $leaf 0]] }
+        }
+        $iterm connect [output_net [[lindex $nearest 1] getInst]]
+        set spare_reach [expr {max($spare_reach, [lindex $nearest 0])}]
+    }
+    if {[llength $spare_sinks]} {
+        puts "tree: $name has [llength $spare_sinks] spare flops on their nearest leaves, at most [expr {$spare_reach / 1000.0}] um away"
+    }
+    set spare_sinks {}
     # Branch levels are inverters; the trunk is too, and it takes one more
     # cell where that makes the count of inverting stages, the root's included,
     # even, so that every register sees the rising edge.
