@@ -221,7 +221,11 @@ set macro_cell sky130_fd_sc_hd__clkbuf_4
 # run 2 (3.597 ns; pin to mux 0.44, trunk 0.31, five levels 2.34, gate 0.48).
 # Two top cells, each driving two level-4 cells, replace one top cell that drove all four
 # (0.61 pF and 0.57 ns at ss on sign-off run 7); the last trunk inverter drives both.
-set branch_fanouts {16 6 4 2 2 2 2}
+# Level 4 takes five, so that 16 to 20 level-3 cells give four level-4 cells and two top
+# cells: at four, the first release-1.2 tree's 17 level-3 cells gave five level-4 cells
+# under three level-5 cells (two, two and one) and a sixth level, and level 4's outputs
+# spread 0.258 ns at ss against 0.044 ns on release 1.1's tree.
+set branch_fanouts {16 6 5 2 2 2 2}
 set top_cells 2
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
@@ -416,13 +420,19 @@ foreach {name root} $tree_roots {
     # release-1.2 tree (commit dbf56ec) clk_smp had 796 leaves against release 1.1's 672, a
     # sixth branch level and a trunk of 1,806 um against 1,369, and read 3.925 ns latest and
     # 0.943 ns of skew at ss on the tree-stage estimate (release 1.1: 2.890 and 0.374).
-    # Each goes onto the nearest leaf of its domain instead, before the leaves are sized.
+    # Each goes onto the nearest leaf or gate copy of its domain instead, before the leaves
+    # are sized: ungated leaves alone lay up to 420 um from a spare in the lanes, where the
+    # registers are behind the lane gates.
     set spare_reach 0
+    set spare_drivers $leaves
+    foreach item $level1 {
+        if {[string match *__sdlclkp_* [[[[lindex $item 0] getInst] getMaster] getName]]} { lappend spare_drivers $item }
+    }
     foreach spare $spare_sinks {
         lassign $spare iterm x y
-        if {![llength $leaves]} { error "tree: $name has spare flops but no leaves" }
+        if {![llength $spare_drivers]} { error "tree: $name has spare flops but no leaves" }
         set nearest {}
-        foreach leaf $leaves {
+        foreach leaf $spare_drivers {
             set d [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
             if {$nearest eq "" || $d < [lindex $nearest 0]} { set nearest [list $d [lindex $leaf 0]] }
         }
@@ -430,7 +440,7 @@ foreach {name root} $tree_roots {
         set spare_reach [expr {max($spare_reach, [lindex $nearest 0])}]
     }
     if {[llength $spare_sinks]} {
-        puts "tree: $name has [llength $spare_sinks] spare flops on their nearest leaves, at most [expr {$spare_reach / 1000.0}] um away"
+        puts "tree: $name has [llength $spare_sinks] spare flops on their nearest leaves and gate copies, at most [expr {$spare_reach / 1000.0}] um away"
     }
     set spare_sinks {}
     # Branch levels are inverters; the trunk is too, and it takes one more
