@@ -455,6 +455,13 @@ foreach {name root} $tree_roots {
         if {$levels >= [llength $branch_fanouts]} { error "tree: $name has [llength $items] cells after [llength $branch_fanouts] levels" }
         set fanout [lindex $branch_fanouts $levels]
         set count [expr {int(ceil([llength $items] / double($fanout)))}]
+        # Level 3 is made a multiple of the four level-4 cells, so that each of those drives
+        # the same number: with 17 level-3 cells (five, four, four and four) level 4's outputs
+        # spread 0.145 ns at ss, with no size left to even them, and level 2's 0.320 ns
+        # (release 1.1's 16: 0.044 and 0.085 ns).
+        if {$level == 3 && $count > $top_cells * 2} {
+            set count [expr {int(ceil($count / double($top_cells * 2))) * $top_cells * 2}]
+        }
         set items [drive_groups [split_by_location $items $count] $branch_cell ${name}_level$level]
         # Only level 2 is split: on a tree-stage trial one split level-3 cell gave 17
         # cells, five level-4 cells and a fifth branch level.
