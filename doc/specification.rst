@@ -666,8 +666,13 @@ Connections:
   max_capacitance of 2.047 pF.
 * The flop is a sink of the clk_smp tree. Before the tree its CLK is on the
   clk_smp root net (``smp_clk``, driven by the clk_smp root mux). The tree
-  builder then connects it to a leaf net of the clk_smp tree, as it does every
-  other clk_smp register.
+  step builds the tree without the spare flops and then connects each one to
+  the nearest clk_smp leaf or gate copy, before the leaves are sized
+  (``flow/cts.tcl``, "spare flops"). On the first release-1.2 tree, with the
+  spare flops as sinks of their own, each took a leaf of its own (796 leaves
+  against 674 without them). Ungated leaves alone lay up to 420 um from a
+  spare in the lanes, whose registers are behind the lane gates, so a spare
+  flop there is on a lane's gated clock.
 * The 108 spare flops therefore count in clk_smp's insertion delay and skew
   and in the clock-pin slew limit. Their clock power is about 0.5 mW at
   81.84 MHz, an estimate from the kit's tt Liberty (about 0.04 pJ of internal
@@ -793,9 +798,10 @@ A fix that uses a spare flop as a register wires it in this way:
 5. If the register needs a reset, gate D through the group's nor2_1 or
    a21oi_1 with the output of the domain's reset synchroniser. sdfxtp_1 has
    no reset pin.
-6. For ungated clk_smp, CLK stays on its leaf net. For a gated clock or
-   another domain, CLK is moved by metal to a net of that tree, and the tree is
-   measured again (insertion delay, skew, clock-pin slew).
+6. CLK stays on its leaf or gate-copy net where that is the clock the fix
+   needs. For another gating or another domain, CLK is moved by metal to a net
+   of that tree, and the tree is measured again (insertion delay, skew,
+   clock-pin slew).
 7. Update the chain report and the flush test for the new chain.
 
 ``make signoff`` runs the project's own spare check

@@ -409,6 +409,29 @@ foreach {name root} $tree_roots {
         }
     }
     set gates [expr {[llength $level1] - $macros}]
+    # A spare flop farther than spare_leaf_reach from every planned leaf and gate copy
+    # joins the registers and gets a leaf: hung on the nearest one, up to 408 um away, the
+    # second release-1.2 tree read 0.420 ns of slew at ss at a spare's clock pin (0.270
+    # ns at tt, against the 150 ps limit). 60 um is half a leaf's span.
+    set spare_leaf_reach 60000
+    set gate_items [lmap item $level1 {
+        if {![string match *__sdlclkp_* [[[[lindex $item 0] getInst] getMaster] getName]]} continue
+        set item
+    }]
+    set points [concat [lmap group [leaf_groups $registers $leaf_fanout $leaf_span] { centre $group }] \
+                    [lmap item $gate_items { lrange $item 1 2 }]]
+    set near_spares {}
+    set far_spares 0
+    foreach spare $spare_sinks {
+        lassign $spare iterm x y
+        set d [tcl::mathfunc::min {*}[lmap point $points { expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)} }]]
+        if {$d > $spare_leaf_reach} {
+            lappend registers $spare
+            incr far_spares
+        } else {
+            lappend near_spares $spare
+        }
+    }
     set groups [leaf_groups $registers $leaf_fanout $leaf_span]
     set count [llength $groups]
     set leaves [drive_groups $groups $leaf_cell ${name}_leaf]
@@ -420,15 +443,12 @@ foreach {name root} $tree_roots {
     # release-1.2 tree (commit dbf56ec) clk_smp had 796 leaves against release 1.1's 672, a
     # sixth branch level and a trunk of 1,806 um against 1,369, and read 3.925 ns latest and
     # 0.943 ns of skew at ss on the tree-stage estimate (release 1.1: 2.890 and 0.374).
-    # Each goes onto the nearest leaf or gate copy of its domain instead, before the leaves
-    # are sized: ungated leaves alone lay up to 420 um from a spare in the lanes, where the
-    # registers are behind the lane gates.
+    # Each other one goes onto the nearest leaf or gate copy of its domain instead, before
+    # the leaves are sized: ungated leaves alone lay up to 420 um from a spare in the lanes,
+    # where the registers are behind the lane gates.
     set spare_reach 0
-    set spare_drivers $leaves
-    foreach item $level1 {
-        if {[string match *__sdlclkp_* [[[[lindex $item 0] getInst] getMaster] getName]]} { lappend spare_drivers $item }
-    }
-    foreach spare $spare_sinks {
+    set spare_drivers [concat $leaves $gate_items]
+    foreach spare $near_spares {
         lassign $spare iterm x y
         if {![llength $spare_drivers]} { error "tree: $name has spare flops but no leaves" }
         set nearest {}
@@ -440,7 +460,7 @@ foreach {name root} $tree_roots {
         set spare_reach [expr {max($spare_reach, [lindex $nearest 0])}]
     }
     if {[llength $spare_sinks]} {
-        puts "tree: $name has [llength $spare_sinks] spare flops on their nearest leaves and gate copies, at most [expr {$spare_reach / 1000.0}] um away"
+        puts "tree: $name has [llength $near_spares] spare flops on their nearest leaves and gate copies, at most [expr {$spare_reach / 1000.0}] um away, and $far_spares among the registers"
     }
     set spare_sinks {}
     # Branch levels are inverters; the trunk is too, and it takes one more
