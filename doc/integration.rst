@@ -45,7 +45,7 @@ Clocks
 port        frequency   SDC period    setup uncertainty  hold uncertainty  relation
 ==========  ==========  ============  =================  ================  =================================
 clk_smp     81.84 MHz   12.218875 ns  0.35 ns            0.05 ns           main clock, from the chip PLL
-clk_ref     10.23 MHz   97.751 ns     2.0 ns             0.05 ns           clk_smp / 8, same PLL, edge-aligned
+clk_ref     10.23 MHz   97.751 ns     2.0 ns             0.05 ns           clk_smp / 8, same PLL, window 0.25 ns
 clk_host    62.5 MHz    16.0 ns       0.5 ns             0.05 ns           asynchronous to both
 scan_clk    25 MHz      40.0 ns       1.0 ns             0.05 ns           shift only
 ==========  ==========  ============  =================  ================  =================================
@@ -127,12 +127,29 @@ clk_ref and clk_smp
 -------------------
 
 The SDC creates clk_smp and clk_ref at their ports with rising edges at time 0,
-and 97.751 ns is exactly 8 x 12.218875 ns. The block therefore assumes that
-every clk_ref rising edge reaches its pin together with a clk_smp rising edge,
-with no phase offset. The epoch crossing (ep_strobe and ep_num registered on
-clk_ref in mpr_epoch, read on clk_smp) is timed on that basis, with a setup
-relation of one clk_smp period and hold at the common edge. It has no
+and 97.751 ns is exactly 8 x 12.218875 ns. The epoch crossing (ep_strobe and
+ep_num registered on clk_ref in mpr_epoch, read on clk_smp) is timed with a
+setup relation of one clk_smp period and hold at the common edge. It has no
 synchroniser.
+
+Phase window (release 1.2; specification, "clk_ref phase window"):
+
+* Each clk_ref edge may reach its pin from 0.25 ns before to 0.25 ns after the
+  clk_smp rising edge that it goes with, at every corner: the rising edge with
+  every eighth clk_smp edge, the falling edge with the fourth clk_smp edge
+  after it (a high time of 48.8755 ns within 0.5 ns). The window holds the
+  PLL's phase error and the chip top's routing of both clocks.
+* The SDC adds the window as inter-clock uncertainty in ``func``: clk_ref to
+  clk_smp 0.60 ns setup and 0.30 ns hold, clk_smp to clk_ref 2.25 ns setup and
+  0.30 ns hold. Every slack that sign-off reports between the two clocks is
+  therefore what is left at the window's end: hold at the early end, setup at
+  the late end.
+* The slacks of the release 1.2 layout at each end, per corner, come with its
+  sign-off run; none exists yet. Release 1.1 (below) was built and timed
+  without the window.
+
+Release 1.1 assumed no phase offset: every clk_ref rising edge at its pin
+together with a clk_smp rising edge.
 
 Inside the block the clk_ref tree is brought to the clk_smp tree, so that the
 17 crossing register pairs are within the specification's 0.6 ns.
@@ -218,8 +235,9 @@ to this protocol:
    reach the trees then.
 3. In capture, supply the pulses on the functional clocks with scan_clk held
    low. A pulse is no shorter than the clock's functional high time and pulses
-   come no closer than its functional period. clk_ref and clk_smp pulses rise
-   together, as in function, because the epoch crossing is timed that way.
+   come no closer than its functional period. clk_ref and clk_smp pulse edges
+   keep the phase window, as in function, because the epoch crossing is timed
+   that way.
 4. Hold rst_n high through shift and capture. With scan_mode = 1 the reset
    synchronisers are bypassed and rst_n would clear every register that has a
    reset at once.

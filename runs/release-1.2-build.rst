@@ -1,0 +1,78 @@
+Release 1.2 build: trials from placement
+========================================
+
+One build from placement with the release 1.2 changes: spare cells, the clk_ref
+phase window, the correlated signal wire capacitance, the congestion report of
+the written guides. Checkout ``/var/cache/duffel-r12`` (clean clone, fast-forward
+to each commit below), build folder ``/var/cache/duffel-r12-build``, empty HOME,
+``make eco`` at THREADS = 8. Synthesis and floorplan ran once; placement ran
+once (commit dbf56ec); the tree stage ran five times.
+
+Placement (commit dbf56ec)
+--------------------------
+
+* spares: 108 groups of 11 cells, 8,243 um2, grid 18 x 6 at 176.7 x 172.0 um
+  pitch over the band x 10.12 to 3,190.10 um, y 462.40 to 1,494.60 um; flop
+  clock pins on ``smp_clk``.
+* Starting utilization (``scripts/utilization.tcl`` on ``3_1_place_gp``):
+  47.99 %; cells 964,649 um2 (release 1.1: 955,065 um2 and 47.84 %). The
+  spares add 8,243 um2; the timing-driven placement kept 1,341 um2 more of its
+  repair buffers than in release 1.1, on the correlated wire capacitance.
+  After repair: 48.26 % (release 1.1: 48.07 %).
+* Timing after placement (placement estimate; release 1.1 in brackets):
+  clk_smp setup +6.114 ns (+6.100), hold at ff +0.341 (+0.339); clk_ref setup
+  +92.397, hold +0.646; clk_host +11.753 / +0.353; scan_clk +23.17 / +0.341.
+* Scan: 8 chains of 1,772 to 1,827 flops, 3.10 %, 7 lockups; spare flops off
+  the chains. The chains now cross into clk_ref from clk_smp
+  (scan_lockup_0_2) and out of it into clk_smp (scan_lockup_0_3); no chain
+  passes from clk_host into clk_ref.
+* Early sign-off (``signoff run --early`` on ``3_place``): FAIL on
+  ``exceptions`` first: the func-mode clk_host-to-clk_ref scan bound matched no
+  path. Commit 3567eec sets that bound only where the timer finds such a path;
+  the early run then passed (5 checks).
+* ``signoff run --only equiv,structure,crossings -D final=3_place``: 3 passed
+  with the spares in the netlist.
+* Own checks on ``3_place``: floorplan check PASS, scan report PASS (0
+  violations), spare check PASS (108 of 108 groups, worst band-cell distance
+  132.8 um, buf_4).
+
+Tree stage
+----------
+
+Figures at ss on the tree-stage estimate. Release 1.1's tree (run-10 build):
+clk_smp 672 leaves, 95 level-2 cells, 16 level-3, 4 level-4, 2 top, trunk 1,369
+um; level output spreads 0.044 (level 4), 0.065 (3), 0.085 (2), 0.256 ns
+(leaves); clock report clk_smp 2.659 ns mean, 2.890 ns latest, 0.374 ns skew;
+scan_clk 3.112 ns latest, 0.506 ns skew.
+
+1. Commit dbf56ec, spare flops as sinks of their own: 796 leaves, 103
+   level-2 cells, a sixth branch level, trunk 1,806 um. Leaves spread 0.711
+   ns. Clock report: clk_smp 3.925 ns latest, 0.943 ns skew; scan_clk 4.148 ns
+   and 0.941 ns. Stopped in global route.
+2. Commit 3dbc559, spare flops onto their nearest ungated leaf: 674 leaves, 98
+   level-2 cells, 17 level-3, five level-4 under three level-5 cells, a sixth
+   level, trunk 1,819 um; spares up to 420 um from their leaf; level-4
+   spread 0.258 ns, leaves 0.613 ns. Stopped in the tree stage.
+3. Commit 0fa6d2b (level 4 takes five; spares onto the nearest leaf or gate
+   copy): five levels, 17 level-3 cells under four level-4 cells (five, four,
+   four, four); spreads 0.145 (level 4), 0.215 (3), 0.320 (2), 0.531 ns
+   (leaves); spares up to 407 um from their driver. Stopped in the tree
+   stage.
+4. Commit 9836125, level 3 a multiple of four (20 level-3 cells): spreads 0.066, 0.085, 0.139
+   and 0.402 ns (leaves); trunk 1,398 um; clk_ref 0.210 ns after its capture
+   registers at ss and 0.028 ns at ff; 26 hold buffers; worst slack +0.58 ns
+   setup, +0.07 ns hold. Clock report: clk_smp 3.061 ns mean, 3.297 ns
+   latest, 0.431 ns skew, slew 0.420 ns at ss; scan_clk 3.520 ns latest and
+   0.601 ns skew (both over); clk_ref to clk_smp pairs 0.306 ns. The 0.420 ns
+   slew is a spare flop 408 um from its gate copy (28 spares over 80 um from
+   their driver). Stopped in global route.
+5. Commit e67ed40, spare flops farther than 60 um from every planned leaf and gate copy get
+   a leaf (35 of them); the other 73 hang on the nearest leaf or gate copy, at
+   most 62.7 um away. 774 leaves, 105 level-2 cells, 20 level-3, 4 level-4,
+   2 top, trunk 1,394 um.
+
+Read with the same settings (``flow/settings.tcl`` of this build), release
+1.1's tree gives clk_smp 2.844 ns mean and 3.017 ns latest at ss, and trial 4
+3.060 and 3.291 ns: trial 4's tree is 0.22 to 0.27 ns later than release 1.1's.
+Its level targets are later at every level (level 4 1.794 against 1.662 ns,
+leaves 2.857 against 2.748 ns). The cause is not found.

@@ -9,6 +9,16 @@ moves every tap's delay, phase and amplitude every 1,024 clk_smp cycles.
 
 ![Routed layout](doc/img/routed.png)
 
+**Release 1.2: in progress, not signed off.** Release 1.1 below stays the
+signed-off release. Release 1.2 adds 108 spare-cell groups for metal-only
+changes, a clk_ref phase window of 0.25 ns either way at every corner, signal
+wire capacitance per layer from sign-off's extraction, and a congestion check
+of like with like (specification, "Floorplan", "Spare cells" and "clk_ref
+phase window"; design review, third round). Its build runs from placement
+(`runs/release-1.2-build.rst`): placement of commit dbf56ec (starting
+utilization 47.99 %, spare check PASS, early sign-off PASS), the tree stage in
+its fifth trial (commit e67ed40). No sign-off run of release 1.2 exists yet.
+
 **Release 1.1: commit 0d01c89, signed off, every target met.** Sign-off run
 10 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not applicable,
 none failed, empty pending list), the release run beside the locked limits is
@@ -117,11 +127,14 @@ database and, where they read SPEF, on run 10's SPEF. Release 1.0's figures
 
 Congestion above: usage over capacity per global-routing cell, all layers,
 from the congestion map of the run-10 build's global route (run 9's stage:
-no overflow, 23.37 % of met1 to met4); SRAMs dark blue. Its agreement check fails
-on this layout: met4 reads 7.56 % against the router's 8.61 % (1.05 points,
-bound 1 point); met1 to met3 are within 0.86 points. The cause stands: the
-router's only total comes before the repair and the incremental route that
-follow the first antenna repair. Routed picture at the top: the same build's
+no overflow, 23.37 % of met1 to met4); SRAMs dark blue. On that layout the
+agreement check of commit a78d17f failed (met4 7.56 % against the router's
+8.61 %): it compared the written routes with the router's totals from before
+the antenna repair and incremental routes. Since commit 3567eec the
+global-route stage prints the router's totals of the written guides and the
+check compares with those (bound 0.1 point). On a rerun of release 1.1's
+global-route stage with that report it agrees within 0.01 point on every layer;
+on run 10's own log it fails, since that log has no such report. Routed picture at the top: the same build's
 `7_eco` (run 10).
 
 ## Clock trees
@@ -220,6 +233,20 @@ which installs what it uses and calls `make ci`.
 
 ## Closed
 
+* Release 1.2 plan: specification sections "Floorplan" with "Spare cells"
+  and "clk_ref phase window"; a third review of the change (S1 to S15 in the
+  design review), each finding with its fix and the run that covers it.
+* Spare cells in the flow (`flow/spares.tcl`, commit dbf56ec): 108 groups
+  placed and fixed before global placement, off the chains; own check
+  `make check-spares` with a broken copy that must report each of its nine
+  faults (PASS on release 1.2's placement, worst band-cell distance 132.8 um).
+* Phase window in the SDC (commit dbf56ec): inter-clock uncertainty 0.60 and
+  0.30 ns (clk_ref to clk_smp), 2.25 and 0.30 ns (clk_smp to clk_ref). On
+  release 1.1's layout at ff it reads epoch/strobe_seen -0.182 ns
+  (`find_timing_paths` on run 10's database, SPEF and the new SDC).
+* Bench engine memory check (commit f64e2cb): mutant 28 caught; bench,
+  coverage and mutants PASS (28 of 30), gatesim PASS on run 10's netlists.
+
 * Specification (with the corrected planned size), interface, integration
   notes, verification plan and the review table of both plan reviews (R1 to
   R11, C1 to C6), each finding with its test or run.
@@ -285,12 +312,31 @@ which installs what it uses and calls `make ci`.
 
 ## Open
 
+* Release 1.2 is not built to the ECO database nor signed off. Its tree
+  (fifth trial, commit e67ed40) reads 0.15 ns later at ss than release 1.1's on
+  the tree-stage estimate (leaves' target 2.896 against 2.748 ns); the cause is
+  not found (`runs/release-1.2-build.rst`).
+* Release 1.2's starting utilization is 47.99 % (47.994 % unrounded, 369 um2
+  under 48 %): the timing-driven placement kept 1,341 um2 more repair buffers
+  than in release 1.1. The specification's fallback grids (17 x 6, 16 x 6)
+  are not tried.
+* Spare check gaps: the one free site each side of a spare and the placement
+  legality are not judged by `scripts/check_spares.tcl`; its master check has
+  not been seen to fail (the broken copy has no wrong-master fault).
+* Two comments in stage inputs are left as they are until the next change to
+  those stages, since a change reruns the stage: `flow/spares.tcl` gives the
+  group's second row as 15.18 um (its cells add to 14.26 um), and the SDC's
+  phase-window comment says "each clock's own" for the capture clock's own.
 * Margins left in run 10: clock-pin slew at tt 147.92 ps against 150 ps
   (run 7: 141.7 ps); scan_clk skew at ss 0.570 ns against 0.6 ns.
-* The flow's placement estimate reads long signal nets short
-  of sign-off's extraction (`engine/epoch_memory/net13276`: 0.275 ns on the
-  placement estimate, 0.712 ns extracted, 0.193 pF of wire for about 480 um);
-  the ECO's long-net step mends what is left, not the estimate.
+* Signal wire estimate: commit dbf56ec sets each layer's capacitance to
+  sign-off's extraction (met1 to met4 at 1.08, 1.11, 0.96 and 1.20 of the
+  platform's values, `runs/wire-correlation.rst`). The long nets that the ECO
+  mended in run 10 are detours round the EPOCH macro, which no Steiner
+  estimate sees; the global-route estimate sees their capacitance but not the
+  detailed router's choice of met1 and met2. How many nets the ECO's
+  long-net step still finds is not measured yet (release 1.2 build).
+
 * Inside the block the clock's falling edge trails the rising one by up to
   1.31 ns at the SRAM clock pins at ss (tree-stage estimate): the inv_* levels
   and the mux2i root are fast on the registers' edge and slow on the other.
@@ -312,22 +358,25 @@ which installs what it uses and calls `make ci`.
   it byte for byte, but no `make signoff` in one piece ran. The hand-off views
   are not committed; `make views` builds them from the database it is given
   (run 10's passed `make check-views`).
-* The chip top's clk_ref phase allowance is 0.068 ns early (epoch/strobe_seen
-  hold at ff), against 0.310 ns in release 1.0: the clk_ref tree now comes
-  0.08 ns before clk_smp's at ff (`doc/integration.rst`, clk_ref and clk_smp).
-* Congestion map check (`make congestion-map`): it compares the final routes
-  with the router's totals from before the post-antenna repair and
-  incremental route. It failed by 0.02 points on met4 on release 1.0's
-  layout, passed by 0.04 points on the calibrated-tree build's, and fails by
-  0.05 points on the fourth-tree-change build's, whose global route run 10
-  shares (met4 7.56 % against the router's 8.61 %); the comparison itself is
-  not fixed: the router prints no totals after an incremental route.
-* Mutant survivors in the draw of runs 6, 7 and 10: 11 (a history macro's csb1 held active,
-  power only), 20 (`engine.first_slot[0]` inverted, equivalent at the ports)
-  and 28 (`decide_birth || decide_live` stuck at 1 into
-  `engine.epoch_read_enable`: extra epoch-memory reads, no port difference in
-  13 simulation runs; the miter proof stayed undecided after 1,200 s of PDR,
-  `runs/verification-findings.rst`).
+* The chip top's clk_ref phase allowance is 0.068 ns early in release 1.1
+  (epoch/strobe_seen hold at ff; `doc/integration.rst`, clk_ref and clk_smp).
+  Release 1.2 sets a window of 0.25 ns either way at every corner in the SDC
+  (commit dbf56ec); no sign-off run has timed it yet.
+
+* Congestion map check (`make congestion-map`): since commit 3567eec it
+  compares the map with the router's totals of the written guides (the
+  global-route stage prints them after an empty incremental route). Release
+  1.1's layout stays unjudged by it: its log has only the first route's
+  totals. The map's capacities read 22 to 116 tracks a layer below the
+  router's resources on release 1.1's database; the cause is not found.
+
+* Mutant survivors in the draw of runs 6, 7 and 10: 11 (a history macro's
+  csb1 held active, power only) and 20 (`engine.first_slot[0]` inverted) stay,
+  equivalent by the specification (`doc/verification.rst`). 28 (extra
+  epoch-memory reads) now fails the bench's engine memory check (commit
+  f64e2cb): `signoff run --only bench,coverage,mutants` 28 of 30, control 20
+  of 20; run 10's record keeps 27 of 30.
+
 * The rtl proof is not complete: 384 of 47,577 compare points rest on random
   cycles (runs 6, 7 and 10, `rtl` note).
 * Hold at ff: +0.068 ns (func) and +0.065 ns (shift), run 10; 2 endpoints
