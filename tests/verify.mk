@@ -82,7 +82,16 @@ extra-runs:
 	done; exit $$status
 
 # The test command of README.md: RTL checks, then the flow through placement and its checks
-ci: model-test vectors-check lanes bench reset-bench extra-runs coverage mutants synth xcheck place util early check-floorplan
+ci: model-test vectors-check lanes bench reset-bench extra-runs coverage mutants synth xcheck place util early check-floorplan spares-placed congestion-cases
+
+# The spare check on the placed design, and on its broken copy (specification, "Spare cells").
+.PHONY: spares-placed congestion-cases
+spares-placed: $(FLOW_DIR)/3_place.odb
+	$(MAKE) check-spares check-spares-broken SPARES_DB=$(FLOW_DIR)/3_place.odb
+
+# The congestion check's own cases: it must pass the good pair and fail each tampered input.
+congestion-cases:
+	python3 tests/congestion/check_congestion_image.py
 
 # Bench runs of the other legal lane counts, LANES = 3 and 2, each on a run-time copy of the top whose default
 # LANES is that count, with the vectors of tests/cases/lanes3 and lanes2 (see tests/lanes/bench_lanes.sh).

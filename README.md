@@ -209,7 +209,7 @@ count is a setting, so every stage runs at `THREADS` = 8 (detailed route at 14).
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model self-check, vector reproduction, LANES elaboration, bench, reset bench, extra runs, coverage, mutants, synthesis, four-state check, placement, utilization, early sign-off, floorplan and chain check |
+| `make ci` | the test command: model self-check, vector reproduction, LANES elaboration, bench, reset bench, extra runs, coverage, mutants, synthesis, four-state check, placement, utilization, early sign-off, floorplan and chain check, spare check on the placed design and its broken copy, congestion check cases |
 | `make signoff` | every stage to the ECO database `build/flow/7_eco.*`; the whole sign-off run with utilization, scan, four-state check, hold reports, views and view check beside it; then clock report and hold share on its SPEF; fails when any fails. A recording run is `SIGNOFF_FLAGS=--record`, a release run `SIGNOFF_FLAGS=--release` after it (sign-off refuses the two together) |
 | `make vectors` | regenerates `tests/cases/` from the model and `tb/extra_cases.py` |
 | `make bench`, `make reset-bench extra-runs lanes-bench` | sign-off's bench groups; the reset bench, the extra runs, LANES = 3 and 2 against the model |
