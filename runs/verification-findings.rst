@@ -389,3 +389,10 @@ survivors              11, 20, 28       11, 20
 - Not run: the reset bench, which does not carry the check, and every other
   sign-off check. The status of "Mutant 28: the EPOCH read enable in update
   step 3" above is replaced: mutant 28 fails the bench.
+
+Withdrawn: the engine memory check binds monitors into the SRAM models, and
+sign-off's ``design`` check fails that ("2 places where the bench reaches
+inside the design", tb/duffel_mpr_tb.sv lines 91 and 97), found by the CI run
+of commit 1f6495a (``signoff run --only lock,design,bench``). The runs above
+did not include ``design``. The check is out of the bench; mutant 28 stays a
+survivor (27 of 30, as in run 10).

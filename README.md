@@ -244,9 +244,6 @@ which installs what it uses and calls `make ci`.
   0.30 ns (clk_ref to clk_smp), 2.25 and 0.30 ns (clk_smp to clk_ref). On
   release 1.1's layout at ff it reads epoch/strobe_seen -0.182 ns
   (`find_timing_paths` on run 10's database, SPEF and the new SDC).
-* Bench engine memory check (commit f64e2cb): mutant 28 caught; bench,
-  coverage and mutants PASS (28 of 30), gatesim PASS on run 10's netlists.
-
 * Specification (with the corrected planned size), interface, integration
   notes, verification plan and the review table of both plan reviews (R1 to
   R11, C1 to C6), each finding with its test or run.
@@ -371,12 +368,12 @@ which installs what it uses and calls `make ci`.
   router's resources on release 1.1's database; the cause is not found.
 
 * Mutant survivors in the draw of runs 6, 7 and 10: 11 (a history macro's
-  csb1 held active, power only) and 20 (`engine.first_slot[0]` inverted) stay,
-  equivalent by the specification (`doc/verification.rst`). 28 (extra
-  epoch-memory reads) now fails the bench's engine memory check (commit
-  f64e2cb): `signoff run --only bench,coverage,mutants` 28 of 30, control 20
-  of 20; run 10's record keeps 27 of 30.
-
+  csb1 held active, power only) and 20 (`engine.first_slot[0]` inverted),
+  equivalent by the specification (`doc/verification.rst`), and 28 (extra
+  epoch-memory reads), which breaks the specification's rule on EPOCH reads.
+  A bench check of those reads caught 28 but bound monitors into the SRAM
+  models, which sign-off's `design` check fails; it is withdrawn, and 28 is
+  still uncaught.
 * The rtl proof is not complete: 384 of 47,577 compare points rest on random
   cycles (runs 6, 7 and 10, `rtl` note).
 * Hold at ff: +0.068 ns (func) and +0.065 ns (shift), run 10; 2 endpoints
