@@ -69,7 +69,36 @@ scan_clk 3.112 ns latest, 0.506 ns skew.
 5. Commit e67ed40, spare flops farther than 60 um from every planned leaf and gate copy get
    a leaf (35 of them); the other 73 hang on the nearest leaf or gate copy, at
    most 62.7 um away. 774 leaves, 105 level-2 cells, 20 level-3, 4 level-4,
-   2 top, trunk 1,394 um.
+   2 top, trunk 1,394 um. Spreads 0.029 (level 4), 0.038 (3), 0.063 (2),
+   0.272 ns (leaves), targets 1.808 (level 4) and 2.896 ns (leaves). clk_ref
+   0.173 ns after its capture registers at ss and 0.032 ns at ff; clk_host
+   0.022 ns before clk_smp at ss. 25 hold buffers; worst slack +0.59 ns setup,
+   +0.10 ns hold. Clock report (``scripts/clock_report.tcl``, placement
+   estimate): clk_smp 3.046 ns mean, 3.379 ns latest, 0.518 ns skew, slew 0.254
+   ns at ss; scan_clk 3.601 ns latest and 0.683 ns skew (both over); clk_ref to
+   clk_smp pairs 0.223 (ss), 0.097 (tt), 0.058 ns (ff). Latest clk_smp path at
+   ss on the tree's own estimate: level-4 cell 0.469 ns into 0.488 pF (six
+   loads) against release 1.1's 0.403 ns into 0.441 pF (five), and a clkinv_16
+   top cell at 0.462 ns against release 1.1's inv_16 at 0.395 ns.
+   Global route: no overflow; the router's totals of the written guides met1
+   35.06 %, met2 30.82 %, met3 17.46 %, met4 7.78 %, 23.73 % in all (release
+   1.1: 23.37 % after its first route). Repair: 816 slew pins on the
+   global-route estimate before repair (correlated capacitance), 0 after;
+   worst slack +0.10 ns setup, +0.10 ns hold (release 1.1's stage: +0.17 and
+   +0.08). The congestion check against those totals: within 0.02 point on
+   every layer (``runs/img/release-1.2-trial5-congestion.png``). Detailed
+   route was started and stopped for trial 6; this tree's insertion on the
+   estimate is over 3.5 ns for scan_clk.
+6. Commit 1dbfb4d: level 4 keeps four level-3 cells each and level 3 is
+   rounded down to a multiple of four. Started from trial 5's placement in a
+   build folder of its own (``/var/cache/duffel-r12f-build``); trial 5's
+   ``4_cts`` and ``5_1_grt`` stay in ``/var/cache/duffel-r12-build``.
+
+A ``make congestion-map THREADS=4`` in trial 5's checkout changed the
+floorplan stamp's thread setting and ran the floorplan stage again there
+(11:12); its placement stage was stopped before it wrote anything, so trial
+5's ``3_place``, ``4_cts`` and ``5_1_grt`` are as the trials made them. The
+congestion map was then made by the scripts directly.
 
 Read with the same settings (``flow/settings.tcl`` of this build), release
 1.1's tree gives clk_smp 2.844 ns mean and 3.017 ns latest at ss, and trial 4

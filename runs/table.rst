@@ -30,6 +30,9 @@ lockup taps (47b2852)     tree       108,280  +0.54 (fl)   0.000     0.07 (fl)  
 lockup taps (47b2852)     groute     108,280  +0.17 (fl)   0.000     0.08 (fl)   0         --   clock-insertion
 lockup taps (47b2852)     eco        108,280  see record   --        --          --        0    clock-insertion, signoff-run-9
 long-net ECO (cf7515e)    eco        108,280  +0.491 (so)  0.000     0.065 (so)  --        0    signoff-run-10
+release 1.2 (dbf56ec)     placed     108,280  +6.114 (fl)  0.000     0.341 (fl)  --        --   release-1.2-build
+1.2 tree 5 (e67ed40)      tree       108,280  +0.59 (fl)   0.000     0.10 (fl)   --        --   release-1.2-build
+1.2 tree 5 (e67ed40)      groute     108,280  +0.10 (fl)   0.000     0.10 (fl)   0         --   release-1.2-build
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at
