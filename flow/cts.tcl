@@ -221,13 +221,11 @@ set macro_cell sky130_fd_sc_hd__clkbuf_4
 # run 2 (3.597 ns; pin to mux 0.44, trunk 0.31, five levels 2.34, gate 0.48).
 # Two top cells, each driving two level-4 cells, replace one top cell that drove all four
 # (0.61 pF and 0.57 ns at ss on sign-off run 7); the last trunk inverter drives both.
-# Level 3 is rounded to a multiple of four below (the level-3 step): at 17 level-3 cells
-# the first release-1.2 tree got five level-4 cells under three level-5 cells (two, two
-# and one) and a sixth level, and level 4's outputs spread 0.258 ns at ss against 0.044
-# ns on release 1.1's tree. Level 4 keeps four: at five, with 20 level-3 cells, each
-# level-4 cell drove 0.488 pF and took 0.469 ns on the latest path at ss (release 1.1:
-# 0.441 pF and 0.403 ns).
-set branch_fanouts {16 6 4 2 2 2 2}
+# Level 4 takes five, so that 16 to 20 level-3 cells give four level-4 cells and two top
+# cells: at four, the first release-1.2 tree's 17 level-3 cells gave five level-4 cells
+# under three level-5 cells (two, two and one) and a sixth level, and level 4's outputs
+# spread 0.258 ns at ss against 0.044 ns on release 1.1's tree.
+set branch_fanouts {16 6 5 2 2 2 2}
 set top_cells 2
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
@@ -477,14 +475,12 @@ foreach {name root} $tree_roots {
         if {$levels >= [llength $branch_fanouts]} { error "tree: $name has [llength $items] cells after [llength $branch_fanouts] levels" }
         set fanout [lindex $branch_fanouts $levels]
         set count [expr {int(ceil([llength $items] / double($fanout)))}]
-        # Level 3 is made a multiple of four, rounded down, so that each level-4 cell drives the
-        # same number: with 17 level-3 cells (five, four, four and four) level 4's outputs
+        # Level 3 is made a multiple of the four level-4 cells, so that each of those drives
+        # the same number: with 17 level-3 cells (five, four, four and four) level 4's outputs
         # spread 0.145 ns at ss, with no size left to even them, and level 2's 0.320 ns
-        # (release 1.1's 16: 0.044 and 0.085 ns). Rounded up to 20, the level-4 cells drove
-        # five each and the tree came 0.15 ns later; 16 keeps release 1.1's four.
+        # (release 1.1's 16: 0.044 and 0.085 ns).
         if {$level == 3 && $count > $top_cells * 2} {
-            set multiple [expr {$top_cells * 2}]
-            set count [expr {max($multiple, ($count / $multiple) * $multiple)}]
+            set count [expr {int(ceil($count / double($top_cells * 2))) * $top_cells * 2}]
         }
         set items [drive_groups [split_by_location $items $count] $branch_cell ${name}_level$level]
         # Only level 2 is split: on a tree-stage trial one split level-3 cell gave 17
