@@ -90,15 +90,26 @@ scan_clk 3.112 ns latest, 0.506 ns skew.
    route was started and stopped for trial 6; this tree's insertion on the
    estimate is over 3.5 ns for scan_clk.
 6. Commit 1dbfb4d: level 4 keeps four level-3 cells each and level 3 is
-   rounded down to a multiple of four. Started from trial 5's placement in a
-   build folder of its own (``/var/cache/duffel-r12f-build``); trial 5's
-   ``4_cts`` and ``5_1_grt`` stay in ``/var/cache/duffel-r12-build``.
+   rounded down to a multiple of four. Run from trial 5's placement in a
+   build folder of its own (``/var/cache/duffel-r12f-build``). 16 level-3
+   cells, trunk 1,410 um; spreads 0.046 (level 4), 0.110 (3), 0.193 (2),
+   0.362 ns (leaves); targets 1.743 (level 4) and 2.847 ns (leaves). The latest
+   leaf output (target plus half the spread) is about 3.03 ns in both trials,
+   and trial 6 spreads more at every level, so it was stopped in the tree stage
+   and commit 917b364 takes trial 5's tree back (``flow/cts.tcl`` equal to
+   commit e67ed40's).
 
 A ``make congestion-map THREADS=4`` in trial 5's checkout changed the
-floorplan stamp's thread setting and ran the floorplan stage again there
-(11:12); its placement stage was stopped before it wrote anything, so trial
-5's ``3_place``, ``4_cts`` and ``5_1_grt`` are as the trials made them. The
-congestion map was then made by the scripts directly.
+floorplan and placement stamps' thread setting and ran the floorplan stage
+again there; its placement stage was stopped before it wrote anything, so
+trial 5's ``3_place``, ``4_cts`` and ``5_1_grt`` are as the trials made them.
+The congestion map was then made by the scripts directly. The floorplan at 4
+and at 8 threads is byte-equal to trial 1's (``cmp``); the two stamps were
+put back to trial 1's (equal content at 8 threads, checked by ``cmp``, and
+trial 1's dates), so that ``make eco`` at commit 917b364 went on from trial
+5's global route to detailed route without running the earlier stages again.
+
+Detailed route of trial 5 started at 11:36 (commit 917b364, 14 threads).
 
 Read with the same settings (``flow/settings.tcl`` of this build), release
 1.1's tree gives clk_smp 2.844 ns mean and 3.017 ns latest at ss, and trial 4

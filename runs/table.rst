@@ -33,6 +33,7 @@ long-net ECO (cf7515e)    eco        108,280  +0.491 (so)  0.000     0.065 (so) 
 release 1.2 (dbf56ec)     placed     108,280  +6.114 (fl)  0.000     0.341 (fl)  --        --   release-1.2-build
 1.2 tree 5 (e67ed40)      tree       108,280  +0.59 (fl)   0.000     0.10 (fl)   --        --   release-1.2-build
 1.2 tree 5 (e67ed40)      groute     108,280  +0.10 (fl)   0.000     0.10 (fl)   0         --   release-1.2-build
+1.2 tree 6 (1dbfb4d)      tree       108,280  see record   --        --          --        --   release-1.2-build
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at

@@ -16,8 +16,12 @@ wire capacitance per layer from sign-off's extraction, and a congestion check
 of like with like (specification, "Floorplan", "Spare cells" and "clk_ref
 phase window"; design review, third round). Its build runs from placement
 (`runs/release-1.2-build.rst`): placement of commit dbf56ec (starting
-utilization 47.99 %, spare check PASS, early sign-off PASS), the tree stage in
-its fifth trial (commit e67ed40). No sign-off run of release 1.2 exists yet.
+utilization 47.99 %, spare check PASS, early sign-off PASS), the fifth of six
+tree trials (commit e67ed40, the tree of the current flow files, commit
+917b364), its global route (no overflow, 23.73 % of met1 to met4, worst slack
++0.10 ns setup and hold on the estimate, congestion check within 0.02
+point); detailed route had started when these records were written. No
+sign-off run of release 1.2 exists yet.
 
 **Release 1.1: commit 0d01c89, signed off, every target met.** Sign-off run
 10 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not applicable,
@@ -311,8 +315,14 @@ which installs what it uses and calls `make ci`.
 
 * Release 1.2 is not built to the ECO database nor signed off. Its tree
   (fifth trial, commit e67ed40) reads 0.15 ns later at ss than release 1.1's on
-  the tree-stage estimate (leaves' target 2.896 against 2.748 ns); the cause is
-  not found (`runs/release-1.2-build.rst`).
+  the tree-stage estimate (leaves' target 2.896 against 2.748 ns), and the
+  clock report on the placement estimate gives scan_clk 3.601 ns latest and
+  0.683 ns of skew at ss, over the 3.5 ns and 0.6 ns targets (release 1.1's
+  tree reads 0.13 to 0.18 ns over its extracted figures on that estimate with
+  the current settings). Whether it meets them on extraction is not measured.
+  The latest path's level-4 cell drives six loads (0.488 pF) against five in
+  release 1.1; the rest of the difference is not explained
+  (`runs/release-1.2-build.rst`).
 * Release 1.2's starting utilization is 47.99 % (47.994 % unrounded, 369 um2
   under 48 %): the timing-driven placement kept 1,341 um2 more repair buffers
   than in release 1.1. The specification's fallback grids (17 x 6, 16 x 6)
