@@ -318,8 +318,8 @@ which installs what it uses and calls `make ci`.
   the tree-stage estimate (leaves' target 2.896 against 2.748 ns), and the
   clock report on the placement estimate gives scan_clk 3.601 ns latest and
   0.683 ns of skew at ss, over the 3.5 ns and 0.6 ns targets (release 1.1's
-  tree reads 0.13 to 0.18 ns over its extracted figures on that estimate with
-  the current settings). Whether it meets them on extraction is not measured.
+  tree reads 0.12 to 0.13 ns over its extracted clk_smp figures on that
+  estimate with the current settings). Whether it meets them on extraction is not measured.
   The latest path's level-4 cell drives six loads (0.488 pF) against five in
   release 1.1; the rest of the difference is not explained
   (`runs/release-1.2-build.rst`).
