@@ -64,7 +64,7 @@ check-spares: $(REPORTS)/check_spares_$(SPARES_NAME).txt
 	@cat $<
 
 $(STAMPS)/check_spares_$(SPARES_NAME): $(SPARES_DB) FORCE
-	$(call stamp,$(SPARES_DB) scripts/check_spares.tcl,"$(OPENROAD_VERSION)")
+	$(call stamp,$(SPARES_DB) scripts/check_spares.tcl flow/spares.tcl,"$(OPENROAD_VERSION)")
 
 $(REPORTS)/check_spares_$(SPARES_NAME).txt: $(STAMPS)/check_spares_$(SPARES_NAME)
 	@mkdir -p $(REPORTS) $(LOGS)

@@ -310,27 +310,10 @@ puts "check-spares: spare flop clock pins on [dict size $flop_clock_nets] nets: 
 # Centre band, as the flow finds it: the tallest full-width strip of the core that no
 # blockage, hard (macros and halos) or soft (channels, gaps and their mouths), crosses
 
-set core [$block getCoreArea]
-set free [list [list [$core yMin] [$core yMax]]]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax]} continue
-  set next {}
-  foreach span $free {
-    lassign $span lo hi
-    if {[$box yMax] <= $lo || [$box yMin] >= $hi} { lappend next $span; continue }
-    if {[$box yMin] > $lo} { lappend next [list $lo [$box yMin]] }
-    if {[$box yMax] < $hi} { lappend next [list [$box yMax] $hi] }
-  }
-  set free $next
-}
-set band {0 0}
-foreach span $free {
-  if {[lindex $span 1] - [lindex $span 0] > [lindex $band 1] - [lindex $band 0]} { set band $span }
-}
-set band_x0 [expr {[$core xMin] / $dbu}]
-set band_x1 [expr {[$core xMax] / $dbu}]
-lassign [lmap value $band { expr {$value / $dbu} }] band_y0 band_y1
+# The flow's own definition (flow/spares.tcl, proc spare_band), so that the check and the
+# placement agree on what the band is; sourcing the file defines its procs and settings only.
+source [file join [file dirname [info script]] .. flow spares.tcl]
+lassign [lmap value [spare_band $block] { expr {$value / $dbu} }] band_x0 band_y0 band_x1 band_y1
 puts [format "check-spares: centre band %.2f %.2f %.2f %.2f um (%d blockages)" $band_x0 $band_y0 $band_x1 $band_y1 \
   [llength [$block getBlockages]]]
 if {$band_y1 <= $band_y0} {
@@ -371,6 +354,7 @@ if {$unplaced} { fail reach "$unplaced logic cells are not placed, so their reac
 if {![llength $logic(band)]} { fail reach "no placed logic cell in the band" }
 
 set bin 40.0
+set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / $dbu}]
 set core_y0 [expr {[$core yMin] / $dbu}]
 proc candidates {master bx by} {
