@@ -205,7 +205,8 @@ Third round
        already compares the unrounded figure with 48 %.
      - floorplan check in CI on the placed database (starting utilization 45
        to 48 %)
-     - open: release 1.2 build
+     - holds on release 1.2's placement: 47.99 % (floorplan check
+       PASS); open: the fallback grids are not tried
    * - S2
      - The count did not follow from the rule. Room for 130 groups admits
        19 x 6 = 114 as well as 18 x 6 = 108.
@@ -271,7 +272,9 @@ Third round
        judged by sign-off alone.
      - the tree stage's balance line; sign-off's ``func`` hold at ss, tt and
        ff
-     - open: release 1.2 build
+     - tree stage of release 1.2 (fifth trial): clk_ref 0.173 ns after
+       its capture registers at ss and 0.032 ns at ff; 25 hold buffers;
+       open: sign-off's hold
    * - S7
      - Shift needs no window, but the balance cells sit behind the clk_ref
        root mux, so the lag moves the clk_ref sinks later under scan_clk.
@@ -324,7 +327,10 @@ Third round
        (``scripts/check_spares.tcl``).
      - own clock report and sign-off's slew check on the release 1.2 build;
        ``make check-spares``
-     - open: release 1.2 build
+     - open: release 1.2 build. The first tree with the spare flops as
+       sinks of their own took 124 more leaves and a sixth level; the tree
+       step now builds without them (``flow/cts.tcl``, spare flops;
+       ``runs/release-1.2-build.rst``)
    * - S11
      - The spare check does not judge the free site on each side of a spare,
        or the placement's legality. Its master comparison is in the check,
