@@ -24,14 +24,14 @@ What was run
 Per layer: least-squares capacitance per um of routed wire
 ------------------------------------------------------------
 
-=====  =========  ===============  =============  ==============
-layer  routed mm  extracted fF/um  platform fF/um extracted/flow
-=====  =========  ===============  =============  ==============
-met1   1,238      0.1855           0.1724         1.08
-met2   1,216      0.1517           0.1362         1.11
-met3   898        0.2061           0.2150         0.96
-met4   219        0.1783           0.1481         1.20
-=====  =========  ===============  =============  ==============
+=====  =========  ===============  ==============  ==============
+layer  routed mm  extracted fF/um  platform fF/um  extracted/flow
+=====  =========  ===============  ==============  ==============
+met1   1,238      0.1855           0.1724          1.08
+met2   1,216      0.1517           0.1362          1.11
+met3   898        0.2061           0.2150          0.96
+met4   219        0.1783           0.1481          1.20
+=====  =========  ===============  ==============  ==============
 
 Commit dbf56ec sets each layer to its extracted value (``set_layer_rc``), and
 the placement estimate to the length-weighted values per direction:
