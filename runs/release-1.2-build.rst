@@ -109,7 +109,10 @@ put back to trial 1's (equal content at 8 threads, checked by ``cmp``, and
 trial 1's dates), so that ``make eco`` at commit 917b364 went on from trial
 5's global route to detailed route without running the earlier stages again.
 
-Detailed route of trial 5 started at 11:36 (commit 917b364, 14 threads).
+Detailed route of trial 5 started at 11:36 (commit 917b364, 14 threads). At
+12:09 it stood at 354 violations after its first optimization iteration
+(2,172 after the 0th), still running when this record was written; its result,
+the ECO round and sign-off are not in this record.
 
 Read with the same settings (``flow/settings.tcl`` of this build), release
 1.1's tree gives clk_smp 2.844 ns mean and 3.017 ns latest at ss, and trial 4
