@@ -35,8 +35,8 @@ if {$functional} {
 # edge, at every corner: the PLL's phase error and the chip top's routing of both clocks
 # (specification, Clocks, "clk_ref phase window"). An early clk_ref edge spends hold and a late
 # one setup, on the paths between the two clocks in either direction. An inter-clock
-# uncertainty replaces each clock's own on those paths, so each value is the capture clock's
-# own uncertainty plus the window, for setup and for hold.
+# uncertainty replaces the capture clock's own on those paths, so each value is the capture
+# clock's own uncertainty plus the window, for setup and for hold.
 if {$functional} {
   set phase_window 0.25
   set_clock_uncertainty -from [get_clocks clk_ref] -to [get_clocks clk_smp] -setup [expr {0.35 + $phase_window}]

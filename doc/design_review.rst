@@ -337,11 +337,13 @@ Third round
        but the broken copy has no spare of the wrong master, so it has not
        been seen to fail.
      - low
-     - None yet. Listed as open in the specification ("Spare cells", Open
-       items). Legality rests on ``check_placement`` in the flow's stages.
-     - none for the free sites; ``make check-spares-broken`` has no master
-       fault
-     - open
+     - The broken copy holds one spare of the wrong master
+       (``spare_g030_nand2_1`` as nand2_2). Free sites and legality: none
+       yet, listed as open in the specification ("Spare cells", Open items);
+       legality rests on ``check_placement`` in the flow's stages.
+     - ``make check-spares-broken`` on release 1.2's placement: the master
+       fault reported with the other nine failures; none for the free sites
+     - open (free sites)
    * - S12
      - Each conb_1 LO drives 20 inputs (flop 3, mux2 3, nand2 4, nor2 4,
        inverters 2, a21oi 3, buf_4 1), 51 fF of pin capacitance at tt against

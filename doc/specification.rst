@@ -816,8 +816,8 @@ Open on the spare check:
 
 * It does not judge the free site on each side of a spare, or the legality of
   the placement. Legality rests on ``check_placement`` in the flow's stages.
-* Its master comparison has not been seen to fail: the broken copy that
-  ``make check-spares-broken`` checks has no spare of the wrong master.
+* Its master comparison fails on the broken copy's one spare of the wrong
+  master (``spare_g030_nand2_1`` as nand2_2).
 
 Measurement definitions
 -----------------------

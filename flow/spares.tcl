@@ -8,7 +8,7 @@
 # scan twin of the design's dfxtp_1, so that a register added by a metal fix can be stitched
 # into a chain and the block stays full scan; its scan mux also serves as a 2:1 mux.
 # a21oi_1 is the and-or cell: the kit's smallest, and with the group's inverter an a21o.
-# Cell widths add to 13.80 um and 15.18 um a row.
+# Cell widths add to 13.80 um and 14.26 um a row.
 set spare_prefix spare_
 set spare_group_rows {
   {{sky130_fd_sc_hd__sdfxtp_1 dff} {sky130_fd_sc_hd__mux2_1 mux2}}

@@ -1,5 +1,5 @@
 # Broken copy of a database with spare cells, for scripts/check_spares.tcl: one fault in each of
-# eight groups, and beside the copy the failure lines that the check must print, each once
+# nine groups, and beside the copy the failure lines that the check must print, each once
 
 set source_db $::env(SPARES_DB)
 set broken_db $::env(BREAK_OUT)
@@ -71,6 +71,16 @@ set port_clock [[$block findBTerm clk_smp] getNet]
 rewire [spare spare_g060_dff] CLK $port_clock
 lappend expected "clock: spare_g060_dff/CLK is on [$port_clock getName], ahead of clk_smp's root mux"
 
+# wrong master: spare_g030_nand2_1 swapped to the next drive strength, same pins
+set inst [spare spare_g030_nand2_1]
+set touch [$inst isDoNotTouch]
+$inst setDoNotTouch 0
+if {![$inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__nand2_2]]} {
+  error "break-spares: swapMaster on spare_g030_nand2_1 refused"
+}
+$inst setDoNotTouch $touch
+lappend expected "master: spare_g030_nand2_1 is sky130_fd_sc_hd__nand2_2, not sky130_fd_sc_hd__nand2_1"
+
 # placement status and dont_touch
 [spare spare_g090_buf] setPlacementStatus PLACED
 lappend expected "placement: spare_g090_buf is PLACED, not FIRM"
@@ -93,4 +103,4 @@ write_db $broken_db
 set handle [open $expected_file w]
 puts $handle [join $expected \n]
 close $handle
-puts "break-spares: 8 faults written to $broken_db, [llength $expected] expected failures in $expected_file"
+puts "break-spares: 9 faults written to $broken_db, [llength $expected] expected failures in $expected_file"

@@ -243,7 +243,7 @@ which installs what it uses and calls `make ci`.
 * Spare cells in the flow (`flow/spares.tcl`, commit dbf56ec): 108 groups
   placed and fixed before global placement, off the chains; own check
   `make check-spares` with a broken copy that must report each of its nine
-  faults (PASS on release 1.2's placement, worst band-cell distance 132.8 um).
+  faults (ten failure lines) (PASS on release 1.2's placement, worst band-cell distance 132.8 um).
 * Phase window in the SDC (commit dbf56ec): inter-clock uncertainty 0.60 and
   0.30 ns (clk_ref to clk_smp), 2.25 and 0.30 ns (clk_smp to clk_ref). On
   release 1.1's layout at ff it reads epoch/strobe_seen -0.182 ns
@@ -328,12 +328,7 @@ which installs what it uses and calls `make ci`.
   than in release 1.1. The specification's fallback grids (17 x 6, 16 x 6)
   are not tried.
 * Spare check gaps: the one free site each side of a spare and the placement
-  legality are not judged by `scripts/check_spares.tcl`; its master check has
-  not been seen to fail (the broken copy has no wrong-master fault).
-* Two comments in stage inputs are left as they are until the next change to
-  those stages, since a change reruns the stage: `flow/spares.tcl` gives the
-  group's second row as 15.18 um (its cells add to 14.26 um), and the SDC's
-  phase-window comment says "each clock's own" for the capture clock's own.
+  legality are not judged by `scripts/check_spares.tcl`.
 * Margins left in run 10: clock-pin slew at tt 147.92 ps against 150 ps
   (run 7: 141.7 ps); scan_clk skew at ss 0.570 ns against 0.6 ns.
 * Signal wire estimate: commit dbf56ec sets each layer's capacitance to
