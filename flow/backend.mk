@@ -16,7 +16,7 @@ SRAM_VIEWS := $(foreach m,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1
                 $(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_slow.lib $(VIEWS_DIR)/$(m)_fast.lib)
 STAGE_SHARED := flow/setup.tcl flow/settings.tcl $(BACKEND_SDC) constraints/flow_lockups.sdc $(SRAM_VIEWS)
 
-.PHONY: cts groute droute finish eco clock-report hold-share congestion-map routed-image wire-correlation FORCE
+.PHONY: cts groute droute finish eco clock-report hold-share window-slacks congestion-map routed-image wire-correlation FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
@@ -147,6 +147,25 @@ $(BACKEND_REPORTS)/hold_share_$(REPORT_STAGE).txt: $(BACKEND_STAMPS)/hold_share_
 	$(call backend_run,scripts/hold_share.tcl,hold_share_$(REPORT_STAGE)_func,$(REPORT_ENV) SIGNOFF_MODE=func)
 	$(call backend_run,scripts/hold_share.tcl,hold_share_$(REPORT_STAGE)_shift,$(REPORT_ENV) SIGNOFF_MODE=shift)
 	grep -h "^hold" $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_func.log $(BACKEND_LOGS)/hold_share_$(REPORT_STAGE)_shift.log | sort -u | tee $@
+
+# Window slacks: slack left at each end of the clk_ref phase window per corner, on extracted
+# parasitics only (REPORT_SPEF_DIR must hold CORNER.spef), one session a corner.
+WINDOW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+window-slacks: $(BACKEND_REPORTS)/window_slacks_$(REPORT_STAGE).txt
+
+$(BACKEND_STAMPS)/window_slacks_$(REPORT_STAGE): $(FLOW_DIR)/$(REPORT_STAGE).odb FORCE
+	@test -n "$(REPORT_SPEF_DIR)" || { echo "window-slacks: REPORT_SPEF_DIR not set"; exit 1; }
+	$(call backend_stamp,$(FLOW_DIR)/$(REPORT_STAGE).odb scripts/window_slacks.tcl $(BACKEND_SDC) $(SRAM_VIEWS) $(foreach c,$(WINDOW_CORNERS),$(REPORT_SPEF_DIR)/$(c).spef),$(BACKEND_SETTINGS))
+
+$(BACKEND_REPORTS)/window_slacks_$(REPORT_STAGE).txt: $(BACKEND_STAMPS)/window_slacks_$(REPORT_STAGE)
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	for corner in $(WINDOW_CORNERS); do \
+	  log=$(BACKEND_LOGS)/window_slacks_$(REPORT_STAGE)_$$corner.log; \
+	  $(BACKEND_ENV) WINDOW_DB=$(FLOW_DIR)/$(REPORT_STAGE).odb WINDOW_SPEF=$(REPORT_SPEF_DIR)/$$corner.spef \
+	    WINDOW_CORNER=$$corner $(OPENROAD) scripts/window_slacks.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	done
+	grep -hE "^window-slacks: (ss|tt|ff)_" $(foreach c,$(WINDOW_CORNERS),$(BACKEND_LOGS)/window_slacks_$(REPORT_STAGE)_$(c).log) | tee $@
 
 # Congestion map of the global route: usage over capacity per routing cell and layer, as the
 # router counts them, checked against the router's totals of the same guides, which the stage
