@@ -215,6 +215,83 @@ foreach name [dict keys $slow_drivers] {
     puts "eco: clock driver $name from $master to [dict get $next_size $master]"
 }
 
+# lockup taps
+# The tree sizes each lockup latch's leaf buffer or gate copy on the placement estimate, ahead
+# of the domain-balance delay cells, which rise and fall at different speeds. On sign-off's
+# extraction of the release 1.2 build's 6_final, scan_lockup_0_1 (clk_host) opened 0.31 ns
+# before the clk_host registers' mean at ss and set scan_clk's skew at 0.672 ns over 0.6. So
+# each lockup driver takes once more the size of its kind whose falling GATE_N arrival lies
+# nearest the mean rising arrival of its domain's registers at the slow corner, now on
+# sign-off's parasitics. The sizes are those the tree chooses from.
+set lockup_kinds {
+    buffer {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+    gate {sdlclkp_1 sdlclkp_2 sdlclkp_4}
+}
+# Latency in ns at the slow corner of a clock pin on the edge that it acts on: a pin named
+# *_N on the falling source edge, counted from that edge, as the clock report counts it.
+proc eco_latency {pin clock} {
+    # Brings the timing up to date after a swap; the path iterator alone does not.
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    if {[string match *_N [get_property $pin lib_pin_name]]} {
+        lassign [list fall v [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]] edge mark start
+    } else {
+        lassign [list rise {\^} 0.0] edge mark start
+    }
+    set found ""
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ slow \\S+ $clock $mark \\(clock" [$path tag]]} { set found [expr {[$path arrival] * 1e9 - $start}] }
+    }
+    $paths finish
+    return $found
+}
+sta::worst_slack_cmd max
+set lockup_targets {}
+foreach clock {clk_smp clk_ref clk_host} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match *_N [get_property $pin lib_pin_name]]} continue
+        set latency [eco_latency $pin $clock]
+        if {$latency ne ""} { lappend arrivals $latency }
+    }
+    if {![llength $arrivals]} { error "eco: $clock reaches no register" }
+    dict set lockup_targets $clock [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+set lockup_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    # Lockup drivers are the tree's clk_*_lockup_N leaf buffers and *_lockupN gate copies;
+    # the latches themselves (scan_lockup_*) are their loads.
+    if {![string match *_lockup* $name] || [string match *__dlxtn_* [[$inst getMaster] getName]]} continue
+    set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+    set kind [expr {[string match sdlclkp* $master] ? "gate" : "buffer"}]
+    if {$master ni [dict get $lockup_kinds $kind]} { error "eco: lockup driver $name is a $master" }
+    set clock [expr {[regexp {^(clk_host|clk_ref|clk_smp)_lockup} $name - domain] ? $domain : "clk_smp"}]
+    set output [expr {$kind eq "gate" ? "GCLK" : "X"}]
+    set latches [lmap iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {![string match *__dlxtn_* [[[$iterm getInst] getMaster] getName]]} continue
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    if {[llength $latches] != 1} { error "eco: lockup driver $name drives [llength $latches] lockup latches" }
+    set latch [lindex $latches 0]
+    set target [dict get $lockup_targets $clock]
+    set best {}
+    foreach option [dict get $lockup_kinds $kind] {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$option]
+        set latency [eco_latency $latch $clock]
+        if {$latency eq ""} { error "eco: [get_full_name $latch] has no $clock arrival" }
+        if {$best eq "" || abs($latency - $target) < abs([lindex $best 1] - $target)} { set best [list $option $latency] }
+        if {$option eq $master} { set before $latency }
+    }
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $best 0]]
+    puts [format "eco: lockup %s (%s) %s %.3f ns -> %s %.3f ns, %s register mean %.3f ns at ss" [get_full_name $latch] $name \
+              $master $before [lindex $best 0] [lindex $best 1] $clock $target]
+    incr lockup_count
+}
+puts "eco: $lockup_count lockup drivers sized on the extraction"
+
 # port buffers that buffer_ports leaves out (scan_clk)
 source $here/port_buffers.tcl
 buffer_skipped_ports sky130_fd_sc_hd__clkbuf_4 {scan_clk}
