@@ -229,9 +229,9 @@ set lockup_kinds {
 }
 # Latency in ns at the slow corner of a clock pin on the edge that it acts on: a pin named
 # *_N on the falling source edge, counted from that edge, as the clock report counts it.
+# The caller brings the timing up to date first (sta::worst_slack_cmd): the path iterator
+# alone does not, and doing it at every pin costs the same as a full update.
 proc eco_latency {pin clock} {
-    # Brings the timing up to date after a swap; the path iterator alone does not.
-    sta::worst_slack_cmd max
     set vertex [lindex [$pin vertices] 0]
     if {[string match *_N [get_property $pin lib_pin_name]]} {
         lassign [list fall v [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]] edge mark start
@@ -280,6 +280,7 @@ foreach inst [$block getInsts] {
     set best {}
     foreach option [dict get $lockup_kinds $kind] {
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$option]
+        sta::worst_slack_cmd max
         set latency [eco_latency $latch $clock]
         if {$latency eq ""} { error "eco: [get_full_name $latch] has no $clock arrival" }
         if {$best eq "" || abs($latency - $target) < abs([lindex $best 1] - $target)} { set best [list $option $latency] }
