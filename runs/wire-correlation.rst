@@ -80,6 +80,50 @@ Diagnosis
 After
 -----
 
-Release 1.2 build figures (global-route estimate of the stage itself against
-the extraction of its ``6_final``, and the count of nets that the ECO's
-long-net step still finds) are recorded with that build.
+Release 1.2 build (``/var/cache/duffel-r12``): ``make wire-correlation`` on
+its ``6_final`` (stages to ``6_final`` from the flow files of commit 2573d7c,
+equal for those stages to release commit 71ba793's), sign-off's extraction at
+ss, 33,272 signal nets of 20 um or more. The placement estimate is made afresh
+on ``6_final``'s placement with ``flow/settings.tcl``; the global-route
+estimate is the one the stage wrote (correlated values).
+
+=====  =========  ===============  ==========  ==============
+layer  routed mm  extracted fF/um  flow fF/um  extracted/flow
+=====  =========  ===============  ==========  ==============
+met1   1,256      0.1845           0.1855      0.99
+met2   1,237      0.1514           0.1517      1.00
+met3   893        0.2051           0.2061      1.00
+met4   224        0.1817           0.1783      1.02
+=====  =========  ===============  ==========  ==============
+
+Extracted over estimated capacitance, median / 90th percentile / nets over 1.3:
+
+============  ======  ===================  ===================
+routed um     nets    placement, corr.     global route, corr.
+============  ======  ===================  ===================
+20-50         19,074  1.02 / 1.22 / 871    0.73 / 0.93 / 11
+50-100        4,512   1.05 / 1.21 / 140    0.86 / 1.03 / 0
+100-200       4,055   1.06 / 1.21 / 89     0.91 / 1.05 / 0
+200-400       3,866   1.06 / 1.19 / 55     0.93 / 1.05 / 0
+400-800       1,507   1.05 / 1.22 / 77     0.96 / 1.08 / 0
+800 and more  258     1.10 / 1.86 / 82     0.94 / 1.09 / 0
+============  ======  ===================  ===================
+
+* Per layer the flow's values now match the extraction within 2 %.
+* The global-route estimate, which the repair before detailed route reads,
+  now reads high: medians 4 to 27 % over the extraction, no net over 1.3 from
+  50 um up.
+* The placement estimate keeps its long tail (82 of 258 nets from 800 um up
+  over 1.3): Steiner lengths against detours, as above.
+* ECO long-net step on the same ``6_final``
+  (``build/flow/logs/7_eco_prepare.log``): 14 nets over 0.6 ns on the
+  extraction after the ECO's first repair, each split by a buffer halfway, 0
+  near-load drivers made stronger (release 1.1, run 10: 15 nets). Twelve of
+  the 14 feed SRAM inputs at the macros' pin edges (four of lane 0's history
+  copy A, one of its copy B, five of engine/state_memory, two of
+  engine/epoch_memory), each driven 500 to 1,015 um away; one is a host FIFO
+  net (166 um), one a 508 um net beside lane 2's copy A. The
+  correlation did not lower the count. Why the repair before detailed route
+  leaves these nets, with a capacitance estimate that now reads high, is not
+  measured (resistance on the layers that the router chose is the candidate,
+  as above).

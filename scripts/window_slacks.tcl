@@ -41,25 +41,34 @@ set ::env(SIGNOFF_MODE) func
 source constraints/duffel_mpr.sdc
 source constraints/func_scan_crossings.sdc
 
-# Worst slack, its endpoint, and the number of endpoints, per direction and check.
-proc window_end {from to check} {
+# Worst slack, its endpoint and the number of endpoints, per direction and check, over all
+# paths and apart for function paths and for scan paths (to a scan data input, SCD). scan_en = 0
+# deselects the scan paths in func, but sign-off times them all the same.
+proc window_end {from to check kind} {
   set paths [find_timing_paths -path_delay $check -from [get_clocks $from] -to [get_clocks $to] \
                -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  if {![llength $paths]} { return [list none - 0] }
-  set worst [lindex $paths 0]
-  foreach path $paths { if {[get_property $path slack] < [get_property $worst slack]} { set worst $path } }
-  return [list [format %.3f [get_property $worst slack]] [get_full_name [get_property $worst endpoint]] [llength $paths]]
+  set kept {}
+  foreach path $paths {
+    set scan [expr {[get_property [get_property $path endpoint] lib_pin_name] eq "SCD"}]
+    if {$kind eq "all" || ($kind eq "scan") == $scan} { lappend kept $path }
+  }
+  if {![llength $kept]} { return [list none - 0] }
+  set worst [lindex $kept 0]
+  foreach path $kept { if {[get_property $path slack] < [get_property $worst slack]} { set worst $path } }
+  return [list [format %.3f [get_property $worst slack]] [get_full_name [get_property $worst endpoint]] [llength $kept]]
 }
 
 puts "window-slacks: corner $corner, layout $::env(WINDOW_DB), SPEF $::env(WINDOW_SPEF)"
-puts [format "window-slacks: %-14s %-5s %-17s %-6s %9s %9s  %s" corner end from->to check "slack ns" endpoints "worst endpoint"]
+puts [format "window-slacks: %-14s %-5s %-17s %-6s %-8s %9s %9s  %s" corner end from->to check paths "slack ns" endpoints "worst endpoint"]
 foreach {end from to check} {
   early clk_ref clk_smp min
   early clk_smp clk_ref max
   late  clk_ref clk_smp max
   late  clk_smp clk_ref min
 } {
-  lassign [window_end $from $to $check] slack endpoint count
   set name [expr {$check eq "min" ? "hold" : "setup"}]
-  puts [format "window-slacks: %-14s %-5s %-17s %-6s %9s %9d  %s" $corner $end $from->$to $name $slack $count $endpoint]
+  foreach kind {all function scan} {
+    lassign [window_end $from $to $check $kind] slack endpoint count
+    puts [format "window-slacks: %-14s %-5s %-17s %-6s %-8s %9s %9d  %s" $corner $end $from->$to $name $kind $slack $count $endpoint]
+  }
 }
