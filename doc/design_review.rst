@@ -6,9 +6,9 @@ third review read the release 1.2 change: spare cells and the clk_ref phase
 window. The first round found R1 to R11, the second C1 to C6, the third S1 to
 S15. Each row gives the failing case, its severity, the fix taken and the test
 or run that covers it. The state column says what has been run on the design
-as it stands. In the third round "open: release 1.2 build" marks what only
-that build's runs can show, and "holds" a finding that the text itself
-settles.
+as it stands. In the third round "holds" with a run named gives release
+1.2's figure (sign-off run 11 and the own checks of its make), "holds" alone
+a finding that the text itself settles, and "open" what no run has shown.
 
 First round
 -----------
@@ -206,7 +206,7 @@ Third round
      - floorplan check in CI on the placed database (starting utilization 45
        to 48 %)
      - holds on release 1.2's placement: 47.99 % (floorplan check
-       PASS); open: the fallback grids are not tried
+       PASS); the fallback grids were not needed and are not tried
    * - S2
      - The count did not follow from the rule. Room for 130 groups admits
        19 x 6 = 114 as well as 18 x 6 = 108.
@@ -228,7 +228,10 @@ Third round
        window") as release 1.2's target: every slack at least 0 ns with the
        window.
      - sign-off's ``func`` timing at ss, tt and ff with the window in the SDC
-     - open: release 1.2 build
+     - holds: sign-off run 11 (release 1.2) passes slack at every corner;
+       least slack left at the window's early end +0.083 ns at ff
+       (epoch/strobe_epoch[8]), at its late end +8.144 ns at ss (``make
+       window-slacks``)
    * - S4
      - The text said that the inter-clock uncertainty replaces each clock's
        own, and that an early clk_ref spends hold in either direction. It
@@ -240,9 +243,10 @@ Third round
      - low
      - Wording in the specification ("clk_ref phase window"). The SDC's
        values were already the capture clock's own uncertainty plus 0.25 ns.
-       The comment of its "clk_ref phase window" block keeps the old wording.
+       The comment of its "clk_ref phase window" block is corrected (commit
+       2edd170).
      - the text
-     - holds; the SDC comment is open
+     - holds
    * - S5
      - The lockup path from scan_lockup_6_2 launches on the clk_ref falling
        edge (dlxtn, GATE_N) against the clk_smp rising edge at 48.8755 ns. A
@@ -253,10 +257,11 @@ Third round
        duty-cycle requirement on the chip top (high time 48.8755 ns within
        0.5 ns). The SDC's inter-clock uncertainty names no edge, so it already
        applies to both (``constraints/duffel_mpr.sdc``, "clk_ref phase
-       window"). The integration notes do not yet state the falling-edge
-       bound.
+       window"). The integration notes state the window on both edges.
      - sign-off's ``func`` hold on the lockup path at ss, tt and ff
-     - open: release 1.2 build
+     - holds: release 1.2's lockup path from clk_ref (scan_lockup_0_3) keeps
+       +2.077, +0.893 and +0.488 ns of hold at ss, tt and ff beyond the
+       window (``make window-slacks`` on sign-off run 11's SPEF)
    * - S6
      - The 0.05 ns lag alone does not clear epoch/strobe_seen at ff
        (0.068 ns raised by 0.13 ns to about 0.198 ns, against 0.25 ns). No
@@ -272,9 +277,11 @@ Third round
        judged by sign-off alone.
      - the tree stage's balance line; sign-off's ``func`` hold at ss, tt and
        ff
-     - tree stage of release 1.2 (fifth trial): clk_ref 0.173 ns after
-       its capture registers at ss and 0.032 ns at ff; 25 hold buffers;
-       open: sign-off's hold
+     - holds: tree stage of release 1.2 (fifth trial): clk_ref 0.173 ns
+       after its capture registers at ss and 0.032 ns at ff; sign-off run
+       11: epoch crossing hold +0.083 ns at ff beyond the window; on run
+       11's SPEF clk_ref's mean is 0.098, 0.059 and 0.030 ns after
+       clk_smp's at ss, tt and ff
    * - S7
      - Shift needs no window, but the balance cells sit behind the clk_ref
        root mux, so the lag moves the clk_ref sinks later under scan_clk.
@@ -283,12 +290,13 @@ Third round
      - medium
      - Specification ("clk_ref phase window" on shift; Clocks, resets and
        modes, capture protocol: the clk_ref pulses keep the window on both
-       edges). The integration notes' capture protocol still has the clk_ref
-       and clk_smp pulses rise together and is to take the window on both
-       edges.
+       edges). The integration notes' capture protocol keeps the window on
+       both edges.
      - own clock report (``make clock-report``) on the release 1.2 build's
        SPEF: scan_clk skew within 0.6 ns at ss
-     - open: release 1.2 build
+     - holds: scan_clk skew 0.515 ns at ss on sign-off run 11's SPEF, after
+       the ECO sized the clk_ref and clk_host lockup drivers on the
+       extraction (0.672 ns on the extraction of ``6_final`` before it)
    * - S8
      - Hold cells for the window: at most 18 endpoints, about 440 um2, 0.043 %
        of sign-off run 10's standard-cell area, against 8 %.
@@ -327,10 +335,12 @@ Third round
        (``scripts/check_spares.tcl``).
      - own clock report and sign-off's slew check on the release 1.2 build;
        ``make check-spares``
-     - open: release 1.2 build. The first tree with the spare flops as
+     - holds: sign-off run 11's clocks check passes; the clock report counts
+       the 108 spare flops among clk_smp's 13,899 sinks (insertion within
+       3.5 ns, skew 0.516 ns at ss). The first tree with the spare flops as
        sinks of their own took 124 more leaves and a sixth level; the tree
-       step now builds without them (``flow/cts.tcl``, spare flops;
-       ``runs/release-1.2-build.rst``)
+       step builds without them and hangs them after (``flow/cts.tcl``,
+       spare flops; ``runs/release-1.2-build.rst``)
    * - S11
      - The spare check does not judge the free site on each side of a spare,
        or the placement's legality. Its master comparison is in the check,
@@ -366,8 +376,8 @@ Third round
        placement, commit dbf56ec, whose worst band-cell distance is
        132.8 um).
      - ``make check-spares`` on the hand-off database (bound 150 um)
-     - holds: the derivation; the hand-off database is open: release 1.2
-       build
+     - holds: on release 1.2's ``7_eco`` (sign-off run 11's make) worst
+       band-cell distance 132.8 um, outside the band 593.2 um
    * - S14
      - The spare cells and the window are additions to the hand-off sheet,
        which has clk_ref edge-aligned, and were not marked as such. "Size"
@@ -389,4 +399,6 @@ Third round
        hold cells.
      - ``make hold-share``, own clock report and sign-off's IR drop check on
        the release 1.2 build
-     - holds: the plan; the figures are open: release 1.2 build
+     - holds: release 1.2 (sign-off run 11 and its make): hold cells 0.03 %
+       (26 cells, 262.8 um2 of 1,037,929 um2 with the spares), IR drop 0.043
+       %, crossing pairs 0.181 ns, insertion at most 3.467 ns

@@ -15,19 +15,22 @@ Where the figures come from
 ---------------------------
 
 Limits, budgets and protocols are those of the specification and the SDC.
-Measured figures come from the *release layout*: the ECO database of the run-10
-build and sign-off run 10 (flow files of commit cf7515e; tree of commit
-47b2852). Release 1.0's layout (commit be85472, sign-off run 6) and its figures
-stand in ``runs/release-1.0.rst``; its clock insertion was over 3.5 ns at ss.
+Measured figures come from the *release layout*: release 1.2, the ECO
+database of the one-piece build of commit 71ba793 and sign-off run 11
+(``runs/release-1.2.rst``). Release 1.1's layout (commit 0d01c89, sign-off run
+10) and its figures stand in ``runs/release-1.1.rst``, release 1.0's (commit
+be85472, sign-off run 6) in ``runs/release-1.0.rst``.
 
 * Layout: the ECO database ``7_eco`` of ``make signoff SIGNOFF_FLAGS=--record``
-  in a checkout of commit cf7515e. Database ``build/flow/7_eco.odb``.
-* Parasitics and sign-off figures: sign-off run 10, SIGNOFF PASS, with its
-  SPEF per corner in ``build/signoff/duffel_mpr/parasitics``
-  (``runs/signoff-run-10.rst``).
+  from an empty ``build/`` at commit 71ba793. Database
+  ``build/flow/7_eco.odb``.
+* Parasitics and sign-off figures: sign-off run 11, with its SPEF per corner
+  in ``build/signoff/duffel_mpr/parasitics`` (``runs/signoff-run-11.rst``).
 * Insertion delay and crossing pairs: the project's clock report
-  (``scripts/clock_report.tcl``) on ``7_eco`` with run 10's SPEF
+  (``scripts/clock_report.tcl``) on ``7_eco`` with run 11's SPEF
   (``build/flow/reports/clock_report_7_eco.txt``).
+* Phase-window slacks: ``make window-slacks`` on ``7_eco`` with run 11's SPEF
+  (``scripts/window_slacks.tcl``, one session a corner).
 * Hand-off views, view check and hold reports: ``make views``, ``make
   check-views`` and ``make hold-reports`` on ``7_eco`` in the same ``make
   signoff``. Each views session extracts its corner's SPEF.
@@ -63,37 +66,41 @@ every register and SRAM clock pin. A sink's figure is its latest arrival, with
 the SDC's 5 % late derate, on the edge it acts on: the rising edge for
 registers and SRAMs, the falling edge for the seven dlxtn lockup latches of the
 scan chains. Insertion delay below: the release layout's ``7_eco`` on sign-off
-run 10's SPEF.
+run 11's SPEF.
 
 *Release layout*: insertion delay per clock and corner, in ns.
 
 ==========  ==============  ======  =====  =====  =====  =====
 clock       corner          sinks   mean   min    max    skew
 ==========  ==============  ======  =====  =====  =====  =====
-clk_smp     ss_100C_1v60    13,791  2.711  2.519  2.895  0.376
-clk_smp     tt_025C_1v80    13,791  1.526  1.397  1.676  0.279
-clk_smp     ff_n40C_1v95    13,791  1.010  0.915  1.116  0.201
-clk_ref     ss_100C_1v60    20      2.520  2.315  2.538  0.222
-clk_ref     tt_025C_1v80    20      1.414  1.299  1.426  0.126
-clk_ref     ff_n40C_1v95    20      0.933  0.846  0.943  0.096
-clk_host    ss_100C_1v60    612     2.653  2.335  2.680  0.345
-clk_host    tt_025C_1v80    612     1.508  1.315  1.525  0.210
-clk_host    ff_n40C_1v95    612     1.023  0.864  1.035  0.171
-scan_clk    ss_100C_1v60    14,423  2.934  2.549  3.119  0.570
-scan_clk    tt_025C_1v80    14,423  1.652  1.427  1.794  0.367
-scan_clk    ff_n40C_1v95    14,423  1.097  0.930  1.190  0.260
+clk_smp     ss_100C_1v60    13,899  2.917  2.729  3.246  0.516
+clk_smp     tt_025C_1v80    13,899  1.646  1.520  1.872  0.352
+clk_smp     ff_n40C_1v95    13,899  1.092  1.001  1.237  0.236
+clk_ref     ss_100C_1v60    20      3.015  2.996  3.036  0.040
+clk_ref     tt_025C_1v80    20      1.705  1.691  1.733  0.042
+clk_ref     ff_n40C_1v95    20      1.122  1.110  1.142  0.031
+clk_host    ss_100C_1v60    612     2.878  2.821  2.938  0.117
+clk_host    tt_025C_1v80    612     1.622  1.590  1.656  0.066
+clk_host    ff_n40C_1v95    612     1.090  1.068  1.113  0.045
+scan_clk    ss_100C_1v60    14,531  3.138  2.952  3.467  0.515
+scan_clk    tt_025C_1v80    14,531  1.771  1.646  1.989  0.343
+scan_clk    ff_n40C_1v95    14,531  1.178  1.087  1.311  0.224
 ==========  ==============  ======  =====  =====  =====  =====
 
 The specification's limits are 3.5 ns of insertion delay at every corner and
 0.6 ns of skew per domain.
 
 * Every clock is within both at every corner. The latest sink is scan_clk's at
-  ss, 3.119 ns (0.381 ns to spare); the largest skew is scan_clk's at ss,
-  0.570 ns (0.030 ns to spare).
-* The latest sinks of clk_smp and scan_clk are lockups on the falling edge
-  (at ss 2.895 and 3.119 ns; the latest registers 2.866 and 3.092 ns). The
-  lockups of clk_ref and clk_host are those domains' earliest sinks (2.315 and
-  2.335 ns at ss).
+  ss, 3.467 ns (0.033 ns to spare); the largest skew is clk_smp's at ss,
+  0.516 ns (scan_clk 0.515 ns).
+* The latest sinks of clk_smp and scan_clk are the lockups scan_lockup_7_0
+  and scan_lockup_0_2 on the falling edge, behind the lane 2 and lane 3 gate
+  copies at their smallest size (at ss 3.246 and 3.467 ns; the latest
+  registers 3.078 and 3.301 ns). The lockups of clk_ref and clk_host are
+  sized by the ECO on sign-off's extraction to their domains' means (2.996
+  and 2.846 ns at ss).
+* The 108 spare flops (``spare_g*_dff``) are clk_smp sinks and are counted
+  in its figures.
 * clk_host is balanced up to the clk_smp mean because scan_clk runs every tree
   in shift.
 
@@ -112,15 +119,15 @@ interface's and the host bridge's registers the same insertion delay, so that
 the budgets below are the whole time outside the block.
 
 *Release layout*: mean clock arrival at the port registers (budget
-reference), in ns, from the ``clocks`` check of sign-off run 10.
+reference), in ns, from the ``clocks`` check of sign-off run 11.
 
 ==========  ======  ============  ============  ============
 clock       mode    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==========  ======  ============  ============  ============
-clk_smp     func    2.578         1.449         0.959
-clk_ref     func    2.397         1.344         0.886
-clk_host    func    2.524         1.433         0.972
-scan_clk    shift   2.790         1.570         1.041
+clk_smp     func    2.773         1.563         1.036
+clk_ref     func    2.867         1.620         1.066
+clk_host    func    2.736         1.541         1.035
+scan_clk    shift   2.983         1.682         1.117
 ==========  ======  ============  ============  ============
 
 clk_ref and clk_smp
@@ -144,18 +151,71 @@ Phase window (release 1.2; specification, "clk_ref phase window"):
   0.30 ns hold. Every slack that sign-off reports between the two clocks is
   therefore what is left at the window's end: hold at the early end, setup at
   the late end.
-* The slacks of the release 1.2 layout at each end, per corner, come with its
-  sign-off run; none exists yet. Release 1.1 (below) was built and timed
-  without the window.
+* Inside the block the clk_ref tree is brought to the clk_smp tree, so that
+  the 17 crossing register pairs are within the specification's 0.6 ns.
 
-Release 1.1 assumed no phase offset: every clk_ref rising edge at its pin
-together with a clk_smp rising edge.
+*Release layout*: slack left at each end of the window, per corner, in ns
+(``make window-slacks``, run 11's SPEF, mode ``func``). Early end: clk_ref
+0.25 ns before clk_smp; late end: 0.25 ns after. Function paths are the epoch
+crossing's 17 endpoints (epoch/strobe_seen and epoch/strobe_epoch). The scan
+paths are the chain links through lockups: scan_lockup_0_3 on clk_ref to the
+scan input of engine/pass_cycle[3], and scan_lockup_0_2 on clk_smp to the
+scan input of clkrst/ref_reset/first_stage. scan_en = 0 deselects them in
+function, but they are timed all the same. No function path runs from
+clk_smp to clk_ref.
 
-Inside the block the clk_ref tree is brought to the clk_smp tree, so that the
-17 crossing register pairs are within the specification's 0.6 ns.
+==============  =====  ==============  =====  ================  ================
+corner          end    paths           check  clk_ref->clk_smp  clk_smp->clk_ref
+==============  =====  ==============  =====  ================  ================
+ss_100C_1v60    early  function        hold   +0.964            none
+ss_100C_1v60    early  scan            hold   +2.077            --
+ss_100C_1v60    early  scan            setup  --                +1.408
+ss_100C_1v60    late   function        setup  +8.325            none
+ss_100C_1v60    late   scan            setup  +8.144            --
+ss_100C_1v60    late   scan            hold   --                +7.142
+tt_025C_1v80    early  function        hold   +0.309            none
+tt_025C_1v80    early  scan            hold   +0.893            --
+tt_025C_1v80    early  scan            setup  --                +2.574
+tt_025C_1v80    late   function        setup  +9.987            none
+tt_025C_1v80    late   scan            setup  +9.833            --
+tt_025C_1v80    late   scan            hold   --                +6.518
+ff_n40C_1v95    early  function        hold   +0.083            none
+ff_n40C_1v95    early  scan            hold   +0.488            --
+ff_n40C_1v95    early  scan            setup  --                +3.052
+ff_n40C_1v95    late   function        setup  +10.573           none
+ff_n40C_1v95    late   scan            setup  +10.468           --
+ff_n40C_1v95    late   scan            hold   --                +6.286
+==============  =====  ==============  =====  ================  ================
 
-*Release layout*: the clk_ref to clk_smp paths per corner, in ns. Mean
-arrivals and pair skew come from the clock report above (17 pairs; paths to
+* The window holds at every corner. The least slack is at the early end at
+  ff: epoch/strobe_epoch[8] hold +0.083 ns, so a clk_ref edge may come up to
+  0.333 ns before the clk_smp edge there. That path is also the block's worst
+  hold in ``func`` at ff.
+* At the late end the least slack is +8.144 ns (ss, the lockup scan path);
+  the epoch crossing's own is +8.325 ns (epoch/strobe_epoch[4]).
+* The lockup path from clk_ref into the clk_smp scan input keeps +0.488 ns of
+  hold at ff beyond the window (release 1.1: +0.165 ns with no window).
+
+*Release layout*: the clk_ref and clk_smp trees at the crossing, in ns, from
+the clock report (17 pairs; paths to scan data inputs and lockups left out).
+
+==============  ============  ============  ===============
+corner          clk_ref mean  clk_smp mean  worst pair skew
+==============  ============  ============  ===============
+ss_100C_1v60    3.015         2.917         0.181
+tt_025C_1v80    1.705         1.646         0.107
+ff_n40C_1v95    1.122         1.092         0.072
+==============  ============  ============  ===============
+
+The tree brings clk_ref's mean 0.05 ns after its capture registers' at both
+flow corners (``flow/cts.tcl``, domain balance), so that the early end of the
+window meets hold with the flow's hold repair on top. Release 1.1 (no window)
+left the chip top 0.068 ns early and 9.324 ns late; release 1.0 0.310 ns
+early.
+
+*Release 1.1* (commit 0d01c89, no window in its SDC): the clk_ref to clk_smp
+paths per corner, in ns. Mean
+arrivals and pair skew come from release 1.1's clock report (17 pairs; paths to
 scan data inputs and lockups left out). Slacks come from ``find_timing_paths
 -from [get_clocks clk_ref] -to [get_clocks clk_smp]`` (OpenROAD 26Q2, one
 thread) on sign-off run 10's database of ``7_eco`` in mode ``func``, with the
@@ -200,14 +260,14 @@ it is timed all the same.
 
 A phase offset between the two pins moves these slacks one for one. A clk_ref
 edge that reaches its pin before the clk_smp edge uses up hold slack, and one
-that comes after it uses up setup slack. With the release layout the chip top
+that comes after it uses up setup slack. With release 1.1's layout the chip top
 must keep the clk_ref edge at the pin within 0.068 ns before and 9.324 ns after
 the clk_smp edge, including the PLL's own phase error and the routing of both
 clocks to the block. The early bound is epoch/strobe_seen at ff, the block's
 worst hold path in ``func``; the worst epoch/strobe_epoch bit allows 0.223 ns
 and the lockup path 0.165 ns. The late bound is epoch/strobe_epoch[11] at ss.
 Release 1.0's layout allowed 0.310 ns early: its clk_ref tree came 0.1 ns after
-clk_smp's at ff, the release layout's comes 0.08 ns before it.
+clk_smp's at ff, release 1.1's 0.08 ns before it.
 
 Test modes and the capture-clock protocol
 -----------------------------------------
@@ -295,8 +355,11 @@ What the ports show, from the RTL (``rtl/``) and the specification:
    * - dac_i, dac_q
      - 0
      - 0 until the first tap set has been activated and committed
-   * - scan_out[7:0]
-     - unknown (the last register of each chain has no reset)
+   * - scan_out[0]
+     - 0 (its chain's last register, host/word_index[5], resets to 0)
+     - that register, with no meaning in func
+   * - scan_out[7:1]
+     - unknown (the last register of each of those chains has no reset)
      - the same registers, with no meaning in func
 
 Inputs are ignored as follows. gen_* is ignored until frame lock. s_axis_*
@@ -309,8 +372,9 @@ rises.
 The chains are stitched by placement, so their last registers belong to the
 *release layout*. Those above come from its chain report
 (``build/flow/scan_chains.json``): 8 chains of 1,772 to 1,827 registers, 7
-lockup latches. The last registers are lane registers and
-engine/bank_slot[1][63], all scan flops without reset (sdfxtp, sedfxtp).
+lockup latches. The last registers are host/word_index[5] (chain 0, sdfrtp
+with reset), lane registers (chains 1 to 6) and engine/index_delay[0][12]
+(chain 7), the last seven scan flops without reset (sdfxtp, sedfxtp).
 
 Port timing
 -----------
@@ -366,7 +430,7 @@ same reference, so an input must not change before that mean arrival.
 * The slew limit is 0.75 ns on every pin.
 * In the *release layout* a sky130_fd_sc_hd__clkbuf_4 stands at the scan_clk
   pin (``flow/port_buffers.tcl``) and sign-off's port-buffer item passes
-  (run 10).
+  (run 11).
 
 Pins
 ----
@@ -430,14 +494,14 @@ drop is measured with ideal supplies at its met5 pins. The chip top's grid
 adds its own drop up to those pins, so the sum of both is what the chip's
 budget must cover.
 
-*Release layout*: power and static IR drop from sign-off run 10.
+*Release layout*: power and static IR drop from sign-off run 11.
 
 =========  ==================  ==================================================
 item       figure              note
 =========  ==================  ==================================================
-power      196.7 mW            tt_025C_1v80, func, activity of the ``workload``
+power      201.0 mW            tt_025C_1v80, func, activity of the ``workload``
                                bench run. The 10 SRAMs draw 64.0 mW by their
-                               Liberty; the clock network 27.5 mW.
+                               Liberty; the clock network 30.8 mW.
 vccd1      0.031 %, 0.550 mV   worst at lanes[3].lane_unit/history[0].copy_a
 vssd1      0.043 %, 0.766 mV   worst at engine/epoch_memory
 =========  ==================  ==================================================
@@ -464,6 +528,6 @@ sky130_sram_2kbyte_1rw1r_32x512_8) a Liberty view at TT, 1.8 V, 25 C only.
   macro faces and the hold at the macro inputs.
 * The flow places a buffer beside every SRAM signal pin
   (``flow/sram_buffers.tcl``). On the *release layout* no pin is over its
-  capacitance limit at any corner (sign-off run 10). The most loaded SRAM
-  output, engine/epoch_memory ``dout1[3]``, sees 6.88 fF against 27.56 fF at
-  tt.
+  capacitance limit at any corner (sign-off run 11). The most loaded SRAM
+  output, engine/epoch_memory ``dout1[5]``, sees 7.07 fF against 27.56 fF at
+  tt (run 11's ``max_capacitance.rpt``, func, tt).

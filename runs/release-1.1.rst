@@ -33,8 +33,9 @@ Verdicts
 Figures against the targets
 ---------------------------
 
-The README's targets table holds them, each naming run 10 or the own checks of
-its ``make signoff``. In short:
+The table at the end of this record holds them (the README's targets table
+while release 1.1 was the signed-off release), each naming run 10 or the own
+checks of its ``make signoff``. In short:
 
 - Met: output interval 16 cycles with 64 taps; latency 46 cycles; epoch to
   taps at most 655 cycles; bench, gate-level, coverage, mutants; rtl and equiv;
@@ -98,3 +99,43 @@ Open, with reasons
   of 47,577 points on random cycles.
 - ``LANES`` = 3 not placed or timed.
 - SRAM timing and power are estimates (typical-only view, 10 % derate).
+
+Targets table of release 1.1
+----------------------------
+
+Runs: run 10 = whole sign-off run 10 of the run-10 build's ECO database; own
+checks = the project's own checks of the same ``make signoff``.
+
+.. code-block:: text
+
+   | target | limit | result | run |
+   |---|---|---|---|
+   | output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 10, `goals` |
+   | input to output latency, zero delay | at most 48 cycles | 46 cycles | run 10, `goals` |
+   | epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 10, `goals` |
+   | bench runs bit-exact with the model | all runs | 18 of 18 items | run 10, `bench` |
+   | gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 10, `gatesim` |
+   | coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 10, `coverage` |
+   | mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 10, `mutants` |
+   | cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 108,280 (105,640 without buffers and ties) | run 10, `size` |
+   | final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 10, `rtl` |
+   | final netlist equal to the synthesised one | proved | 6 of 6 items | run 10, `equiv` |
+   | die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 10, `goals` |
+   | starting utilization | 45 to 48 % | 47.84 % | own checks, `make util` |
+   | setup, every mode and corner | met | worst +0.491 ns (func, ss); tt +3.393, ff +4.355; shift +8.421 at ss | run 10, `slack` |
+   | hold at ss, tt, ff, both modes | met | func: ss +0.447, tt +0.157, ff +0.068 ns; shift: ss +0.433, tt +0.154, ff +0.065 ns | run 10, `slack` |
+   | hold cells | under 8 % of standard-cell area | 25 cells, 260.2 um2 of 1,023,228 um2, 0.03 %; tt hold +0.157 ns (func), +0.154 ns (shift) | own checks, `make hold-share` |
+   | clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 147.92 ps at tt; port skew at most 0.190 ns (scan_clk, limit 1.2) and 0.104 ns (clk_host, limit 0.5) | run 10, `clocks` |
+   | slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 10, `electrical` |
+   | clock insertion delay per domain | at most 3.5 ns | met in every domain at every corner: ss scan_clk 3.119 ns, clk_smp 2.895, clk_host 2.680, clk_ref 2.538; tt at most 1.794; ff at most 1.190 | own checks, `make clock-report` |
+   | clock skew per domain | at most 0.6 ns | met: ss scan_clk 0.570 ns, clk_smp 0.376, clk_host 0.345, clk_ref 0.222; at most 0.367 at tt, 0.260 at ff | own checks, `make clock-report` |
+   | clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.156 ns at ss (17 pairs; paths to scan data inputs and lockups left out) | own checks, `make clock-report` |
+   | global route | no overflow | no overflow; 23.37 % of met1 to met4 resources | run-10 build (run 9's stage), `5_1_grt` log |
+   | detailed route, DRC, LVS | clean | 0 router violations, 4,424,250 um of wire, met5 none; DRC 0 markers; LVS pass | run 10, `routing`, `drc`, `lvs` |
+   | antenna | clean | pass: 0 nets | run 10, `antenna` |
+   | static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 10, `ir` |
+   | power | reported | 196.7 mW at tt, func, workload run (SRAMs 64.0 mW) | run 10, `power` |
+   | scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 3.10 %, 7 lockups; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain | own checks, `make scan` |
+   | four-state check | no unknown control output | XCHECK PASS, 2,000 cycles | own checks, `make xcheck` |
+   | hand-off views against flat timing | within 20 ps | worst model minus flat +7.6 ps (setup, ss), +4.0 ps (hold, tt), +2.5 ps (hold, ff); LEF pass | own checks, `make check-views` |
+   | hold endpoints under 0.1 ns | reported | 0 at ss and tt; 2 (func) and 4 (shift) at ff, none below zero | own checks, `make hold-reports` |

@@ -6,7 +6,8 @@ phase window, the correlated signal wire capacitance, the congestion report of
 the written guides. Checkout ``/var/cache/duffel-r12`` (clean clone, fast-forward
 to each commit below), build folder ``/var/cache/duffel-r12-build``, empty HOME,
 ``make eco`` at THREADS = 8. Synthesis and floorplan ran once; placement ran
-once (commit dbf56ec); the tree stage ran five times.
+once (commit dbf56ec); the tree stage ran six times (the sixth in a folder of
+its own); detailed route, extraction and the ECO ran on the fifth.
 
 Placement (commit dbf56ec)
 --------------------------
@@ -109,10 +110,77 @@ put back to trial 1's (equal content at 8 threads, checked by ``cmp``, and
 trial 1's dates), so that ``make eco`` at commit 917b364 went on from trial
 5's global route to detailed route without running the earlier stages again.
 
-Detailed route of trial 5 started at 11:36 (commit 917b364, 14 threads). At
-12:09 it stood at 354 violations after its first optimization iteration
-(2,172 after the 0th), still running when this record was written; its result,
-the ECO round and sign-off are not in this record.
+Detailed route and extraction of trial 5
+----------------------------------------
+
+* ``make eco`` at commit 2573d7c in ``/var/cache/duffel-r12`` ran detailed
+  route again from trial 5's global route (the first attempt had stopped with
+  the machine): 37 minutes at 14 threads, 0 violations after the first route,
+  43 antenna nets, 1 after the first repair round, 0 after the second; 4,470,322
+  um of wire (met1 1,720,752, met2 1,562,659, met3 930,972, met4 255,938;
+  release 1.1: 4,417,981 um).
+* ``6_final`` extracted by sign-off (``signoff run --only parasitics``).
+  Clock report (``scripts/clock_report.tcl`` with that SPEF, run by hand with
+  4 threads), ss: clk_smp 2.917 ns mean, 3.248 latest, 0.519 skew, 0.280 ns
+  slew; clk_ref 3.002 / 3.037 / 0.321; clk_host 2.874 / 2.934 / 0.369; scan_clk
+  3.139 / 3.470 / 0.672 (skew over 0.6); clk_ref to clk_smp pairs 0.154 ns
+  (ss), 0.096 (tt), 0.071 (ff). tt and ff within the limits.
+* The scan_clk extremes are lockup latches, each on its falling edge: earliest
+  scan_lockup_0_1 (clk_host) at 2.798 ns and scan_lockup_0_3 (clk_ref) at
+  2.949; latest scan_lockup_7_0 and scan_lockup_0_2 (lane 2 and lane 3 gate
+  copies, sdlclkp_1) at 3.470 and 3.463. The registers alone span 2.952 to
+  3.302 ns. On the extraction, clk_host's lockup opened 0.31 ns before the
+  clk_host registers' mean (2.565 against 2.875 ns, func) and clk_ref's 0.30
+  ns before clk_ref's (2.716 against 3.017); the tree had sized both within
+  0.03 ns of their means on its estimate, ahead of the domain-balance delay
+  cells. The lane 2 and lane 3 gate copies are at the smallest size already.
+* Fix (commit e8e1bcd): the ECO sizes each lockup driver again on sign-off's
+  extraction, by the tree's own rule. A probe of that step on this
+  ``6_final`` gave clk_host_lockup_0 clkdlybuf4s25_1 to clkdlybuf4s50_1
+  (2.565 to 2.835 ns), clk_ref_lockup_0 the same swap (2.716 to 2.999 ns),
+  the lane 0 and lane 1 gate copies sdlclkp_4 to sdlclkp_1 and sdlclkp_2
+  (2.956 to 2.891, 2.942 to 2.932 ns); the others unchanged.
+* The checkout was at commit e8e1bcd for the first ECO run and at 71ba793
+  for the second. A pull of commit
+  2edd170 (two comments in ``flow/spares.tcl`` and the SDC) had made the
+  floorplan and placement stamps stale; the floorplan stage ran again
+  (byte-equal to the one-piece build's) and placement was stopped before it wrote
+  anything. The placement, tree and global-route stamps were set to the
+  one-piece build's (same content of every input; ``3_place`` and ``4_cts``
+  byte-equal to the one-piece build's by ``cmp``), so that ``make eco`` went on at the ECO
+  stage.
+
+ECO of trial 5 (commits e8e1bcd and 71ba793)
+--------------------------------------------
+
+* The first ``make eco`` with the lockup step (commit e8e1bcd) timed every
+  register clock pin with a full timing update each and spent over 30 minutes
+  in the register means; it was stopped. Commit 71ba793 updates the timing
+  once before the means and once after each swap; the step then took about
+  a minute.
+* ECO prepare (``7_eco_prepare.log``): 14 long nets split, 0 drivers made
+  stronger; 14 clock cells sized up for the clock-pin slew bound; lockup
+  drivers: clk_host_lockup_0 and clk_ref_lockup_0 clkdlybuf4s25_1 to
+  clkdlybuf4s50_1, the lane 0 and lane 1 gate copies sdlclkp_4 to sdlclkp_1
+  and sdlclkp_2, the others kept; 10 drivers made stronger in the third
+  round; 0 npc.2 pairs. ECO route: one attempt, 0 violations, 0 antenna nets.
+* ``signoff run --only parasitics,slack,clocks -D final=7_eco -j 6`` (own
+  ``--out``): PASS on all three; setup +0.490 ns (func, ss), hold +0.083 ns
+  (func, ff), +0.097 ns (shift, ff).
+* Clock report on that SPEF: within 3.5 ns and 0.6 ns; at ss scan_clk 3.467
+  ns latest and 0.515 ns skew (0.672 ns before the ECO), clk_smp 3.246 and
+  0.516 ns.
+* ``scripts/window_slacks.tcl`` on that SPEF: the figures that ``make
+  window-slacks`` later gave on sign-off run 11's (integration notes).
+
+The one-piece build
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from an empty ``build/`` in
+``/var/cache/duffel-r12-rel`` ran beside this build from 13:02
+(``runs/release-1.2.rst``). Its ``2_floorplan``, ``3_place``, ``4_cts``,
+``5_1_grt``, ``5_2_route``, ``6_final`` and ``7_eco`` (odb and netlist) are
+byte-equal to this build's (``cmp``).
 
 Read with the same settings (``flow/settings.tcl`` of this build), release
 1.1's tree gives clk_smp 2.844 ns mean and 3.017 ns latest at ss, and trial 4
