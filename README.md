@@ -9,22 +9,34 @@ moves every tap's delay, phase and amplitude every 1,024 clk_smp cycles.
 
 ![Routed layout](doc/img/routed.png)
 
-**Release 1.2: in progress, not signed off.** Release 1.1 below stays the
-signed-off release. Release 1.2 adds 108 spare-cell groups for metal-only
-changes, a clk_ref phase window of 0.25 ns either way at every corner, signal
-wire capacitance per layer from sign-off's extraction, and a congestion check
-of like with like (specification, "Floorplan", "Spare cells" and "clk_ref
-phase window"; design review, third round). Its build runs from placement
-(`runs/release-1.2-build.rst`): placement of commit dbf56ec (starting
-utilization 47.99 %, spare check PASS, early sign-off PASS), the fifth of six
-tree trials (commit e67ed40, the tree of the current flow files, commit
-917b364), its global route (no overflow, 23.73 % of met1 to met4, worst slack
-+0.10 ns setup and hold on the estimate, congestion check within 0.02
-point); detailed route had started when these records were written. No
-sign-off run of release 1.2 exists yet.
+Above: release 1.2's `7_eco` (sign-off run 11), supplies hidden; SRAMs pink.
 
-**Release 1.1: commit 0d01c89, signed off, every target met.** Sign-off run
-10 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not applicable,
+**Release 1.2: commit 71ba793, signed off, every target met.** Sign-off run
+11 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not
+applicable, none failed, empty pending list), the release run beside the
+locked limits is SIGNOFF PASS with 30 checks (lock and record compared),
+and the same `make signoff` passed every own
+check on that database (`runs/release-1.2.rst`, `runs/signoff-run-11.rst`).
+That make ran every stage from an empty `build/` and an empty HOME in one
+piece (3 h 30 min); its checkout was fast-forwarded from commit 2edd170 to
+71ba793 before the ECO stage (the ECO's lockup step), with no change to a
+file that an earlier stage reads. The targets table below is run 11's.
+`runs/signoff.csv` holds run 11. Release 1.2 adds to release 1.1:
+
+- 108 spare-cell groups (1,188 cells, 8,243 um2) for metal-only changes,
+  FIRM and dont_touch, off the chains, checked by `make check-spares`
+  (specification, "Floorplan", "Spare cells").
+- A clk_ref phase window of 0.25 ns either way at every corner in the SDC,
+  met at every corner: at least +0.083 ns left at the early end (ff) and
+  +8.144 ns at the late end (ss) (specification, "clk_ref phase window";
+  `doc/integration.rst`, "clk_ref and clk_smp"). Release 1.1 left the chip
+  top 0.068 ns.
+- Signal wire capacitance per layer from sign-off's extraction
+  (`runs/wire-correlation.rst`); a congestion check of like with like; the
+  ECO sizes each lockup latch's driver on the extraction.
+
+**Release 1.1: commit 0d01c89, signed off, every target met** (the
+signed-off release before 1.2). Sign-off run 10 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not applicable,
 none failed, empty pending list), the release run beside the locked limits is
 SIGNOFF PASS with 30 checks (lock and record compared,
 `runs/release-1.1.rst`), and the same `make signoff`
@@ -36,7 +48,7 @@ chains and flush, four-state check, hold reports and hand-off views
 47b2852: mux2i_4 roots, inv_8 to inv_16 on the registers' edge, a leaf or gate
 copy per lockup); its ECO (commit cf7515e) mends the long nets that
 repair_design leaves on sign-off's extraction and leaves clock nets to the
-tree. The targets table below is run 10's. `runs/signoff.csv` holds run 10.
+tree. Its targets table, of run 10, is in `runs/release-1.1.rst`.
 
 **Release 1.0: commit be85472, signed off.** The ECO database of the
 release build passes sign-off (run 6 and the release run,
@@ -49,27 +61,23 @@ on; the current flow meets both.
 
 ## Status
 
-- Run-10 build (current flow files, commit cf7515e): synthesis to placement
-  from the release build (byte-equal to the one-piece run's); the tree stage
-  to `6_final` from commit 47b2852 (run 9's stages, kept by their content
-  stamps); the ECO stage and everything after it from commit cf7515e. `make
-  signoff SIGNOFF_FLAGS=--record` in a checkout with an empty HOME: sign-off
-  run 10 SIGNOFF PASS, `make signoff: every check passed`
-  (`runs/signoff-run-10.rst`, picture `runs/img/run10-routed.png`). The
-  only later change to `flow/eco.tcl` is one comment line's count.
-- Clean rebuild: `make eco` in a clean checkout of commit 0d01c89, empty
-  `build/` under `/var/cache`, empty HOME, default settings: 2 h 55 min to
-  `7_eco`, its first hour beside the release run. `2_floorplan`, `3_place`,
-  `4_cts`, `5_2_route`, `6_final`, `7_eco_prepare`, `7_eco_route` and
-  `7_eco` (odb, netlist, DEF) are byte-equal to the run-10 build's;
-  `1_synth.v` differs only in the checkout path of its source attributes;
-  `5_1_grt.odb` differs in 39,381 bytes of record order with the same router
-  and timing figures in its log; the GDS differs in bytes (not compared
-  further). Sign-off and the own checks were not run on that rebuild.
-- The locked limits: `signoff run --only lock` beside them, own `--out`,
-  commit e4b17c7's files: PASS, 2 of 2 items. Release run 1.1 (`--release`,
-  same files, `build/` a link to the run-10 build): SIGNOFF PASS, 30 checks,
-  record compared with run 10's figures (`runs/signoff-release-1.1.rst`).
+- Release 1.2 build (`runs/release-1.2.rst`): `make signoff
+  SIGNOFF_FLAGS=--record` in a clean clone, empty `build/` under
+  `/var/cache`, empty HOME, default settings, started at commit 2edd170 and
+  fast-forwarded to commit 71ba793 before its ECO stage: every stage from
+  synthesis, sign-off run 11 SIGNOFF PASS, `make signoff: every check
+  passed`, 3 h 29 min 56 s. Its stages to `7_eco` are byte-equal (`cmp`) to
+  those of the trial build that found the ECO's lockup step
+  (`runs/release-1.2-build.rst`, picture `runs/img/release-1.2-routed.png`).
+- Release run 1.2 (`--release`, clean clone of commit 78f7739 beside the
+  locked limits, own `--out`, `build/` a link to that build): SIGNOFF PASS, 30 checks, lock compared
+  with the locked limits, record compared with run 11's figures (19 of 19
+  items) (`runs/signoff-release-1.2.rst`).
+- Release 1.1 (run-10 build, commit 0d01c89): synthesis to placement from
+  the release-1.0 build, the tree stage from commit 47b2852, the ECO from
+  commit cf7515e; sign-off run 10 SIGNOFF PASS, release run SIGNOFF PASS with
+  30 checks; a clean `make eco` of commit 0d01c89 rebuilt its `7_eco` byte
+  for byte, with no sign-off on that rebuild (`runs/release-1.1.rst`).
 - Sign-off run 9 (commit 47b2852, the same `6_final`): SIGNOFF FAIL on one
   slew pin, and scan_clk skew 0.627 ns after its ECO
   (`runs/signoff-run-9.rst`); the cause of both is fixed in commit cf7515e.
@@ -79,67 +87,69 @@ on; the current flow meets both.
 - RTL freeze: declared at commit b29ebe9. Changes after it, each with its
   reason: packed active files (sign-off run 2's rtl item), LANES = 3 (review
   case C2; the LANES = 4 netlist passes sign-off's rtl check against the new
-  RTL, 7 of 7 items, runs 6, 7 and 10).
+  RTL, 7 of 7 items, runs 6, 7, 10 and 11).
 - Frozen outline (a locked goal): die 3,200.22 x 2,010.08 um, die area
   6,432,698 um2; core 3,179.98 x 1,988.32 um (6,913 sites x 731 rows), fixed
-  figures in `flow/floorplan.tcl`; starting utilization 47.84 % (`make util`).
+  figures in `flow/floorplan.tcl`; starting utilization 47.99 % in release
+  1.2 (47.84 % in release 1.1; `make util`).
 - Size: 108,280 standard cells at `LANES` = 4 in the synthesised netlist, the
   corrected planned size (specification, Size): the delay-oriented mapping
   that closes clk_smp at ss takes about twice the cells of the area mapping.
 
 ## Targets and results
 
-Runs: **run 10** = whole sign-off run 10 of the run-10 build's ECO database
-(`7_eco`, flow files of commit cf7515e, `runs/signoff-run-10.rst`); **own
-checks** = the project's own checks of the same `make signoff`, on the same
-database and, where they read SPEF, on run 10's SPEF. Release 1.0's figures
-(run 6): `runs/release-1.0.rst`.
+Runs: **run 11** = whole sign-off run 11 of release 1.2's ECO database
+(`7_eco` of the one-piece build, flow files of commit 71ba793,
+`runs/signoff-run-11.rst`); **own checks** = the project's own checks of the
+same `make signoff`, on the same database and, where they read SPEF, on run
+11's SPEF. Release 1.1's figures (run 10): `runs/release-1.1.rst`; release
+1.0's (run 6): `runs/release-1.0.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 10, `goals` |
-| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 10, `goals` |
-| epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 10, `goals` |
-| bench runs bit-exact with the model | all runs | 18 of 18 items | run 10, `bench` |
-| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 10, `gatesim` |
-| coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 10, `coverage` |
-| mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 10, `mutants` |
-| cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 108,280 (105,640 without buffers and ties) | run 10, `size` |
-| final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 10, `rtl` |
-| final netlist equal to the synthesised one | proved | 6 of 6 items | run 10, `equiv` |
-| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 10, `goals` |
-| starting utilization | 45 to 48 % | 47.84 % | own checks, `make util` |
-| setup, every mode and corner | met | worst +0.491 ns (func, ss); tt +3.393, ff +4.355; shift +8.421 at ss | run 10, `slack` |
-| hold at ss, tt, ff, both modes | met | func: ss +0.447, tt +0.157, ff +0.068 ns; shift: ss +0.433, tt +0.154, ff +0.065 ns | run 10, `slack` |
-| hold cells | under 8 % of standard-cell area | 25 cells, 260.2 um2 of 1,023,228 um2, 0.03 %; tt hold +0.157 ns (func), +0.154 ns (shift) | own checks, `make hold-share` |
-| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 147.92 ps at tt; port skew at most 0.190 ns (scan_clk, limit 1.2) and 0.104 ns (clk_host, limit 0.5) | run 10, `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 10, `electrical` |
-| clock insertion delay per domain | at most 3.5 ns | met in every domain at every corner: ss scan_clk 3.119 ns, clk_smp 2.895, clk_host 2.680, clk_ref 2.538; tt at most 1.794; ff at most 1.190 | own checks, `make clock-report` |
-| clock skew per domain | at most 0.6 ns | met: ss scan_clk 0.570 ns, clk_smp 0.376, clk_host 0.345, clk_ref 0.222; at most 0.367 at tt, 0.260 at ff | own checks, `make clock-report` |
-| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.156 ns at ss (17 pairs; paths to scan data inputs and lockups left out) | own checks, `make clock-report` |
-| global route | no overflow | no overflow; 23.37 % of met1 to met4 resources | run-10 build (run 9's stage), `5_1_grt` log |
-| detailed route, DRC, LVS | clean | 0 router violations, 4,424,250 um of wire, met5 none; DRC 0 markers; LVS pass | run 10, `routing`, `drc`, `lvs` |
-| antenna | clean | pass: 0 nets | run 10, `antenna` |
-| static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 10, `ir` |
-| power | reported | 196.7 mW at tt, func, workload run (SRAMs 64.0 mW) | run 10, `power` |
-| scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 3.10 %, 7 lockups; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain | own checks, `make scan` |
+| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 11, `goals` |
+| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 11, `goals` |
+| epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 11, `goals` |
+| bench runs bit-exact with the model | all runs | 18 of 18 items | run 11, `bench` |
+| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 11, `gatesim` |
+| coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 11, `coverage` |
+| mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 11, `mutants` |
+| cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 108,280 (105,639 without buffers and ties) | run 11, `size` |
+| final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 11, `rtl` |
+| final netlist equal to the synthesised one | proved | 6 of 6 items | run 11, `equiv` |
+| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 11, `goals` |
+| starting utilization | 45 to 48 % | 47.99 % (spares included) | own checks, `make util` |
+| setup, every mode and corner | met | worst +0.490 ns (func, ss); tt +2.574, ff +3.052; shift +8.812 at ss | run 11, `slack` |
+| hold at ss, tt, ff, both modes | met | func: ss +0.513, tt +0.209, ff +0.083 ns; shift: ss +0.484, tt +0.188, ff +0.097 ns | run 11, `slack` |
+| hold cells | under 8 % of standard-cell area | 26 cells, 262.8 um2 of 1,037,929 um2, 0.03 %; tt hold +0.209 ns (func), +0.188 ns (shift) | own checks, `make hold-share` |
+| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 144.16 ps at tt; port skew at most 0.097 ns (scan_clk, limit 1.2; clk_smp, limit 0.5) | run 11, `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 11, `electrical` |
+| clock insertion delay per domain | at most 3.5 ns | met in every domain at every corner: ss scan_clk 3.467 ns, clk_smp 3.246, clk_ref 3.036, clk_host 2.938; tt at most 1.989; ff at most 1.311 | own checks, `make clock-report` |
+| clock skew per domain | at most 0.6 ns | met: ss clk_smp 0.516 ns, scan_clk 0.515, clk_host 0.117, clk_ref 0.040; at most 0.352 at tt, 0.236 at ff | own checks, `make clock-report` |
+| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.181 ns at ss (17 pairs; paths to scan data inputs and lockups left out) | own checks, `make clock-report` |
+| clk_ref phase window | 0.25 ns either way at every corner, in the SDC | met: least slack left +0.083 ns at the early end (ff, epoch/strobe_epoch[8] hold), +8.144 ns at the late end (ss) | run 11, `slack`; `make window-slacks` on its SPEF |
+| spare cells | 108 groups, each type within 150 um of every centre-band cell, tied, open, FIRM, off chains and tree builds | pass: 108 of 108 groups, 1,188 cells, worst 132.8 um (buf_4); the broken copy fails on each of its 9 faults | own checks, `make check-spares check-spares-broken` |
+| global route | no overflow | no overflow; 23.73 % of met1 to met4 resources (router totals of the written guides) | the build's `5_1_grt` log |
+| detailed route, DRC, LVS | clean | 0 router violations, 4,469,512 um of wire, met5 none; DRC 0 markers; LVS pass | run 11, `routing`, `drc`, `lvs` |
+| antenna | clean | pass: 0 nets | run 11, `antenna` |
+| static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 11, `ir` |
+| power | reported | 201.0 mW at tt, func, workload run (SRAMs 64.0 mW) | run 11, `power` |
+| scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 3.10 %, 7 lockups, spare flops off the chains; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain | own checks, `make scan` |
 | four-state check | no unknown control output | XCHECK PASS, 2,000 cycles | own checks, `make xcheck` |
-| hand-off views against flat timing | within 20 ps | worst model minus flat +7.6 ps (setup, ss), +4.0 ps (hold, tt), +2.5 ps (hold, ff); LEF pass | own checks, `make check-views` |
-| hold endpoints under 0.1 ns | reported | 0 at ss and tt; 2 (func) and 4 (shift) at ff, none below zero | own checks, `make hold-reports` |
+| hand-off views against flat timing | within 20 ps | worst model minus flat +7.7 ps (setup, ss), +4.0 ps (hold, tt), +2.5 ps (hold, ff); LEF pass | own checks, `make check-views` |
+| hold endpoints under 0.1 ns | reported | 0 at ss and tt; 4 (func) and 1 (shift) at ff, none below zero | own checks, `make hold-reports` |
 
 ![Global-route congestion](doc/img/congestion.png)
 
 Congestion above: usage over capacity per global-routing cell, all layers,
-from the congestion map of the run-10 build's global route (run 9's stage:
-no overflow, 23.37 % of met1 to met4); SRAMs dark blue. On that layout the
-agreement check of commit a78d17f failed (met4 7.56 % against the router's
-8.61 %): it compared the written routes with the router's totals from before
-the antenna repair and incremental routes. Since commit 3567eec the
-global-route stage prints the router's totals of the written guides and the
-check compares with those (bound 0.1 point). On a rerun of release 1.1's
-global-route stage with that report it agrees within 0.01 point on every layer;
-on run 10's own log it fails, since that log has no such report. Routed picture at the top: the same build's
-`7_eco` (run 10).
+from the congestion map of release 1.2's global route (trial 5's `5_1_grt`,
+byte-equal to the one-piece build's): no overflow, 23.73 % of met1 to met4;
+SRAMs dark blue. The congestion check compares the map with the router's
+totals of the written guides, which the global-route stage prints (commit
+3567eec, bound 0.1 point): within 0.02 point on every layer on that route
+(`runs/release-1.2-build.rst`). Release 1.1's layout stays unjudged by it:
+its log has only the first route's totals. Routed picture at the top: the
+one-piece build's `7_eco` (run 11).
 
 ## Clock trees
 
@@ -163,16 +173,23 @@ on run 10's own log it fails, since that log has no such report. Routed picture 
 - Each dlxtn lockup latch acts on the falling edge. It has a leaf buffer or a
   gate copy of its own, hung on the net two inverting stages above its
   nearest level-2 cell and sized on the falling edge to the registers' mean.
-- clk_smp in that build: 672 leaf buffers, 562 gate copies, branch levels of
-  95 (16 split), 16, 4 and 2 cells, one trunk inverter over 1,369 um.
-- The ECO (commit cf7515e) leaves clock nets to the tree, apart from leaf
-  cells that it sizes up for the clock-pin slew bound (11 in run 10): clk_smp's
-  latest sink at ss moved 0.002 ns. Run 9's ECO had put a buffer behind
-  clk_smp's root (scan_clk skew 0.567 to 0.627 ns).
+- Spare flops (release 1.2) are left out of the tree build: the 35 farther
+  than 60 um from every planned leaf and gate copy join the registers, the
+  other 73 hang on the nearest leaf or gate copy (at most 62.7 um away).
+- clk_smp in release 1.2: 774 leaf buffers, 544 gate copies, branch levels of
+  105 (21 split), 20, 4 and 2 cells, one trunk inverter over 1,394 um
+  (release 1.1: 672, 562, 95, 16, 4, 2, 1,369 um).
+- The ECO leaves clock nets to the tree, apart from leaf cells that it sizes
+  up for the clock-pin slew bound (14 in run 11) and, since commit e8e1bcd,
+  each lockup driver sized again on sign-off's extraction to its domain's
+  register mean at ss (on release 1.2's `6_final` the clk_host and clk_ref
+  lockups had come 0.31 and 0.30 ns early, and scan_clk skew read 0.672 ns;
+  0.515 ns after).
 - clk_ref and clk_host have trees of their own, brought to the mean arrival of
-  clk_smp by one delay cell each, since scan_clk runs all three in shift: 0.072
-  and 0.083 ns from it on the tree-stage estimate at ss; on run 10's SPEF their
-  means come 0.191 and 0.058 ns before clk_smp's at ss.
+  clk_smp by delay cells, since scan_clk runs all three in shift; clk_ref is
+  set 0.05 ns after its capture registers for the phase window. On run 11's
+  SPEF clk_ref's mean comes 0.098 ns after clk_smp's and clk_host's 0.039 ns
+  before it at ss.
 - Figures per domain and corner, trials and earlier trees:
   `runs/clock-insertion.rst`; `runs/routed-design.rst`,
   `runs/uniform-clock-tree.rst`.
@@ -190,12 +207,12 @@ on run 10's own log it fails, since that log has no such report. Routed picture 
 | `model/` | bit-exact reference model, vector generator, model self-check |
 | `tb/` | self-checking testbench, reset bench, extra-case generator and the SRAM simulation models |
 | `tests/cases/` | bench vectors, generated by `model/gen_cases.py`; `npc/pairs.txt`, abutting cell pairs written by hand for `flow/npc_pairs.py` (two break npc.2, two do not) |
-| `tests/lanes/`, `tests/xcheck/`, `tests/scan/`, `tests/handoff/` | LANES elaboration, benches and register comparison; four-state netlist check; chain flush test; broken views for the view check |
+| `tests/lanes/`, `tests/xcheck/`, `tests/scan/`, `tests/handoff/`, `tests/spares/`, `tests/congestion/` | LANES elaboration, benches and register comparison; four-state netlist check; chain flush test; broken views for the view check; the broken spare-cell database; congestion check cases |
 | `constraints/` | SDC for the modes `func` and `shift`; flow-only lockup exceptions; the func-mode bound on the clk_host to clk_ref scan path |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages, floorplan to GDS |
-| `scripts/` | utilization, floorplan, clock, hold-share, hold reports, view check, scan, congestion and sign-off excerpt reports |
+| `scripts/` | utilization, floorplan, clock, hold-share, hold reports, view check, scan, spare-cell check, phase-window slacks, wire correlation, congestion and sign-off excerpt reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | run table, run records, `signoff.csv`, pictures of runs 8, 9 and 10 (`runs/img/`) |
+| `runs/` | run table, run records, `signoff.csv`, pictures of runs 8, 9, 10 and release 1.2 (`runs/img/`) |
 
 ## Tools
 
@@ -225,12 +242,15 @@ count is a setting, so every stage runs at `THREADS` = 8 (detailed route at 14).
 | `make scan` | chain report and flush test on the final netlist, each also on a broken copy |
 | `signoff run signoff/duffel_mpr.toml` | the whole sign-off run of `7_eco` (38 minutes on 11 cores, run 6; drc takes most of it); `-D final=6_final` judges the database before the ECO |
 | `make clock-report hold-share REPORT_STAGE=7_eco REPORT_SPEF_DIR=DIR` | insertion delay and skew per domain and corner, hold-cell share and tt hold, on sign-off's SPEF in DIR |
+| `make window-slacks REPORT_STAGE=7_eco REPORT_SPEF_DIR=DIR` | slack left at each end of the clk_ref phase window per corner, function and scan paths apart, one session a corner (a report; sign-off judges the timing) |
+| `make wire-correlation` | the flow's signal wire estimates against sign-off's extraction of `6_final`, per layer and by routed length |
 | `make views check-views hold-reports HANDOFF_ODB=build/flow/7_eco.odb` | hand-off views per corner, their check against flat timing, hold reports per corner and mode |
 | `make check-spares check-spares-broken SPARES_DB=build/flow/7_eco.odb` | spare cells: 108 complete groups, each type within the specification's 150 um of every centre-band cell, inputs on the group's tie, flop clock behind clk_smp's root mux, outputs open, FIRM and dont_touch; then the check on a broken copy, which must report each of its faults and nothing else |
 
-`make signoff` rebuilds every result from committed files: 3 h 37 min from a
-clean checkout on this machine's 15 cores with another build beside it
-(release 1.0, `runs/release-1.0.rst`). Two sign-off runs side by side ran
+`make signoff` rebuilds every result from committed files: 3 h 30 min from an
+empty `build/` on this machine's 15 cores, its first two and a half hours
+beside another build's detailed route and ECO (release 1.2,
+`runs/release-1.2.rst`); 3 h 37 min for release 1.0. Two sign-off runs side by side ran
 out of the machine's 47 GB (one sign-off process held 11 GB when the kernel
 stopped it): run one at a time. CI runs `.ci/run`,
 which installs what it uses and calls `make ci`.
@@ -240,14 +260,26 @@ which installs what it uses and calls `make ci`.
 * Release 1.2 plan: specification sections "Floorplan" with "Spare cells"
   and "clk_ref phase window"; a third review of the change (S1 to S15 in the
   design review), each finding with its fix and the run that covers it.
+* Release 1.2 signed off: sign-off run 11 SIGNOFF PASS with an empty
+  pending list, every own check of its `make signoff` passing, from one make
+  of every stage; release run SIGNOFF PASS with 30 checks, lock and record
+  compared (`runs/release-1.2.rst`).
 * Spare cells in the flow (`flow/spares.tcl`, commit dbf56ec): 108 groups
   placed and fixed before global placement, off the chains; own check
   `make check-spares` with a broken copy that must report each of its nine
-  faults (ten failure lines) (PASS on release 1.2's placement, worst band-cell distance 132.8 um).
-* Phase window in the SDC (commit dbf56ec): inter-clock uncertainty 0.60 and
-  0.30 ns (clk_ref to clk_smp), 2.25 and 0.30 ns (clk_smp to clk_ref). On
-  release 1.1's layout at ff it reads epoch/strobe_seen -0.182 ns
-  (`find_timing_paths` on run 10's database, SPEF and the new SDC).
+  faults (ten failure lines): PASS on release 1.2's `7_eco` (worst band-cell
+  distance 132.8 um), the broken copy failing on each fault and nothing else.
+* Phase window (commit dbf56ec): inter-clock uncertainty 0.60 and 0.30 ns
+  (clk_ref to clk_smp), 2.25 and 0.30 ns (clk_smp to clk_ref) in the SDC;
+  release 1.2 meets it at every corner (run 11's slack; `make window-slacks`:
+  at least +0.083 ns left at the early end, ff). Release 1.1's layout read
+  epoch/strobe_seen -0.182 ns with it at ff.
+* Signal wire capacitance per layer from sign-off's extraction: within 2 % of
+  it per layer on release 1.2's `6_final`; tables before and after in
+  `runs/wire-correlation.rst`.
+* ECO lockup step (commit e8e1bcd): each lockup latch's driver sized again on
+  sign-off's extraction; scan_clk skew at ss 0.672 ns before it on release
+  1.2's `6_final`, 0.515 ns on run 11.
 * Specification (with the corrected planned size), interface, integration
   notes, verification plan and the review table of both plan reviews (R1 to
   R11, C1 to C6), each finding with its test or run.
@@ -313,31 +345,31 @@ which installs what it uses and calls `make ci`.
 
 ## Open
 
-* Release 1.2 is not built to the ECO database nor signed off. Its tree
-  (fifth trial, commit e67ed40) reads 0.15 ns later at ss than release 1.1's on
-  the tree-stage estimate (leaves' target 2.896 against 2.748 ns), and the
-  clock report on the placement estimate gives scan_clk 3.601 ns latest and
-  0.683 ns of skew at ss, over the 3.5 ns and 0.6 ns targets (release 1.1's
-  tree reads 0.12 to 0.13 ns over its extracted clk_smp figures on that
-  estimate with the current settings). Whether it meets them on extraction is not measured.
-  The latest path's level-4 cell drives six loads (0.488 pF) against five in
-  release 1.1; the rest of the difference is not explained
-  (`runs/release-1.2-build.rst`).
 * Release 1.2's starting utilization is 47.99 % (47.994 % unrounded, 369 um2
   under 48 %): the timing-driven placement kept 1,341 um2 more repair buffers
   than in release 1.1. The specification's fallback grids (17 x 6, 16 x 6)
   are not tried.
 * Spare check gaps: the one free site each side of a spare and the placement
   legality are not judged by `scripts/check_spares.tcl`.
-* Margins left in run 10: clock-pin slew at tt 147.92 ps against 150 ps
-  (run 7: 141.7 ps); scan_clk skew at ss 0.570 ns against 0.6 ns.
+* Margins left in run 11: clock insertion at ss 3.467 ns against 3.5 ns
+  (scan_clk; release 1.1: 3.119 ns). Its latest sinks are the lockups
+  scan_lockup_0_2 and scan_lockup_7_0 behind the lane 3 and lane 2 gate
+  copies, already at the smallest size (sdlclkp_1), 0.166 ns after the
+  latest register; the registers reach 3.301 ns, since release 1.2's tree
+  comes 0.15 ns later at the leaves than release 1.1's (spare flops among
+  the sinks, a level-4 cell with six loads; `runs/release-1.2-build.rst`).
+  clk_smp skew 0.516 ns and scan_clk 0.515 ns against 0.6 ns; clock-pin slew
+  at tt 144.16 ps against 150 ps; hold at ff +0.083 ns (func).
 * Signal wire estimate: commit dbf56ec sets each layer's capacitance to
   sign-off's extraction (met1 to met4 at 1.08, 1.11, 0.96 and 1.20 of the
   platform's values, `runs/wire-correlation.rst`). The long nets that the ECO
   mended in run 10 are detours round the EPOCH macro, which no Steiner
   estimate sees; the global-route estimate sees their capacitance but not the
-  detailed router's choice of met1 and met2. How many nets the ECO's
-  long-net step still finds is not measured yet (release 1.2 build).
+  detailed router's choice of met1 and met2. On release 1.2 the ECO's
+  long-net step still finds 14 nets (release 1.1: 15), 12 of them SRAM input
+  nets driven 500 to 1,015 um away; why the repair before detailed route
+  leaves them with a capacitance estimate that now reads high is not
+  measured.
 
 * Inside the block the clock's falling edge trails the rising one by up to
   1.31 ns at the SRAM clock pins at ss (tree-stage estimate): the inv_* levels
@@ -359,20 +391,24 @@ which installs what it uses and calls `make ci`.
   the ECO from commit cf7515e); a clean `make eco` of commit 0d01c89 rebuilt
   it byte for byte, but no `make signoff` in one piece ran. The hand-off views
   are not committed; `make views` builds them from the database it is given
-  (run 10's passed `make check-views`).
-* The chip top's clk_ref phase allowance is 0.068 ns early in release 1.1
-  (epoch/strobe_seen hold at ff; `doc/integration.rst`, clk_ref and clk_smp).
-  Release 1.2 sets a window of 0.25 ns either way at every corner in the SDC
-  (commit dbf56ec); no sign-off run has timed it yet.
+  (those of runs 10 and 11 passed `make check-views`).
+* Release 1.2's one-piece make was not started from a clean checkout of
+  its released commit: it started at commit 2edd170 and its checkout was
+  fast-forwarded to 71ba793 before the ECO stage (no earlier stage's input
+  differs). A make from a clean checkout of 71ba793 has not run.
+* The spare flops are clk_smp tree sinks and count in its insertion, skew and
+  slew figures. Leaving their clock pins tied instead makes them unclocked
+  registers, which sign-off's constrained check fails (probe, release 1.2
+  build).
 
 * Congestion map check (`make congestion-map`): since commit 3567eec it
   compares the map with the router's totals of the written guides (the
   global-route stage prints them after an empty incremental route). Release
   1.1's layout stays unjudged by it: its log has only the first route's
-  totals. The map's capacities read 22 to 116 tracks a layer below the
+  totals. Release 1.2's route agrees within 0.02 point on every layer. The map's capacities read 22 to 116 tracks a layer below the
   router's resources on release 1.1's database; the cause is not found.
 
-* Mutant survivors in the draw of runs 6, 7 and 10: 11 (a history macro's
+* Mutant survivors in the draw of runs 6, 7, 10 and 11: 11 (a history macro's
   csb1 held active, power only) and 20 (`engine.first_slot[0]` inverted),
   equivalent by the specification (`doc/verification.rst`), and 28 (extra
   epoch-memory reads), which breaks the specification's rule on EPOCH reads.
@@ -380,9 +416,10 @@ which installs what it uses and calls `make ci`.
   models, which sign-off's `design` check fails; it is withdrawn, and 28 is
   still uncaught.
 * The rtl proof is not complete: 384 of 47,577 compare points rest on random
-  cycles (runs 6, 7 and 10, `rtl` note).
-* Hold at ff: +0.068 ns (func) and +0.065 ns (shift), run 10; 2 endpoints
-  under 0.1 ns in func, 4 in shift (`make hold-reports`).
+  cycles (runs 6, 7, 10 and 11, `rtl` note).
+* Hold at ff: +0.083 ns (func, the epoch crossing at the window's early
+  end) and +0.097 ns (shift), run 11; 4 endpoints under 0.1 ns in func, 1 in
+  shift (`make hold-reports`).
 * The NPC abutment step runs in the ECO only: placement and the tree step can
   still make a bad pair, which the ECO then moves (one in the release build).
 * `LANES` = 3 is not placed or timed; its 4:1 data select ahead of the lane
