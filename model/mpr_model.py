@@ -325,22 +325,7 @@ class Block:
         new_taps = [[] for _ in range(lanes)]
         for number, slot in enumerate(self.slots):
             satellite = number // lanes
-            if slot.state == FREE:
-                if self.pending[satellite]:
-                    index = min(self.pending[satellite])
-                    self.pending[satellite].remove(index)
-                    word0, word1, word2, word3 = self.record(self.active, index)
-                    slot.state = LIVE
-                    slot.fade_count = 0
-                    slot.fade_length = (word0 >> 8) & 0xFF
-                    slot.path_id = word0 >> 24
-                    slot.bound = index
-                    slot.delay, hit = clamp(((word1 >> 16) << 16) + n * sign16(word1), DELAY_MAX)
-                    clamps |= DELAY_CLAMP if hit else 0
-                    slot.phase = (((word2 >> 16) << 16) + n * (sign16(word2) << 10)) & 0xFFFF_FFFF
-                    slot.word2, hit = clamp(((word3 >> 16) << 16) + n * (sign16(word3) << 4), AMPLITUDE_MAX)
-                    clamps |= AMPLITUDE_CLAMP if hit else 0
-            elif slot.state == LIVE:
+            if slot.state == LIVE:
                 word0, word1, word2, word3 = self.record(self.active, slot.bound)
                 if n == 0:
                     # A start beyond the clamp range loads clamped and sets the status bit.
@@ -369,6 +354,22 @@ class Block:
                     slot.state = FREE
                 else:
                     slot.phase = (slot.phase + (sign16(slot.word2) << 10)) & 0xFFFF_FFFF
+            # A slot that is free before the visit, or that the visit frees, takes the satellite's lowest
+            # pending birth in the same visit.
+            if slot.state == FREE and self.pending[satellite]:
+                index = min(self.pending[satellite])
+                self.pending[satellite].remove(index)
+                word0, word1, word2, word3 = self.record(self.active, index)
+                slot.state = LIVE
+                slot.fade_count = 0
+                slot.fade_length = (word0 >> 8) & 0xFF
+                slot.path_id = word0 >> 24
+                slot.bound = index
+                slot.delay, hit = clamp(((word1 >> 16) << 16) + n * sign16(word1), DELAY_MAX)
+                clamps |= DELAY_CLAMP if hit else 0
+                slot.phase = (((word2 >> 16) << 16) + n * (sign16(word2) << 10)) & 0xFFFF_FFFF
+                slot.word2, hit = clamp(((word3 >> 16) << 16) + n * (sign16(word3) << 4), AMPLITUDE_MAX)
+                clamps |= AMPLITUDE_CLAMP if hit else 0
             tap = self.tap(slot)
             if tap is not None:
                 new_taps[lane_of(number, lanes)].append((satellite,) + tap)

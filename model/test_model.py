@@ -73,8 +73,9 @@ class Rendering(unittest.TestCase):
 
 class Engine(unittest.TestCase):
     def test_waiting_birth(self):
-        # path 4 (fade 2) dies at the second set and frees its slot at n = 2;
-        # path 9 waits and is bound at n = 3 (frame 426 + 5 + 3*64 = 623)
+        # path 4 (fade 2) dies at the second set and frees its slot at n = 2 (frame 426 + 5 + 2*64 = 559);
+        # path 9 waits and takes the slot in that visit: delay 0x0400 << 16 + 2*1000, phase
+        # 0x1000 << 16 + 2*(500 << 10), amplitude 0x4000 << 16 - 2*(100 << 4)
         paths = [gen.Path(number, 0x0800, 0, 0, 0, 0x2000, 0, fade=2 if number == 4 else 0) for number in (1, 2, 3, 4)]
         birth = gen.Path(9, 0x0400, 1000, 0x1000, 500, 0x4000, -100, fade=1)
         sets = [{0: list(paths)}, {0: [paths[0], paths[1], paths[2], birth]}]
@@ -89,9 +90,9 @@ class Engine(unittest.TestCase):
 
         model.probe = probe
         model.run()
-        self.assertEqual(seen[622][:2], (4, mpr.FREE))
-        self.assertEqual(seen[622][7], 1)
-        self.assertEqual(seen[623], (9, mpr.LIVE, 0x0400_0BB8, 0x1017_7000, 0x3FFF_ED40, 0, 1, 0))
+        self.assertEqual(seen[558][:2], (4, mpr.DYING))
+        self.assertEqual(seen[558][7], 1)
+        self.assertEqual(seen[559], (9, mpr.LIVE, 0x0400_07D0, 0x100F_A000, 0x3FFF_F380, 0, 1, 0))
 
 
 class Lanes(unittest.TestCase):

@@ -58,6 +58,8 @@ module duffel_mpr #(
   logic             host_rst_n;
   logic [LANES-1:0] lane_clock_en;
   logic             engine_clock_en;
+  logic             active_clk;
+  logic             active_clock_en;
 
   mpr_clkrst #(
     .LANES (LANES)
@@ -71,11 +73,13 @@ module duffel_mpr #(
     .scan_en         (scan_en),
     .lane_clock_en   (lane_clock_en),
     .engine_clock_en (engine_clock_en),
+    .active_clock_en (active_clock_en),
     .smp_clk         (smp_clk),
     .ref_clk         (ref_clk),
     .host_clk        (host_clk),
     .lane_clk        (lane_clk),
     .engine_clk      (engine_clk),
+    .active_clk      (active_clk),
     .smp_rst_n       (smp_rst_n),
     .ref_rst_n       (ref_rst_n),
     .host_rst_n      (host_rst_n)
@@ -156,6 +160,26 @@ module duffel_mpr #(
     end
   end
 
+  // Active-file clock (Specification, "Lanes"). From lock on it runs every cycle. Before lock the
+  // active files turn only from a commit to the end of frame cycle 0 of the next frame: the copies
+  // (frame cycles 4, 7 and 9) are then in, and the files stop where position 0 holds entry 12, the
+  // entry that frame cycle 1 after a lock reads there. The lock then finds them in its own phase
+  // wherever the frame counter stood, and the running pass's shadow writes stay out of them.
+  // active_tail is high from the cycle after tap_commit to frame cycle 0 of the next frame.
+  logic active_tail;
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      active_tail <= 1'b0;
+    end else if (tap_commit) begin
+      active_tail <= 1'b1;
+    end else if (frame_cycle == 4'd0) begin
+      active_tail <= 1'b0;
+    end
+  end
+
+  assign active_clock_en = locked | active_tail;
+
   // lanes
   logic [LANES*29-1:0] partial_i;
   logic [LANES*29-1:0] partial_q;
@@ -167,6 +191,8 @@ module duffel_mpr #(
     ) lane_unit (
       .clk          (smp_clk),
       .lane_clk     (lane_clk[lane]),
+      .active_clk   (active_clk),
+      .active_tail  (active_tail),
       .rst_n        (smp_rst_n),
       .frame_cycle  (frame_cycle),
       .sample_index (sample_index),
@@ -275,6 +301,8 @@ module duffel_mpr #(
       ) lane_unit (
         .clk          (smp_clk),
         .lane_clk     (lane_clk[lane]),
+        .active_clk   (active_clk),
+        .active_tail  (active_tail),
         .rst_n        (smp_rst_n),
         .frame_cycle  (frame_cycle),
         .sample_index (sample_index),

@@ -1,4 +1,4 @@
-// Clock roots, lane and engine clock gates, and one reset synchroniser per domain.
+// Clock roots, lane, active-file and engine clock gates, and one reset synchroniser per domain.
 // In shift (scan_mode and scan_en) each root mux passes scan_clk, so every flop
 // shifts on scan_clk through its own domain's tree.
 module mpr_clkrst #(
@@ -13,11 +13,13 @@ module mpr_clkrst #(
   input  logic             scan_en,
   input  logic [LANES-1:0] lane_clock_en,
   input  logic             engine_clock_en,
+  input  logic             active_clock_en,
   output logic             smp_clk,
   output logic             ref_clk,
   output logic             host_clk,
   output logic [LANES-1:0] lane_clk,
   output logic             engine_clk,
+  output logic             active_clk,
   output logic             smp_rst_n,
   output logic             ref_rst_n,
   output logic             host_rst_n
@@ -64,6 +66,14 @@ module mpr_clkrst #(
     .enable      (engine_clock_en),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
+  );
+
+  // one gate for the active tap files of every lane, which share their enable
+  mpr_clock_gate active_gate (
+    .clk         (smp_clk),
+    .enable      (active_clock_en),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
   );
 
   // reset synchronisers

@@ -538,11 +538,14 @@ module mpr_engine #(
     end
   end
 
-  assign decide_birth = decide_state == STATE_FREE && decide_pending != '0;
+  // A slot that is free before the visit, or that the visit frees (a dying-entry slot of fade_length 0, a dying
+  // slot whose count reaches 0), takes the satellite's lowest pending birth in the same visit, so that a birth
+  // waits for no pass after the one that frees its slot.
   assign decide_live = decide_state == STATE_LIVE;
   assign decide_entry = decide_state == STATE_DYING_ENTRY;
   assign decide_dying = decide_state == STATE_DYING;
   assign decide_freed = (decide_entry && decide_length == 8'd0) || (decide_dying && count_down == 8'd0);
+  assign decide_birth = (decide_state == STATE_FREE || decide_freed) && decide_pending != '0;
   assign decide_load = decide_birth || (decide_live && pass_n == 9'd0);
   assign decide_moves = decide_live || (decide_dying && !decide_freed);
   assign decide_fade_count = decide_live && pass_n != 9'd0 ? count_up : decide_dying ? count_down : decide_count;
@@ -642,7 +645,7 @@ module mpr_engine #(
   always_ff @(posedge engine_clk) begin
     if (update_step[3]) begin
       first_birth <= decide_birth;
-      first_entry <= decide_entry;
+      first_entry <= decide_entry && !decide_birth;
       first_load <= decide_load;
       first_zero <= decide_new_state == STATE_FREE;
       first_reads <= decide_birth || decide_live;
@@ -962,7 +965,7 @@ module mpr_engine #(
     // EPOCH reads; a dying entry reads its phase rate from the other buffer, which the host cannot write
     // before the first update pass ends
     if (update_step[3]) begin
-      if (decide_entry) begin
+      if (decide_entry && !decide_birth) begin
         epoch_read_address <= {!record_buffer, decide_record, 2'd2};
       end else begin
         epoch_read_address <= {record_buffer, decide_record, 2'd3};

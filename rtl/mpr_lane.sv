@@ -10,6 +10,8 @@ module mpr_lane #(
 ) (
   input  logic               clk,
   input  logic               lane_clk,
+  input  logic               active_clk,
+  input  logic               active_tail,
   input  logic               rst_n,
   input  logic [3:0]         frame_cycle,
   input  logic [5:0]         sample_index,
@@ -55,8 +57,11 @@ module mpr_lane #(
     end
   end
 
-  // Commit request. Frame lock raises one too, because the lock moves the frame phase and
-  // the rotating file must be loaded again in the new phase.
+  // Commit request. Before lock the active file stops in the phase of frame cycle 1 after a lock
+  // once a commit's copies are in (active_clk, duffel_mpr), so a lock needs no copy then. A lock
+  // while it still turns (active_tail) finds it in the old phase and asks for the copies again
+  // in the new one; the shadow file then still holds the committed set, since no update pass
+  // writes a tap within five frames of a commit.
   logic locked_seen;
   logic commit_pending;
   logic copy_delay;
@@ -73,7 +78,7 @@ module mpr_lane #(
       copy_gain <= 1'b0;
     end else begin
       locked_seen <= locked;
-      if (tap_commit || (locked && !locked_seen)) begin
+      if (tap_commit || (locked && !locked_seen && active_tail)) begin
         commit_pending <= 1'b1;
       end else if (copy_gain) begin
         commit_pending <= 1'b0;
@@ -92,8 +97,17 @@ module mpr_lane #(
     end
   end
 
-  // Active file: three rotating field groups. Like the shadow file it has no reset, because
-  // lane_live holds the lane stopped until the first commit has loaded every entry.
+  // A copy needs an active_clk edge, and active_clk runs only when locked or active_tail.
+  always_ff @(posedge clk) begin
+    if (copy_delay || copy_coef || copy_gain) begin
+      assert (locked || active_tail)
+      else $error("%m: active file copy while active_clk is stopped");
+    end
+  end
+
+  // Active file: three rotating field groups on active_clk, which runs every cycle from lock on
+  // (duffel_mpr). Like the shadow file it has no reset, because lane_live holds the lane stopped
+  // until the first commit has loaded every entry.
   // The files are packed arrays, so that synthesis keeps one flop per RTL bit under the RTL's
   // name: as unpacked arrays Yosys took them as memories and folded each into fewer, wider
   // registers, and sign-off's rtl check of the RTL-freeze netlist matched those names to other bits.
@@ -101,7 +115,7 @@ module mpr_lane #(
   logic [15:0][39:0] active_coef;
   logic [15:0][23:0] active_gain;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     for (int position = 0; position < 16; position++) begin
       if (copy_delay) begin
         active_delay[position] <= shadow[position][69:64];

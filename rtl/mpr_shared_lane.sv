@@ -10,6 +10,8 @@ module mpr_shared_lane #(
 ) (
   input  logic                  clk,
   input  logic                  lane_clk,
+  input  logic                  active_clk,
+  input  logic                  active_tail,
   input  logic                  rst_n,
   input  logic [3:0]            frame_cycle,
   input  logic [5:0]            sample_index,
@@ -48,7 +50,7 @@ module mpr_shared_lane #(
     end
   end
 
-  // commit request, also raised by the frame lock
+  // commit request, also raised by a frame lock while the active file still turns (see mpr_lane)
   logic locked_seen;
   logic commit_pending;
   logic copy_delay;
@@ -64,7 +66,7 @@ module mpr_shared_lane #(
       copy_gain <= 1'b0;
     end else begin
       locked_seen <= locked;
-      if (tap_commit || (locked && !locked_seen)) begin
+      if (tap_commit || (locked && !locked_seen && active_tail)) begin
         commit_pending <= 1'b1;
       end else if (copy_gain) begin
         commit_pending <= 1'b0;
@@ -82,12 +84,20 @@ module mpr_shared_lane #(
     end
   end
 
-  // active file: three rotating field groups, packed as in mpr_lane
+  // A copy needs an active_clk edge, and active_clk runs only when locked or active_tail.
+  always_ff @(posedge clk) begin
+    if (copy_delay || copy_coef || copy_gain) begin
+      assert (locked || active_tail)
+      else $error("%m: active file copy while active_clk is stopped");
+    end
+  end
+
+  // active file: three rotating field groups on active_clk, packed as in mpr_lane
   logic [15:0][5:0]  active_delay;
   logic [15:0][39:0] active_coef;
   logic [15:0][23:0] active_gain;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     for (int position = 0; position < 16; position++) begin
       if (copy_delay) begin
         active_delay[position] <= shadow[position][69:64];
