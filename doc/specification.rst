@@ -359,9 +359,26 @@ Lanes
   file (a rotating register file read in order). ``tap_commit`` from the engine
   copies the shadow file into the active file; the copy takes effect from the
   window of the frame in which tap_commit is raised (tap_commit is raised in
-  frame cycle 0). Both files are on ungated clk_smp and have no reset: every
-  update pass writes all 16 entries of every lane, and lane_live (reset to 0)
-  keeps a lane from contributing until the first commit has loaded them.
+  frame cycle 0). Neither file has a reset: every update pass writes all 16
+  entries of every lane, and lane_live (reset to 0) keeps a lane from
+  contributing until the first commit has loaded them. The shadow file is on
+  ungated clk_smp.
+* Active-file clock: the active files of all lanes are behind one clock gate
+  (``active_clk``), enabled by ``locked | active_tail``. ``active_tail`` is
+  high from the cycle after tap_commit to frame cycle 0 of the next frame, so
+  the copies of frame cycles 4, 7 and 9 get their edges. From lock on the
+  files turn every cycle. Before lock they stop after frame cycle 0 of the
+  frame after a commit, where position 0 holds entry 12: the entry that
+  position 0 holds in frame cycle 1 after a lock. Frame lock moves the frame
+  phase (see "Frame and input"), and the files then start in the new phase
+  wherever the frame counter stood, still holding the last committed taps.
+* Frame lock and the active file: every tap keeps its last committed value
+  until the next tap_commit, also across the lock. A lock while
+  ``active_tail`` is high finds the files turning in the old phase; it asks
+  each lane for the three copies again, in the new phase. The shadow file then
+  still holds the committed set: no update pass writes a tap within five
+  frames of a commit (a binding pass writes none, and the next update pass
+  starts 5 frames after a binding at the earliest).
 * Lane clock: the lane datapath (read capture, interpolation, gain,
   accumulator) is behind the lane's clock gate. Its enable ``lane_run`` is
   taken once per frame at window start: CONTROL.lane_enable[L] and the engine's
@@ -445,7 +462,9 @@ word per cycle from each. It works in passes that start on frame boundaries.
   4. dying slots (state 2) stay dying; free slots stay free;
   5. each present record left over, in record order, is a birth: it takes the
      lowest free slot (state 1, fade_count 0, fade_length = record's,
-     path_id, bound_record = r); with no free slot it sets its pending flag.
+     path_id, bound_record = r); with no free slot it sets its pending flag,
+     and the update pass binds it into the first slot that is free or freed
+     at its visit (below).
 
 * Update pass (UPDATE_FRAMES = 17 frames): visits slots 0 .. 16*LANES-1, four
   cycles each, reading the slot's four words and, where bound, its record's
@@ -456,6 +475,12 @@ word per cycle from each. It works in passes that start on frame boundaries.
     bound now (pending flag cleared): state 1, fade_count 0, fade_length,
     path_id, bound_record = r, and the accumulators load start + n * rate
     (delay and amplitude clamped, phase wrapped). Otherwise the tap is zero.
+  - A slot that this visit frees (dying-entry with fade_length 0, or dying
+    whose count reaches 0, below) is free for the same rule in the same
+    visit: the lowest pending birth of its satellite is bound into it at
+    once. A path replaced with fade_length 0 therefore gives its slot to the
+    new path in the n = 0 pass of the new set, and a birth that waits for a
+    fade-out takes the slot in the pass that ends the fade.
   - live: n = 0: accumulators load the record's starts. n > 0: each
     accumulator adds its rate (delay and amplitude clamped, phase wrapped),
     and fade_count = min(fade_count + 1, fade_length).
@@ -485,7 +510,10 @@ word per cycle from each. It works in passes that start on frame boundaries.
 Epoch latency: strobe detected in frame F_s, binding from F_s + 1 (if idle),
 n = 0 update from F_s + 6, commit in F_s + 23, output 30 cycles later: at most
 24 frames plus OUT_DELAY plus capture, about 420 cycles; if a pass of 17
-frames is running at the strobe, about 690 cycles. Limit 1,400.
+frames is running at the strobe, about 690 cycles. Limit 1,400. This holds
+for every new tap that finds a free slot, and for one that takes the slot of
+a path of the old set with fade_length 0: that slot is freed and given to the
+birth in the same n = 0 pass.
 
 Host port
 ---------
@@ -871,7 +899,7 @@ ungated clk_smp after the root mux; gated clocks are named for their unit.
 module              role
 ==================  =========================================================
 duffel_mpr          top: ports, unit instances, lane_run registers
-mpr_clkrst          root muxes, lane and engine clock gates, reset synchronisers
+mpr_clkrst          root muxes, lane, active-file and engine clock gates, reset synchronisers
 mpr_clock_mux       wrapper of sky130_fd_sc_hd__mux2_4 (clock root select)
 mpr_clock_gate      wrapper of sky130_fd_sc_hd__sdlclkp_4 (GATE, SCE, CLK, GCLK)
 mpr_reset_sync      two-flop reset synchroniser, bypass when scan_mode = 1

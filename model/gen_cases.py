@@ -259,6 +259,11 @@ def write_run(run, case, result):
         handle.write("strobes %d, activations %d, missing sets %d, host packets %d\n"
                      % (len(case.strobes), len(result.activations), len(result.missing), len(case.packets)))
         for activation in result.activations:
+            if activation["mark"] is None:
+                handle.write("activation: strobe frame %d epoch %04x, binding frame %d, n = 0 commit before the "
+                             "relock, no marked frame\n" % (activation["strobe"], activation["epoch"],
+                                                             activation["bind"]))
+                continue
             handle.write("activation: strobe frame %d epoch %04x, binding frame %d, marked frame %d, "
                          "epoch latency %d cycles\n" % (activation["strobe"], activation["epoch"],
                                                         activation["bind"], activation["mark"],
@@ -433,7 +438,7 @@ def story_sets(rng):
     base0 = [path(1), path(2), path(3), path(4)]
     # satellite 1: births into free slots, a death, a birth that waits
     p10, p11, p12, p13, p14 = path(10), path(11), path(12, 3), path(13), path(14, 1, delay_rate=3000)
-    # satellite 2: a birth that waits for a fade and is bound at n = 3 with start + 3*rate
+    # satellite 2: a birth that waits for a fade and is bound at n = 2, in the pass that ends the fade
     p20, p21, p22, p23 = path(20), path(21), path(22), path(23, 2)
     p24 = path(24, 2, delay_rate=5000, phase_rate=-20000, amplitude_rate=300)
     # satellite 3: a death with a long fade while the next set is written over its record
@@ -442,14 +447,16 @@ def story_sets(rng):
     p40, p41, p42 = path(40, 8), path(41), path(42)
     # satellite 5: an id that returns while its slot is dying is a birth
     p50, p51, p52 = path(50), path(51), path(52)
-    # satellite 6: two waiting births bound in record order at different passes
+    # satellite 6: two waiting births bound in record order at different passes (n = 1 and n = 2)
     p60, p61, p62, p63, p64, p65 = path(60), path(61), path(62, 1), path(63, 2), path(64, 0), path(65, 1)
     # satellite 7: a waiting birth cleared by the next binding
     p70, p71, p72, p73, p77, p78 = path(70), path(71), path(72), path(73), path(77), path(78, 2)
     # satellite 8: two records with one id
     p80, p81 = path(0x80), path(0x81)
-    # satellite 9: a death with fade length 0 frees the slot at n = 0, the waiting birth binds at n = 1
-    p90, p91, p92, p93, p94 = path(0x90), path(0x91), path(0x92), path(0x93), path(0x94, 1, delay_rate=-4000)
+    # satellite 9: every slot live, a path replaced with fade length 0; the n = 0 pass frees the slot and binds the
+    # birth into it in the same visit, at E1 (engine idle at the strobe) and at E2 (a pass running at the strobe)
+    p90, p91, p92, p93, p94 = path(0x90), path(0x91), path(0x92), path(0x93), path(0x94, 0, delay_rate=-4000)
+    p95 = path(0x95)
     # satellite 10: a record that is not present ends its path
     pa0, pa1, pa2 = path(0xA0), path(0xA1), path(0xA2)
     # satellite 11: every path dies, later births
@@ -505,7 +512,7 @@ def story_sets(rng):
         6: [moved(rng, path_) for path_ in previous[6]],
         7: [moved(rng, p70), moved(rng, p71), moved(rng, p72), p77],
         8: [moved(rng, p80), moved(rng, previous[8][1]), moved(rng, p81), None],
-        9: [moved(rng, path_) for path_ in previous[9]],
+        9: [moved(rng, previous[9][0]), moved(rng, previous[9][1]), p95, moved(rng, previous[9][3])],
         10: [moved(rng, pa0), None, moved(rng, pa2), None],
         11: [None, None, None, None],
         12: [moved(rng, pc0), moved(rng, pc1), None, None],
@@ -547,14 +554,18 @@ def epochs():
     run = Run("epochs", 1800, """
 Births, deaths and fades by the binding rules, one case per satellite:
 satellite 1 births into free slots, a death and a waiting birth; satellite 2 a
-birth that waits for a 2-tick fade and is bound at n = 3 with start + 3*rate;
+birth that waits for a 2-tick fade and is bound at n = 2, in the pass that ends
+the fade, with start + 2*rate;
 satellite 3 a death with a 6-tick fade while the next set is written over its
 record (bound record in the buffer the host refills); satellite 4 a fade-in
 rebound before it ends keeps its count and length; satellite 5 an id that
 returns while its slot is dying is a birth into another slot; satellite 6 two
-waiting births bound in record order at n = 2 and n = 3; satellite 7 a waiting
+waiting births bound in record order at n = 1 and n = 2; satellite 7 a waiting
 birth cleared by the next binding; satellite 8 two records with one id;
-satellite 9 a death with fade length 0 and a birth bound at n = 1; satellite 10
+satellite 9 every slot live and one path replaced by a path of fade length 0,
+twice: the n = 0 pass frees the slot and binds the birth into it, with the
+engine idle at the strobe (frame 425) and with a pass running (frame 687);
+satellite 10
 a record that is not present; satellite 11 every path dies; satellite 12 a
 255-tick fade-in; satellites 13 to 15 random. The strobe at frame 687 comes in
 the frame in which a tick pass starts (the binding waits 17 frames); the

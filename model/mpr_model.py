@@ -5,12 +5,18 @@ import math
 # frame and pass lengths
 FRAME_CYCLES = 16
 OUT_DELAY = 30
+CLEAR_FRAMES = 5
 BIND_FRAMES = 5
 UPDATE_FRAMES = 17
 TICK_FRAMES = 64
 SATELLITES = 16
 HISTORY_DEPTH = 64
 N_MAX = 511
+
+# clk_smp edges from rst_n rising to the first cycle out of reset (reset synchroniser, func mode), and the frame
+# cycle of a strobe decision on the bench's grid (capture at the clk_ref edge of frame cycle 0, pulse two cycles on)
+RESET_SYNC_EDGES = 2
+STROBE_DECISION_CYCLE = 2
 
 # clamp limits of the accumulators
 DELAY_MAX = 0xE110_0000
@@ -391,6 +397,8 @@ class Model:
         self.attempts = []
         self.unchecked = set()
         self.probe = None
+        self.prelock = None
+        self.trailing = None
 
     def fail(self, message):
         raise ModelError(message)
@@ -415,6 +423,22 @@ class Model:
                 return position // FRAME_CYCLES
         return len(gen) // FRAME_CYCLES
 
+    # A strobe between a reset and the relock. The block's frames before the lock start `phase` cycles ahead of
+    # the grid's (phase: its frame cycle at the lock cycle), and the lock stretches that frame to 16 + phase
+    # cycles, so the frame counts meet. The block binds at its first boundary after the decision, the model's
+    # next frame at phase 0 to 13. At 14 and 15 that boundary falls 1 or 2 cycles into the grid's next frame and
+    # the lock leaves the block one frame behind, which the model does not follow: no pass may start or commit
+    # from such a lock to the next reset (checked in run).
+    def prelock_strobe(self, frame):
+        if self.prelock is None:
+            self.fail("strobe at frame %d while the block is not locked" % frame)
+        release, phase = self.prelock
+        clear_end = release + CLEAR_FRAMES * FRAME_CYCLES
+        if FRAME_CYCLES * frame + STROBE_DECISION_CYCLE < clear_end:
+            self.fail("strobe at frame %d is decided before the clearing pass ends" % frame)
+        if FRAME_CYCLES - phase <= STROBE_DECISION_CYCLE:
+            self.trailing = self.block.lock_frame
+
     # engine at the frame boundary
     def engine_boundary(self, frame):
         block = self.block
@@ -425,8 +449,12 @@ class Model:
             block.commit = None
             if first:
                 block.stall = False
-                self.result.mark[frame] = True
-                block.activation["mark"] = frame
+                # an n = 0 commit before the relock reaches no output, so it marks no frame
+                if block.locked:
+                    self.result.mark[frame] = True
+                    block.activation["mark"] = frame
+                else:
+                    block.activation["mark"] = None
         if block.pass_end is not None and frame < block.pass_end:
             return
         block.pass_end = None
@@ -483,8 +511,8 @@ class Model:
     def strobe(self, frame, epoch):
         block = self.block
         if not block.locked:
-            self.fail("strobe at frame %d while the block is not locked" % frame)
-        if frame < block.lock_frame + 80:
+            self.prelock_strobe(frame)
+        elif frame < block.lock_frame + 80:
             self.fail("strobe at frame %d is within 80 frames of the lock" % frame)
         if block.bind_request is not None or block.stall:
             self.fail("strobe at frame %d meets the previous activation's passes" % frame)
@@ -638,6 +666,9 @@ class Model:
                     self.fail("reset at frame %d is shorter than 32 cycles" % frame)
                 lock = self.relock_frame(frame, cycle, length)
                 self.reset_spans.append((frame, lock))
+                release = FRAME_CYCLES * frame + cycle + length + RESET_SYNC_EDGES
+                self.prelock = (release, (lock * FRAME_CYCLES - release) % FRAME_CYCLES)
+                self.trailing = None
                 block.reset()
                 block.lock_frame = lock
                 for unchecked in range(frame - 1, lock):
@@ -648,7 +679,13 @@ class Model:
                 block.locked = True
                 block.history = [[] for _ in range(SATELLITES)]
 
+            commit_before = block.commit
+            passes_before = len(result.passes)
             self.engine_boundary(frame)
+            if self.trailing is not None and frame >= self.trailing:
+                if block.commit is not commit_before or len(result.passes) != passes_before:
+                    self.fail("engine pass or commit at frame %d after a lock whose pre-lock frames trail the grid"
+                              % frame)
             if block.locked:
                 self.input_frame(frame)
             if frame in strobes:
@@ -741,6 +778,9 @@ class Model:
         for activation in result.activations:
             if "mark" not in activation:
                 self.fail("activation at frame %d reaches no commit" % activation["strobe"])
+            if activation["mark"] is None:
+                activation["latency"] = None
+                continue
             if not result.check[activation["mark"]]:
                 self.fail("marked frame %d is not checked" % activation["mark"])
             # from the clk_ref edge at frame cycle 0 to the edge that ends the dac_valid cycle

@@ -128,6 +128,59 @@ class Lanes(unittest.TestCase):
         self.assertEqual(model.block.register(mpr.REG_ID), 0x4D50_5203)
 
 
+def relock_run(cycle, length, lock, frames, strobe=125, with_set=True):
+    # reset at frame 4 with the generator silent until the relock; one path on satellite 1, strobed before it
+    # The status packet of a strobe before the relock lies in the reset's register window, so m_axis is not compared.
+    run = gen.Run("test", frames, "", seed=1, check_m_axis=False)
+    run.resets.append((4, cycle, length))
+    for position in range(4 * mpr.FRAME_CYCLES, lock * mpr.FRAME_CYCLES):
+        run.overrides[position] = 0
+    path = gen.Path(1, 0x0400, 0, 0x2000, 32767, 0x4000, 0)
+    if with_set:
+        run.tap_set(5, 0x0040, {1: [path, None, None, None]}, after_reset=True)
+    run.strobe(strobe, 0x0040)
+    return run
+
+
+class Relock(unittest.TestCase):
+    def test_set_committed_before_the_lock(self):
+        # release 16*4 + 14 + 32 + 2 = 112, phase 0: binding 126, n = 0 commit 148 before the lock at 201,
+        # n = 1 commit 125 + 87 = 212; the taps committed at 148 render from the lock to 211
+        run = relock_run(14, 32, 201, 230)
+        model = mpr.Model(run.case())
+        seen = {}
+
+        def probe(frame, block):
+            if frame in (150, 201, 211, 212):
+                seen[frame] = [list(taps) for taps in block.taps]
+
+        model.probe = probe
+        result = model.run()
+        self.assertEqual(result.activations[0]["bind"], 126)
+        self.assertIsNone(result.activations[0]["mark"])
+        self.assertFalse(any(result.mark))
+        self.assertEqual((result.check[200], result.check[201]), (False, True))
+        self.assertEqual(seen[150], seen[201])
+        self.assertEqual(seen[150], seen[211])
+        self.assertNotEqual(seen[150], seen[212])
+
+    def test_rejects_strobe_in_clearing_pass(self):
+        # release 16*4 + 14 + 32 + 2 = 112, clearing pass to cycle 192; the decision at frame 11 is cycle 178.
+        # No set is sent, so the strobe reports a missing set and nothing else can reject the run.
+        run = relock_run(14, 32, 201, 230, strobe=11, with_set=False)
+        with self.assertRaises(mpr.ModelError):
+            mpr.Model(run.case()).run()
+
+    def test_rejects_pass_after_trailing_lock(self):
+        # release 16*4 + 15 + 32 + 2 = 113, phase 15: the block binds one cycle after frame 126 starts and falls a
+        # frame behind at the lock, so the n = 1 commit at 212 after the lock at 201 has no single frame
+        run = relock_run(15, 32, 201, 230)
+        with self.assertRaises(mpr.ModelError):
+            mpr.Model(run.case()).run()
+        # a run that ends before that commit is accepted
+        mpr.Model(relock_run(15, 32, 201, 211).case()).run()
+
+
 class Vectors(unittest.TestCase):
     def test_rejects_read_across_strobe(self):
         # a STATUS read sent in the strobe's frame has no single correct answer

@@ -49,16 +49,145 @@ Satellites 1 to 15 carry one path each.
     return run
 
 
-RUNS = [slot_order]
+def zero_fade_run(lanes):
+    # Satellite 6 holds LANES paths of amplitude 0, so the output is zero. Set 1 replaces one of them by path 99
+    # at amplitude 1.0, all with fade_length 0: the binding makes the replaced slot dying-entry and path 99 a
+    # pending birth, and the n = 0 update pass frees the slot and binds path 99 into it in the same visit
+    # (Specification, "Engine", update pass), so path 99 renders from the n = 0 commit, the marked frame.
+    name = "zero_fade" if lanes == cases.LANES else "zero_fade%d" % lanes
+    text = """
+LANES = %d. Satellite 6 holds paths 10 to %d with fade_length 0 and amplitude
+0, every other record is absent, so the output is zero. Set 1 replaces record
+%d by path 99 (fade_length 0, amplitude 1.0): its slot is freed in the n = 0
+update pass and takes path 99 in the same visit, so path 99 is on dac_* from
+the n = 0 commit, the marked frame. Set 2 returns to set 0 (path 99 dies, its
+slot takes the old path back), and set 3 repeats set 1 with its strobe in the
+first frame of an update pass (strobe at frame 501, binding at 518).
+Strobes at frames 125, 246, 367 (engine idle) and 501.
+""" % (lanes, 9 + lanes, lanes // 2)
+    run = cases.Run(name, 600, text, seed=40 + lanes, lanes=lanes)
+    satellite = 6
+    replaced = lanes // 2
+    quiet = [cases.Path(10 + tap, (2 + tap) << 10, 0, 0x1000 * tap, 0, 0, 0, 0) for tap in range(lanes)]
+    loud = cases.Path(99, (3 << 10) | 0x155, 0, 0x2400, 0, 0x8000, 0, 0)
+    first = {satellite: quiet}
+    second = {satellite: quiet[:replaced] + [loud] + quiet[replaced + 1:]}
+
+    # Each later set is sent from the frame after the previous strobe and waits for the parser stall, so that
+    # the strobes come 121 frames apart. The tick passes of the binding at 368 start at 373, 437 and 501.
+    run.tap_set(2, 0x0A00, first)
+    run.strobe(125, 0x0A00)
+    run.tap_set(126, 0x0A01, second, after_strobe=True)
+    run.strobe(246, 0x0A01)
+    run.tap_set(247, 0x0A02, first, after_strobe=True)
+    run.strobe(367, 0x0A02)
+    run.tap_set(368, 0x0A03, second, after_strobe=True)
+    run.strobe(501, 0x0A03)
+    return run
+
+
+def zero_fade():
+    return zero_fade_run(cases.LANES)
+
+
+def zero_fade3():
+    return zero_fade_run(3)
+
+
+def zero_fade2():
+    return zero_fade_run(2)
+
+
+# late_lock segments: the block's frame cycle at the relock cycle (its pre-lock phase), the relock point and the
+# reset length. "pass": 6 frames into the n = 1 update pass, which has rewritten the shadow entries of satellite
+# 1, 11 frames before its commit. "commit": in the frame of the n = 0 commit, while active_tail is high.
+LATE_LOCK_SEGMENTS = [
+    (0, "pass", 32),
+    (7, "pass", 40),
+    (13, "pass", 47),
+    (15, "pass", 32),
+    (0, "commit", 32),
+    (5, "commit", 35),
+    (12, "commit", 44),
+    (15, "commit", 32),
+]
+
+# frames from a segment's reset to its tap set and strobe, and from the strobe to the n = 0 and n = 1 commits
+LATE_LOCK_SET = 1
+LATE_LOCK_STROBE = LATE_LOCK_SET + 120
+N0_COMMIT = mpr.BIND_FRAMES + mpr.UPDATE_FRAMES + 1
+N1_START = 1 + mpr.BIND_FRAMES + mpr.TICK_FRAMES
+N1_COMMIT = N1_START + mpr.UPDATE_FRAMES
+
+
+def late_lock():
+    # Each segment loads, strobes, binds and commits a set while the generator is silent after a reset, so the
+    # lock finds committed taps (Specification, "Lanes": every tap keeps its last committed value across the
+    # lock). The clk_smp domain leaves reset in frame cycle 0 two edges after rst_n rises, so the reset's cycle
+    # sets the phase, -(cycle + length + 2) mod 16. At phases 14 and 15 the block's frame count falls one behind
+    # the grid at the lock (Model.prelock_strobe), so those segments end before the first pass after the lock.
+    # All four taps of satellite 1 differ in D, F and phase, and every satellite has its own signal: an active
+    # file in the wrong phase moves a tap onto another satellite's entry whichever way it is turned, and a delay
+    # field copied in the wrong phase reads other samples. One tap on a constant input would show neither.
+    segments = []
+    reset_frame = 4
+    for phase, point, length in LATE_LOCK_SEGMENTS:
+        strobe = reset_frame + LATE_LOCK_STROBE
+        trailing = phase >= mpr.FRAME_CYCLES - mpr.STROBE_DECISION_CYCLE
+        if point == "pass":
+            lock = strobe + N1_START + 6
+            end = strobe + N1_COMMIT - 1 if trailing else strobe + N1_COMMIT + 6
+        else:
+            lock = strobe + N0_COMMIT + (1 if trailing else 0)
+            end = strobe + 41
+        cycle = (-(phase + length + mpr.RESET_SYNC_EDGES)) % mpr.FRAME_CYCLES
+        segments.append((reset_frame, cycle, length, strobe, lock, phase, point))
+        reset_frame = end
+    frames = reset_frame + 8
+    lines = "\n".join("  reset at frame %d cycle %d, %d cycles: phase %d, strobe %d, lock %d (%s)"
+                      % (reset, cycle, length, phase, strobe, lock, point)
+                      for reset, cycle, length, strobe, lock, phase, point in segments)
+    text = """
+Relock after a reset with a set committed before the lock. Each segment: rst_n
+low with the generator silent, a tap set with four present records on
+satellite 1 (D = 0 to 3, F = 32 to 224, amplitude 0.25, phase rate 32767,
+fade_length 0, other rates 0) sent and strobed before the lock, its binding,
+n = 0 pass and commit, then the generator restarts on the grid, every
+satellite with its own signal. "pass": the lock comes 6 frames into the n = 1
+update pass, which has rewritten the shadow entries; the n = 0 taps must
+render until that pass commits. "commit": the lock comes in the frame of the
+n = 0 commit, while the active files still turn. Phase: the block's frame
+cycle at the lock cycle, set by the reset's release. At phases 14 and 15 the
+segment ends before the first pass after the lock. m_axis is checked against
+the packet rules only.
+""" + lines
+    run = cases.Run("late_lock", frames, text, seed=50, check_m_axis=False)
+    records = [cases.Path(1 + tap, (tap << 10) | ((32 + 64 * tap) << 2), 0, 0x2000 + 0x3000 * tap, 32767, 0x2000,
+                          0, 0) for tap in range(cases.LANES)]
+    for number, (reset, cycle, length, strobe, lock, phase, point) in enumerate(segments):
+        run.resets.append((reset, cycle, length))
+        for position in range(reset * mpr.FRAME_CYCLES, lock * mpr.FRAME_CYCLES):
+            run.overrides[position] = 0
+        # The reset ends the previous segment's activation, so its set may follow that strobe within 45 frames.
+        run.tap_set(reset + LATE_LOCK_SET, 0x0B00 + number, {1: records}, after_reset=True, after_strobe=True)
+        run.strobe(strobe, 0x0B00 + number)
+    return run
+
+
+RUNS = [slot_order, zero_fade, late_lock]
+
+# Runs of the other legal lane counts for tests/lanes/bench_lanes.sh; the bench of design.json runs LANES = 4 only.
+LANE_RUNS = [zero_fade3, zero_fade2]
 
 
 def main():
-    for build in RUNS:
+    for build in RUNS + LANE_RUNS:
         run = build()
         case = run.case()
         result = mpr.Model(case).run()
         cases.write_run(run, case, result)
-        latencies = ", ".join(str(activation["latency"]) for activation in result.activations)
+        latencies = ", ".join(str(activation["latency"]) for activation in result.activations
+                              if activation["latency"] is not None)
         print("%-13s %5d frames  %2d strobes  %3d packets  epoch latency %s"
               % (run.name, case.frames, len(case.strobes), len(case.packets), latencies))
 

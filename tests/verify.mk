@@ -68,7 +68,7 @@ reset-bench:
 	done; exit $$status
 
 # Bench runs beyond the twelve of design.json, from tests/cases
-EXTRA_RUNS := +test=slot_order
+EXTRA_RUNS := +test=slot_order +test=zero_fade +test=late_lock
 
 extra-runs:
 	mkdir -p $(VERIFY_OUT)/extra
@@ -94,7 +94,7 @@ congestion-cases:
 	python3 tests/congestion/check_congestion_image.py
 
 # Bench runs of the other legal lane counts, LANES = 3 and 2, each on a run-time copy of the top whose default
-# LANES is that count, with the vectors of tests/cases/lanes3 and lanes2 (see tests/lanes/bench_lanes.sh).
+# LANES is that count, with the vectors of tests/cases/lanesN and zero_fadeN (see tests/lanes/bench_lanes.sh).
 .PHONY: lanes-bench
 lanes-bench:
 	LANES_OUT=$(VERIFY_OUT)/lanes tests/lanes/bench_lanes.sh 3 2

@@ -3,8 +3,9 @@
 # runs the default LANES = 4 and may not override parameters, and Verilator's -G reaches only the
 # bench's top, so each lane count gets a run-time copy of the top whose default LANES is that count.
 # Usage: tests/lanes/bench_lanes.sh [LANES ...]   (default "3 2")
-# Each count N runs the bench on the vectors of tests/cases/lanesN (model/gen_cases.py).
-# LANES_CASE overrides the case folder name, LANES_OUT the output folder (default build/lanes_bench).
+# Each count N runs the bench on the vectors of tests/cases/lanesN (model/gen_cases.py) and
+# tests/cases/zero_fadeN (tb/extra_cases.py).
+# LANES_CASE overrides the case folder names, LANES_OUT the output folder (default build/lanes_bench).
 set -u
 cd "$(dirname "$0")/../.."
 counts=${*:-3 2}
@@ -17,7 +18,7 @@ status=0
 
 for lanes in $counts; do
     dir=$out/lanes_$lanes
-    case_name=${LANES_CASE:-lanes$lanes}
+    case_names=${LANES_CASE:-lanes$lanes zero_fade$lanes}
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
 
@@ -45,17 +46,19 @@ for lanes in $counts; do
         continue
     fi
 
-    # Stage 3: the run; it passes as signoff's bench judges a run: last line BENCH PASS, no failure line.
+    # Stage 3: the runs; each passes as signoff's bench judges a run: last line BENCH PASS, no failure line.
     # Verilator's own report after $finish ("- " lines) is not the bench's.
-    log=$dir/$case_name.log
-    "$dir/obj/bench" +test=$case_name +period_ns=$period > "$log" 2>&1
-    last=$(grep -v '^- ' "$log" | tail -1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
-        echo "PASS LANES=$lanes +test=$case_name"
-    else
-        echo "FAIL LANES=$lanes +test=$case_name (see $log)"
-        status=1
-    fi
-    grep "^FIGURE" "$log"
+    for case_name in $case_names; do
+        log=$dir/$case_name.log
+        "$dir/obj/bench" +test=$case_name +period_ns=$period > "$log" 2>&1
+        last=$(grep -v '^- ' "$log" | tail -1)
+        if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
+            echo "PASS LANES=$lanes +test=$case_name"
+        else
+            echo "FAIL LANES=$lanes +test=$case_name (see $log)"
+            status=1
+        fi
+        grep "^FIGURE" "$log"
+    done
 done
 exit $status
