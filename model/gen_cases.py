@@ -765,16 +765,77 @@ clk_host at 41.3 ns. Each tap set takes up to 110 frames.
 """)
 
 
+# Relock segments (Specification, "Lanes": every tap keeps its last committed value across a frame lock). Each
+# segment holds rst_n low with the generator silent, sends and strobes a set with four present records on
+# satellite 1, and lets its binding, n = 0 pass and commit run before the block locks again. "pass": the lock
+# comes 6 frames into the n = 1 update pass, which has rewritten the shadow entries of satellite 1, 11 frames
+# before its commit. "commit": the lock comes in the frame of the n = 0 commit, while the active files still turn.
+# The clk_smp domain leaves reset two edges after rst_n rises, so the reset's cycle sets the block's frame cycle at
+# the lock cycle (its phase), -(cycle + length + 2) mod 16. At phases 14 and 15 the block's frame count falls one
+# behind the grid at the lock (Model.prelock_strobe), so those segments end before the first pass after the lock.
+# The four taps differ in D, F and phase, and every satellite has its own signal: an active file in the wrong
+# phase moves a tap onto another satellite's entry whichever way it is turned, and a delay field copied in the
+# wrong phase reads other samples.
+RELOCK_SET = 1
+RELOCK_STROBE = RELOCK_SET + 120
+RELOCK_N0_COMMIT = mpr.BIND_FRAMES + mpr.UPDATE_FRAMES + 1
+RELOCK_N1_START = 1 + mpr.BIND_FRAMES + mpr.TICK_FRAMES
+RELOCK_N1_COMMIT = RELOCK_N1_START + mpr.UPDATE_FRAMES
+RELOCK_RECORDS = [Path(1 + tap, (tap << 10) | ((32 + 64 * tap) << 2), 0, 0x2000 + 0x3000 * tap, 32767, 0x2000, 0, 0)
+                  for tap in range(LANES)]
+
+
+def relock_segments(run, reset_frame, segments, first_epoch, quiet_status=False):
+    """Adds one relock segment per (phase, point, reset length) from reset_frame on; returns the frame after the
+    last one and a line per segment. quiet_status writes CONTROL with status packets off after each reset, so that
+    a run that compares m_axis gets no status packet from a strobe between a reset and its relock, whose STATUS
+    the model does not decide."""
+    lines = []
+    for number, (phase, point, length) in enumerate(segments):
+        strobe = reset_frame + RELOCK_STROBE
+        trailing = phase >= mpr.FRAME_CYCLES - mpr.STROBE_DECISION_CYCLE
+        if point == "pass":
+            lock = strobe + RELOCK_N1_START + 6
+            end = strobe + RELOCK_N1_COMMIT - 1 if trailing else strobe + RELOCK_N1_COMMIT + 6
+        else:
+            lock = strobe + RELOCK_N0_COMMIT + (1 if trailing else 0)
+            end = strobe + 41
+        cycle = (-(phase + length + mpr.RESET_SYNC_EDGES)) % mpr.FRAME_CYCLES
+        run.resets.append((reset_frame, cycle, length))
+        for position in range(reset_frame * mpr.FRAME_CYCLES, lock * mpr.FRAME_CYCLES):
+            run.overrides[position] = 0
+        if quiet_status:
+            run.write(reset_frame + RELOCK_SET, mpr.REG_CONTROL, [(12 << 4) | ((1 << LANES) - 1)], after_reset=True)
+        # The reset ends the previous activation, so the set may follow its strobe within 45 frames.
+        run.tap_set(reset_frame + RELOCK_SET, first_epoch + number, {1: RELOCK_RECORDS}, after_reset=True,
+                    after_strobe=True)
+        run.strobe(strobe, first_epoch + number)
+        lines.append("  reset at frame %d cycle %d, %d cycles: phase %d, strobe %d, lock %d (%s)"
+                     % (reset_frame, cycle, length, phase, strobe, lock, point))
+        reset_frame = end
+    return reset_frame, lines
+
+
+# relock segments of the reset run: a lock during an update pass at phase 7, a lock in a commit frame at phase 12
+RESET_RELOCKS = [(7, "pass", 40), (12, "commit", 44)]
+RESET_RELOCK_FRAME = 1130
+
+
 def reset():
-    run = Run("reset", 1250, """
+    end, lines = relock_segments(Run("probe", 1, "", seed=20), RESET_RELOCK_FRAME, RESET_RELOCKS, 0x0C00, True)
+    run = Run("reset", end + 8, """
 Reset in mid-traffic: 64 live slots, a tick pass running, rst_n low for 32
 clk_smp cycles from cycle 3 of frame 567. The block locks again at frame 570;
 the output is zero until the set written after the reset is activated at
 frame 700. A register read starts in the first frame of the reset, so its
 first word is taken in the first cycle that s_axis_tready is 1. A second reset
 of 32 cycles from cycle 10 of frame 1100 hits an idle engine and is followed
-by a register write and read.
-""", seed=20)
+by a register write and read. Two relock segments follow (see late_lock): a
+set sent, strobed and committed with the generator silent after a reset, then
+a lock 6 frames into the n = 1 update pass (phase 7) and a lock in the frame
+of the n = 0 commit (phase 12); CONTROL is written with status packets off
+after each of their resets.
+""" + "\n".join(lines), seed=20)
     sets = full_sets(run.rng, 4)
     run.tap_set(2, 0x0200, sets[0])
     run.strobe(125, 0x0200)
@@ -793,6 +854,7 @@ by a register write and read.
     run.write(1101, mpr.REG_CONTROL, [0x10AF], after_reset=True)
     run.read(1106, mpr.REG_CONTROL, 4)
     run.read(1112, mpr.REG_ID, 1)
+    relock_segments(run, RESET_RELOCK_FRAME, RESET_RELOCKS, 0x0C00, quiet_status=True)
     return run
 
 

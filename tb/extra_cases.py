@@ -99,8 +99,7 @@ def zero_fade2():
 
 
 # late_lock segments: the block's frame cycle at the relock cycle (its pre-lock phase), the relock point and the
-# reset length. "pass": 6 frames into the n = 1 update pass, which has rewritten the shadow entries of satellite
-# 1, 11 frames before its commit. "commit": in the frame of the n = 0 commit, while active_tail is high.
+# reset length (model/gen_cases.py, relock_segments).
 LATE_LOCK_SEGMENTS = [
     (0, "pass", 32),
     (7, "pass", 40),
@@ -112,41 +111,9 @@ LATE_LOCK_SEGMENTS = [
     (15, "commit", 32),
 ]
 
-# frames from a segment's reset to its tap set and strobe, and from the strobe to the n = 0 and n = 1 commits
-LATE_LOCK_SET = 1
-LATE_LOCK_STROBE = LATE_LOCK_SET + 120
-N0_COMMIT = mpr.BIND_FRAMES + mpr.UPDATE_FRAMES + 1
-N1_START = 1 + mpr.BIND_FRAMES + mpr.TICK_FRAMES
-N1_COMMIT = N1_START + mpr.UPDATE_FRAMES
-
 
 def late_lock():
-    # Each segment loads, strobes, binds and commits a set while the generator is silent after a reset, so the
-    # lock finds committed taps (Specification, "Lanes": every tap keeps its last committed value across the
-    # lock). The clk_smp domain leaves reset in frame cycle 0 two edges after rst_n rises, so the reset's cycle
-    # sets the phase, -(cycle + length + 2) mod 16. At phases 14 and 15 the block's frame count falls one behind
-    # the grid at the lock (Model.prelock_strobe), so those segments end before the first pass after the lock.
-    # All four taps of satellite 1 differ in D, F and phase, and every satellite has its own signal: an active
-    # file in the wrong phase moves a tap onto another satellite's entry whichever way it is turned, and a delay
-    # field copied in the wrong phase reads other samples. One tap on a constant input would show neither.
-    segments = []
-    reset_frame = 4
-    for phase, point, length in LATE_LOCK_SEGMENTS:
-        strobe = reset_frame + LATE_LOCK_STROBE
-        trailing = phase >= mpr.FRAME_CYCLES - mpr.STROBE_DECISION_CYCLE
-        if point == "pass":
-            lock = strobe + N1_START + 6
-            end = strobe + N1_COMMIT - 1 if trailing else strobe + N1_COMMIT + 6
-        else:
-            lock = strobe + N0_COMMIT + (1 if trailing else 0)
-            end = strobe + 41
-        cycle = (-(phase + length + mpr.RESET_SYNC_EDGES)) % mpr.FRAME_CYCLES
-        segments.append((reset_frame, cycle, length, strobe, lock, phase, point))
-        reset_frame = end
-    frames = reset_frame + 8
-    lines = "\n".join("  reset at frame %d cycle %d, %d cycles: phase %d, strobe %d, lock %d (%s)"
-                      % (reset, cycle, length, phase, strobe, lock, point)
-                      for reset, cycle, length, strobe, lock, phase, point in segments)
+    end, lines = relock_segments_probe()
     text = """
 Relock after a reset with a set committed before the lock. Each segment: rst_n
 low with the generator silent, a tap set with four present records on
@@ -160,18 +127,15 @@ n = 0 commit, while the active files still turn. Phase: the block's frame
 cycle at the lock cycle, set by the reset's release. At phases 14 and 15 the
 segment ends before the first pass after the lock. m_axis is checked against
 the packet rules only.
-""" + lines
-    run = cases.Run("late_lock", frames, text, seed=50, check_m_axis=False)
-    records = [cases.Path(1 + tap, (tap << 10) | ((32 + 64 * tap) << 2), 0, 0x2000 + 0x3000 * tap, 32767, 0x2000,
-                          0, 0) for tap in range(cases.LANES)]
-    for number, (reset, cycle, length, strobe, lock, phase, point) in enumerate(segments):
-        run.resets.append((reset, cycle, length))
-        for position in range(reset * mpr.FRAME_CYCLES, lock * mpr.FRAME_CYCLES):
-            run.overrides[position] = 0
-        # The reset ends the previous segment's activation, so its set may follow that strobe within 45 frames.
-        run.tap_set(reset + LATE_LOCK_SET, 0x0B00 + number, {1: records}, after_reset=True, after_strobe=True)
-        run.strobe(strobe, 0x0B00 + number)
+""" + "\n".join(lines)
+    run = cases.Run("late_lock", end + 8, text, seed=50, check_m_axis=False)
+    cases.relock_segments(run, 4, LATE_LOCK_SEGMENTS, 0x0B00)
     return run
+
+
+def relock_segments_probe():
+    # the segments' end frame and description, from a scratch run
+    return cases.relock_segments(cases.Run("probe", 1, "", seed=50), 4, LATE_LOCK_SEGMENTS, 0x0B00)
 
 
 RUNS = [slot_order, zero_fade, late_lock]
