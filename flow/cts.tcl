@@ -221,11 +221,14 @@ set macro_cell sky130_fd_sc_hd__clkbuf_4
 # run 2 (3.597 ns; pin to mux 0.44, trunk 0.31, five levels 2.34, gate 0.48).
 # Two top cells, each driving two level-4 cells, replace one top cell that drove all four
 # (0.61 pF and 0.57 ns at ss on sign-off run 7); the last trunk inverter drives both.
-# Level 4 takes five, so that 16 to 20 level-3 cells give four level-4 cells and two top
+# Level 4 takes six, so that 16 to 24 level-3 cells give four level-4 cells and two top
 # cells: at four, the first release-1.2 tree's 17 level-3 cells gave five level-4 cells
 # under three level-5 cells (two, two and one) and a sixth level, and level 4's outputs
-# spread 0.258 ns at ss against 0.044 ns on release 1.1's tree.
-set branch_fanouts {16 6 5 2 2 2 2}
+# spread 0.258 ns at ss against 0.044 ns on release 1.1's tree. At five, the active-file
+# gate's 601 copies (4,480 registers at up to 8 a copy, where leaves take 20) gave 1,721
+# level-1 cells, 136 level-2 and 24 level-3 cells, five level-4 cells and again a sixth
+# level (level 4 at 2.076 ns on the tree-stage estimate).
+set branch_fanouts {16 6 6 2 2 2 2}
 set top_cells 2
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
