@@ -35,7 +35,11 @@ Epoch input
   missing set.
 * The first new taps reach the output 399 cycles after the capture edge when
   the engine is idle, and at most 655 cycles when a pass is running
-  (figures of the model's vectors, confirmed by the bench).
+  (figures of the model's vectors, confirmed by the bench). This includes a
+  new path that takes the slot of a path of the old set with fade_length 0.
+* Every tap keeps its last committed value until the next commit, also across
+  frame lock: a set activated before the generator starts renders from lock
+  on with the taps of its last commit.
 
 Host streams
 ------------
