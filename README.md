@@ -11,6 +11,23 @@ moves every tap's delay, phase and amplitude every 1,024 clk_smp cycles.
 
 Above: release 1.2's `7_eco` (sign-off run 11), supplies hidden; SRAMs pink.
 
+**Working tree after release 1.2 (commits 4e95f79 to this one): RTL mends
+not yet signed off.** The engine binds a pending birth into a slot in the
+same update visit that frees it (a path replaced with fade_length 0 reaches
+the output at the n = 0 commit), and the lanes' active tap files have their
+own clock gate, which stops them before frame lock in the lock frame's phase,
+so a lock during an update pass no longer loads the partly rewritten shadow
+file (specification, "Engine" and "Lanes"). Bench runs `zero_fade`,
+`late_lock`, the changed `epochs` and `reset` runs fail on the previous RTL
+and pass on this one; `make mutants` 26 of 30. A new layout of commit
+f6c121c (`make signoff SIGNOFF_FLAGS=--record`, sign-off run 12) is
+**SIGNOFF FAIL**: crossings, slack and electrical fail, 26 checks pass; the
+own checks views, hold-reports and clock-report fail (the views script stops
+on a min path from clk_host to scan_out[2], a chain end that this layout
+puts in clk_host). Release 1.2 below stays the signed-off release; its
+layout does not hold these mends. The shift-mode timing views are not
+written: the Liberty has func arcs only.
+
 **Release 1.2: commit 71ba793, signed off, every target met.** Sign-off run
 11 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not
 applicable, none failed, empty pending list), the release run beside the
