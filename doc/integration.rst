@@ -3,13 +3,15 @@ Integration notes
 
 Duffel-MPR is handed to the chip top as a hard macro with four clock ports,
 one reset and one supply pair. It is timed in two modes, ``func`` and
-``shift``. The hand-off set is the GDS, the LEF abstract, Liberty for
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF per corner and
-the SDC of both modes (``constraints/duffel_mpr.sdc``), with hold reports per
-corner and mode. The views are written by ``make views`` from the release
-layout's ECO database, one OpenROAD session per corner (a second, short session
-writes the shift SDC). Their check (``make check-views``) passes: LEF against the
-layout, and each corner's Liberty against flat timing.
+``shift``. The hand-off set is the GDS, the LEF abstract, the netlist, SPEF
+per corner, a Liberty pair and a ports-only SDC per corner and mode
+(ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95), the SDC of both modes
+(``constraints/duffel_mpr.sdc``), and hold reports per corner and mode. The
+views are written by ``make views`` from the ECO database, one OpenROAD
+session per corner and mode. Their check (``make check-views``) compares the
+LEF with the layout and each Liberty pair with flat timing of its mode (see
+"Timing views"). Release 1.2's views have the func Libertys only. They
+passed the check as it then stood (func, setup at ss, hold at tt and ff).
 
 Where the figures come from
 ---------------------------
@@ -35,8 +37,11 @@ be85472, sign-off run 6) in ``runs/release-1.0.rst``.
   check-views`` and ``make hold-reports`` on ``7_eco`` in the same ``make
   signoff``. Each views session extracts its corner's SPEF.
 * Scan chains: the chain report of ``7_eco`` (``build/flow/scan_chains.json``).
+* Shift timing views: release 1.2 has none. Their figures come from the
+  *build of commit 4e95f79*, which is not a release (see "Timing views").
 
-Every table below is of the release layout. The limits, budgets, pin sides and
+Every table below is of the release layout, apart from the table of
+"Timing views". The limits, budgets, pin sides and
 layers, reset rules and the test protocol do not change with the layout.
 On the release layout scan_clk has its port buffer (clkbuf_4) and every SRAM
 signal pin a buffer beside it (``flow/sram_buffers.tcl``).
@@ -431,6 +436,79 @@ same reference, so an input must not change before that mean arrival.
 * In the *release layout* a sky130_fd_sc_hd__clkbuf_4 stands at the scan_clk
   pin (``flow/port_buffers.tcl``) and sign-off's port-buffer item passes
   (run 11).
+
+Timing views
+------------
+
+The chip top times the block from a Liberty pair and a ports-only SDC per
+corner and mode. ``flow/views.tcl`` writes them with ``write_timing_model`` on
+the routed database, one OpenROAD session per corner and mode, so that a fast
+view never holds slow-corner delays. Read one corner's and one mode's files
+together.
+
+================================  =====  ===================  ================================
+file (per corner)                 mode   read with            holds
+================================  =====  ===================  ================================
+duffel_mpr_CORNER.lib             func   read_liberty -max    longest clock-to-output paths
+duffel_mpr_CORNER_min.lib         func   read_liberty -min    shortest clock-to-output paths
+duffel_mpr_func_CORNER.sdc        func   read_sdc             clocks, budgets, case analysis
+duffel_mpr_shift_CORNER.lib       shift  read_liberty -max    longest clock-to-output paths
+duffel_mpr_shift_CORNER_min.lib   shift  read_liberty -min    shortest clock-to-output paths
+duffel_mpr_shift_CORNER.sdc       shift  read_sdc             scan_clk, budgets, case analysis
+================================  =====  ===================  ================================
+
+Both Libertys of a pair carry the same setup and hold constraints, with the
+block's 5 % derate on its clock tree and input paths. Each port delay in the
+ports-only SDC is the budget plus the block's register clock arrival at that
+corner (early for ``-min``, late for ``-max``).
+
+In shift, scan_clk is the only clock, and every arc of the shift Libertys is
+related to it, with the block's scan_clk tree inside the arc:
+
+* setup and hold constraints on scan_in[7:0] and on the 73 functional data
+  inputs (gen_*, ep_strobe, ep_num, s_axis_tdata, s_axis_tvalid, s_axis_tlast,
+  m_axis_tready);
+* clock-to-output arcs on scan_out[7:0] and on the 60 functional outputs
+  (dac_*, m_axis_tdata, m_axis_tvalid, m_axis_tlast, s_axis_tready).
+
+The chip top can therefore time its own chain links into scan_in and out of
+scan_out, and the tester's paths to every port, against its scan_clk at the
+block's pin. The shift SDC holds scan_mode and scan_en at 1 by case analysis,
+so neither has an arc. rst_n keeps only its 12.2 ns bound from the SDC, as in
+func.
+
+*Build of commit 4e95f79* (not a release): shift views per corner, in ns, from
+``make views check-views`` on that build's ECO database ``7_eco``, with each
+views session's own extraction. Reference arrival: scan_clk at the register
+nearest the mean, early/late. Port slacks: flat timing with the SDC's shift
+budgets (10 ns each way, minimum 0 ns), least per group. Model minus flat:
+the worst difference over the 149 compared ports, against the check's 20 ps.
+
+=========================  ============  ============  ============
+figure                     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=========================  ============  ============  ============
+reference arrival          2.763/3.064   1.538/1.709   1.009/1.124
+hold, scan_in              0.390         0.210         0.123
+hold, functional inputs    0.920         0.397         0.185
+hold, scan_out             1.818         0.908         0.557
+hold, functional outputs   1.354         0.670         0.421
+setup, least of all ports  22.815        25.666        27.061
+model minus flat, setup    +0.0072       +0.0038       +0.0025
+model minus flat, hold     +0.0071       +0.0039       +0.0025
+=========================  ============  ============  ============
+
+* The least hold is scan_in[0]'s at every corner and s_axis_tdata[7]'s among
+  the functional inputs. The least setup is s_axis_tvalid's.
+* The shift check passes at every corner.
+* The func check of the same run fails at two chain ends whose register is on
+  clk_host: scan_in[3] (model setup slack 2.675 ns above flat at ss, 1.515 ns
+  at tt, 1.015 ns at ff) and scan_out[2] (0.109 ns at ss, 0.029 ns at tt).
+  In func their budget is on clk_smp, so the path is bounded by the host
+  crossing's ``set_max_delay -ignore_clock_latency``, which a Liberty arc cannot
+  hold. Those chain ends carry no data in func. Every other func port is within
+  7.7 ps of flat timing, setup and hold, at every corner.
+* The same crossing has no hold check, so the func min Liberty takes
+  scan_out[2]'s shortest path unconstrained.
 
 Pins
 ----

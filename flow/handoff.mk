@@ -1,4 +1,4 @@
-# Hand-off to the chip top: GDS, LEF abstract, netlist, and Liberty, SPEF and ports-only SDC per corner; their check; hold reports
+# Hand-off to the chip top: GDS, LEF abstract, netlist, SPEF per corner, Liberty and ports-only SDC per corner and mode; their check; hold reports
 
 # Settings shared with the main Makefile, with defaults when this file is used alone
 FLOW_DIR ?= build/flow
@@ -53,30 +53,42 @@ endef
 
 # ---------------------------------------------------------------------------------------------
 # Views
-# Per corner, a func session extracts the SPEF and writes the two Libertys (longest paths for
-# max, shortest for min) and the func SDC, and a shift session writes the shift SDC on that
-# SPEF. The tt session also writes LEF and netlist.
-HANDOFF_CORNER_VIEWS = $(foreach c,$(1),$(HANDOFF_OUT)/duffel_mpr_$(c).lib $(HANDOFF_OUT)/duffel_mpr_$(c)_min.lib \
-                         $(HANDOFF_OUT)/duffel_mpr_$(c).spef \
-                         $(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/duffel_mpr_$(m)_$(c).sdc))
+# One session per corner and mode. The func session extracts the SPEF and writes the func
+# Libertys (longest paths for max, shortest for min) and SDC; the tt one also writes LEF and
+# netlist. The shift session writes the shift Libertys and SDC on that SPEF.
+# handoff_liberty: the Liberty of a mode and corner without its suffix, as flow/views.tcl names it.
+handoff_liberty = duffel_mpr_$(if $(filter func,$(1)),,$(1)_)$(2)
+HANDOFF_MODE_VIEWS = $(foreach c,$(2),$(HANDOFF_OUT)/$(call handoff_liberty,$(1),$(c)).lib \
+                       $(HANDOFF_OUT)/$(call handoff_liberty,$(1),$(c))_min.lib $(HANDOFF_OUT)/duffel_mpr_$(1)_$(c).sdc)
 HANDOFF_VIEWS := $(HANDOFF_OUT)/duffel_mpr.gds $(HANDOFF_OUT)/duffel_mpr.lef $(HANDOFF_OUT)/duffel_mpr.v \
-                 $(call HANDOFF_CORNER_VIEWS,$(HANDOFF_CORNERS))
+                 $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/duffel_mpr_$(c).spef) \
+                 $(foreach m,$(HANDOFF_MODES),$(call HANDOFF_MODE_VIEWS,$(m),$(HANDOFF_CORNERS)))
+HANDOFF_VIEW_INPUTS := flow/views.tcl constraints/duffel_mpr_views.sdc $(HANDOFF_SDC) $(HANDOFF_SRAM_VIEWS)
 
 views: $(HANDOFF_VIEWS)
 
+# One views session: corner, mode, further environment
+define handoff_views_run
+	$$(call handoff_run,flow/views.tcl,handoff_views_$(1)_$(2),VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DB=$(HANDOFF_ODB) \
+	  VIEWS_OUT=$(HANDOFF_OUT) $(3))
+	grep -h "^views:" $(HANDOFF_LOGS)/handoff_views_$(1)_$(2).log | grep -v "^views: derate share\|^views: shortest path"
+endef
+
 define handoff_corner
-$(HANDOFF_STAMPS)/handoff_views_$(1): $(HANDOFF_ODB) $(HANDOFF_SRAM_VIEWS) FORCE
-	$$(call handoff_stamp,$(HANDOFF_ODB) flow/views.tcl constraints/duffel_mpr_views.sdc $(HANDOFF_SDC) \
-	  $(HANDOFF_SRAM_VIEWS),$(HANDOFF_SETTINGS),\
+$(HANDOFF_STAMPS)/handoff_views_$(1)_func: $(HANDOFF_ODB) $(HANDOFF_SRAM_VIEWS) FORCE
+	$$(call handoff_stamp,$(HANDOFF_ODB) $(HANDOFF_VIEW_INPUTS),$(HANDOFF_SETTINGS),\
 	  $(if $(HANDOFF_SPEF_DIR),$(HANDOFF_SPEF_DIR)/$(1).spef))
 
-$(call HANDOFF_CORNER_VIEWS,$(1)) $(if $(filter tt_%,$(1)),$(HANDOFF_OUT)/duffel_mpr.lef $(HANDOFF_OUT)/duffel_mpr.v) &: \
-    $(HANDOFF_STAMPS)/handoff_views_$(1)
-	$$(call handoff_run,flow/views.tcl,handoff_views_$(1)_func,VIEW_CORNER=$(1) VIEW_MODE=func VIEW_DB=$(HANDOFF_ODB) \
-	  VIEWS_OUT=$(HANDOFF_OUT) SPEF_DIR=$(HANDOFF_SPEF_DIR) VIEW_ONCE=$(if $(filter tt_%,$(1)),1,0))
-	$$(call handoff_run,flow/views.tcl,handoff_views_$(1)_shift,VIEW_CORNER=$(1) VIEW_MODE=shift VIEW_DB=$(HANDOFF_ODB) \
-	  VIEWS_OUT=$(HANDOFF_OUT))
-	grep -h "^views:" $(HANDOFF_LOGS)/handoff_views_$(1)_func.log | grep -v "^views: derate share\|^views: shortest path"
+$(HANDOFF_OUT)/duffel_mpr_$(1).spef $(call HANDOFF_MODE_VIEWS,func,$(1)) \
+    $(if $(filter tt_%,$(1)),$(HANDOFF_OUT)/duffel_mpr.lef $(HANDOFF_OUT)/duffel_mpr.v) &: \
+    $(HANDOFF_STAMPS)/handoff_views_$(1)_func
+$(call handoff_views_run,$(1),func,SPEF_DIR=$(HANDOFF_SPEF_DIR) VIEW_ONCE=$(if $(filter tt_%,$(1)),1,0))
+
+$(HANDOFF_STAMPS)/handoff_views_$(1)_shift: $(HANDOFF_ODB) $(HANDOFF_SRAM_VIEWS) $(HANDOFF_OUT)/duffel_mpr_$(1).spef FORCE
+	$$(call handoff_stamp,$(HANDOFF_ODB) $(HANDOFF_VIEW_INPUTS),$(HANDOFF_SETTINGS),$(HANDOFF_OUT)/duffel_mpr_$(1).spef)
+
+$(call HANDOFF_MODE_VIEWS,shift,$(1)) &: $(HANDOFF_STAMPS)/handoff_views_$(1)_shift
+$(call handoff_views_run,$(1),shift)
 endef
 $(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(c))))
 
@@ -90,17 +102,20 @@ $(HANDOFF_OUT)/duffel_mpr.gds: $(HANDOFF_STAMPS)/handoff_gds
 
 # ---------------------------------------------------------------------------------------------
 # View check
-# The LEF against the database, then each corner's Liberty and ports-only SDC in a one-instance
-# wrapper against flat timing of the database on the corner's SPEF. CHECK_VIEWS_DIR may name
-# another set of views, such as the broken ones of tests/handoff/break_views.py; every stage
-# runs, and the target fails when one fails.
+# The LEF against the database, then each corner's and mode's Libertys and ports-only SDC in a
+# one-instance wrapper against flat timing of the database in that mode on the corner's SPEF.
+# CHECK_VIEWS_DIR may name another set of views, such as the broken ones of
+# tests/handoff/break_views.py; every stage runs, and the target fails when one fails.
 CHECK_VIEWS_DIR ?= $(HANDOFF_OUT)
 CHECK_OUT := $(CHECK_VIEWS_DIR)/check
 CHECK_ENV = CHECK_VIEWS=$(CHECK_VIEWS_DIR) CHECK_OUT=$(CHECK_OUT) CHECK_DB=$(HANDOFF_ODB)
-CHECK_VIEWS := $(CHECK_VIEWS_DIR)/duffel_mpr.lef $(foreach c,$(HANDOFF_CORNERS),$(CHECK_VIEWS_DIR)/duffel_mpr_$(c).lib \
-               $(CHECK_VIEWS_DIR)/duffel_mpr_$(c)_min.lib \
-               $(CHECK_VIEWS_DIR)/duffel_mpr_func_$(c).sdc)
+CHECK_VIEWS := $(CHECK_VIEWS_DIR)/duffel_mpr.lef \
+               $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(CHECK_VIEWS_DIR)/$(call handoff_liberty,$(m),$(c)).lib \
+                 $(CHECK_VIEWS_DIR)/$(call handoff_liberty,$(m),$(c))_min.lib $(CHECK_VIEWS_DIR)/duffel_mpr_$(m)_$(c).sdc))
 CHECK_SPEF := $(foreach c,$(HANDOFF_CORNERS),$(CHECK_VIEWS_DIR)/duffel_mpr_$(c).spef)
+CHECK_LOGS := $(HANDOFF_LOGS)/check_views_lef.log \
+              $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
+                $(HANDOFF_LOGS)/check_views_flat_$(m)_$(c).log $(HANDOFF_LOGS)/check_views_model_$(m)_$(c).log))
 
 check-views: $(CHECK_OUT)/check_views.txt
 	@cat $<
@@ -114,15 +129,15 @@ $(CHECK_OUT)/check_views.txt: $(HANDOFF_STAMPS)/check_views_$(notdir $(CHECK_VIE
 	@failed=0; \
 	$(HANDOFF_ENV) $(CHECK_ENV) CHECK_STAGE=lef $(HANDOFF_OPENROAD) scripts/check_views.tcl \
 	  > $(HANDOFF_LOGS)/check_views_lef.log 2>&1 || failed=1; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) $(CHECK_ENV) CHECK_STAGE=flat CHECK_CORNER=$$corner $(HANDOFF_OPENROAD) scripts/check_views.tcl \
-	    > $(HANDOFF_LOGS)/check_views_flat_$$corner.log 2>&1 || failed=1; \
-	  $(HANDOFF_ENV) $(CHECK_ENV) CHECK_STAGE=model CHECK_CORNER=$$corner $(HANDOFF_STA) scripts/check_views.tcl \
-	    > $(HANDOFF_LOGS)/check_views_model_$$corner.log 2>&1 || failed=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_ENV) $(CHECK_ENV) CHECK_STAGE=flat CHECK_MODE=$$mode CHECK_CORNER=$$corner $(HANDOFF_OPENROAD) \
+	      scripts/check_views.tcl > $(HANDOFF_LOGS)/check_views_flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    $(HANDOFF_ENV) $(CHECK_ENV) CHECK_STAGE=model CHECK_MODE=$$mode CHECK_CORNER=$$corner $(HANDOFF_STA) \
+	      scripts/check_views.tcl > $(HANDOFF_LOGS)/check_views_model_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  done; \
 	done; \
-	grep -h "^check-views:\|^Error" $(HANDOFF_LOGS)/check_views_lef.log \
-	  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_views_flat_$(c).log $(HANDOFF_LOGS)/check_views_model_$(c).log) \
-	  > $@.new; \
+	grep -h "^check-views:\|^Error" $(CHECK_LOGS) > $@.new; \
 	if [ $$failed -ne 0 ]; then grep -v "FAIL" $@.new; echo "check-views: FAIL ($$(grep -c FAIL $@.new) failures, listed in $(HANDOFF_LOGS)/check_views_*.log)"; rm $@.new; exit 1; fi; \
 	mv $@.new $@
 

@@ -1,6 +1,7 @@
-# Hand-off views of one corner and mode: SPEF, Libertys of the longest and the shortest paths, ports-only SDC, and once the LEF abstract and netlist
-# Each corner runs in a session of its own: with several corners loaded, the fast view would
-# get the slow corner's clock-to-output and hide hold misses at the chip top.
+# Hand-off views of one corner and mode: Libertys of the longest and the shortest paths, ports-only SDC; the func session also the SPEF, and once the LEF abstract and netlist
+# Each corner and mode runs in a session of its own: with several corners loaded, the fast view
+# would get the slow corner's clock-to-output and hide hold misses at the chip top, and each
+# mode's Liberty holds the timing under that mode's case analysis only.
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set views $::env(VIEWS_OUT)
@@ -22,6 +23,11 @@ read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 set name [$block getName]
 puts "views: $name from $::env(VIEW_DB), $mode at $corner"
+
+# Liberty names
+# The func Libertys keep the plain names that the chip top already reads; the shift ones carry
+# the mode, as the ports-only SDCs do.
+set library [expr {$mode eq "func" ? "${name}_$corner" : "${name}_${mode}_$corner"}]
 
 # parasitics
 # The func session writes the corner's SPEF and the shift session reads it. The SPEF is
@@ -95,9 +101,9 @@ set port_sdc [open $views/${name}_${mode}_$corner.sdc w]
 puts $port_sdc "# $name ports-only constraints, mode $mode, corner $corner"
 puts $port_sdc "# Written by flow/views.tcl from the block's SDC on $::env(VIEW_DB). Each port delay is the"
 puts $port_sdc "# budget plus the block's register clock arrival at this corner (ns, early/late). The"
-puts $port_sdc "# input constraints of the func Liberty include the budget's sky130_fd_sc_hd__buf_4 at each input."
-puts $port_sdc "# The Liberty ${name}_$corner.lib holds the longest clock-to-output paths and is read with"
-puts $port_sdc "# read_liberty -max, ${name}_${corner}_min.lib the shortest and is read with -min."
+puts $port_sdc "# input constraints of the $mode Liberty include the budget's sky130_fd_sc_hd__buf_4 at each input."
+puts $port_sdc "# The Liberty $library.lib holds the longest clock-to-output paths and is read with"
+puts $port_sdc "# read_liberty -max, ${library}_min.lib the shortest and is read with -min."
 dict for {clock_name sides} $arrival {
     puts $port_sdc [format "#   %s %.4f/%.4f" $clock_name [dict get $sides min] [dict get $sides max]]
 }
@@ -116,10 +122,6 @@ foreach line $lines {
 }
 close $port_sdc
 file delete $ideal_sdc
-
-if {$mode ne "func"} {
-    exit
-}
 
 # Liberty
 # write_timing_model leaves out set_timing_derate, so the input constraints come out without
@@ -143,8 +145,8 @@ foreach port $input_ports {
     dict set derated [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
 }
 
-set nominal_model $views/${name}_$corner.nominal.lib
-write_timing_model -library_name ${name}_$corner -cell_name $name $nominal_model
+set nominal_model $views/$library.nominal.lib
+write_timing_model -library_name $library -cell_name $name $nominal_model
 unset_timing_derate
 set share {}
 foreach port $input_ports {
@@ -206,6 +208,7 @@ foreach clock [all_clocks] {
 proc time_ns {seconds} { return [expr {$seconds * 1e9}] }
 set patches {}
 set delay_lines {}
+set unconstrained {}
 set points 0
 dict for {pin groups} $arcs {
     dict for {key tables} $groups {
@@ -234,6 +237,14 @@ for {set point 0} {$point < $points} {incr point} {
                 foreach side {max min} {
                     set found [find_timing_paths -path_delay $side $launch [get_clocks [dict get $clock_of $related]] \
                                    -${edge}_to [get_ports $pin]]
+                    # A port path between asynchronous clocks has no hold check (set_false_path -hold),
+                    # so its shortest path is found among the unconstrained ones. The chip top keeps
+                    # that exception from the ports-only SDC.
+                    if {![llength $found] && $side eq "min"} {
+                        set found [find_timing_paths -unconstrained -path_delay $side $launch \
+                                       [get_clocks [dict get $clock_of $related]] -${edge}_to [get_ports $pin]]
+                        dict set unconstrained "$pin from $related ($kind)" 1
+                    }
                     if {![llength $found]} {
                         error "views: no $side path from $related ($kind) to $pin ($edge)"
                     }
@@ -253,13 +264,16 @@ for {set point 0} {$point < $points} {incr point} {
     }
 }
 set_load -pin_load 0 [all_outputs]
+foreach arc [dict keys $unconstrained] {
+    puts "views: $arc has no hold check; its shortest path is taken unconstrained"
+}
 
 # Libertys
 # Both get the input constraints with their derate share; the min Liberty also gets the
 # shortest path's clock-to-output arcs. Setup and recovery take the setup share, hold and
 # removal the hold share.
 foreach {suffix shortest} {"" 0 _min 1} {
-    set model_out [open $views/${name}_$corner$suffix.lib w]
+    set model_out [open $views/$library$suffix.lib w]
     set pin ""
     set kind ""
     set patched 0
@@ -267,7 +281,7 @@ foreach {suffix shortest} {"" 0 _min 1} {
     set largest 0.0
     foreach line $model {
         if {[regexp {^library \(} $line]} {
-            set line "library (${name}_$corner$suffix) \{"
+            set line "library ($library$suffix) \{"
         } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set kind ""
         } elseif {[regexp {timing_type : ([a-z_]+);} $line -> kind]} {
@@ -291,7 +305,7 @@ foreach {suffix shortest} {"" 0 _min 1} {
         incr number
     }
     close $model_out
-    puts [format "views: Liberty %s, %d input constraints with their derate share%s" ${name}_$corner$suffix.lib $patched \
+    puts [format "views: Liberty %s, %d input constraints with their derate share%s" $library$suffix.lib $patched \
               [expr {$shortest ? [format ", clock-to-output arcs of the shortest paths, at most %.4f ns below the longest" $largest] : ""}]]
 }
 foreach port_name [lsort -dictionary [dict keys $share]] {

@@ -75,7 +75,9 @@ View check
 
 ``make check-views`` (``scripts/check_views.tcl``) compares each port's slack in
 a one-instance wrapper (the corner's two Libertys and the ports-only func SDC)
-with flat timing of the database: setup at ss, hold at tt and ff, 20 ps at most.
+with flat timing of the database, 20 ps at most. The runs of this record
+compared setup at ss and hold at tt and ff, in func. The check now compares
+setup and hold at every corner, in func and in shift.
 
 Before the fix (views and check of commit e30ac28, ECO database, sign-off run
 4's SPEF; section Closure layout, ECO database)::
@@ -228,7 +230,9 @@ Check on broken views
 ``python3 tests/handoff/break_views.py /var/cache/duffel-build/views_dev/handoff
 /var/cache/duffel-build/views_dev/handoff_broken`` takes ep_strobe out of the
 LEF, adds 0.1 ns to gen_valid's setup and hold constraints and 0.03 ns to
-m_axis_tvalid's clock-to-output delays, in both Libertys of each corner. Then
+m_axis_tvalid's clock-to-output delays, in both func Libertys of each corner
+(the script now also breaks scan_in[0] and scan_out[0] in the shift Libertys,
+and needs them). Then
 ``make -f flow/handoff.mk FLOW_DIR=/var/cache/duffel-build/views_dev/broken
 HANDOFF_ODB=/var/cache/duffel-build/final7/7_eco_judged.odb
 HANDOFF_SPEF_DIR=build/signoff_run4/parasitics
@@ -345,8 +349,9 @@ Open
 - The chip top must read ``duffel_mpr_CORNER_min.lib`` with
   ``read_liberty -min``. Read alone, the main Liberty gives s_axis_tready's
   hold from the longest path, 0.276 ns optimistic at tt.
-- The Liberty is func only, so scan_clk has no arcs and the chip top cannot
-  time shift through the block with it. The shift SDC gives the budgets only.
+- The views of this record have a func Liberty only, so scan_clk has no arcs
+  there. ``make views`` now also writes a shift Liberty pair per corner
+  (Integration notes, "Timing views").
 - The model's scalar input constraints hold the budget's buf_4 and 10 fF, so a
   top driver other than buf_4 is not modelled.
 - The LEF obstructs met5 over the whole die apart from the supply pins, so the

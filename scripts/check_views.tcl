@@ -1,17 +1,24 @@
-# Hand-off view check: LEF abstract against the layout, and each corner's Liberty against flat timing at the ports
-# CHECK_STAGE selects one session: lef, flat (one corner) or model (one corner, compared with flat).
+# Hand-off view check: LEF abstract against the layout, and each corner's and mode's Liberty against flat timing at the ports
+# CHECK_STAGE selects one session: lef, flat (one corner and mode) or model (one corner and
+# mode, compared with flat).
 set stage $::env(CHECK_STAGE)
 set views $::env(CHECK_VIEWS)
 set out $::env(CHECK_OUT)
 set name duffel_mpr
 set kit_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set modes {func shift}
 file mkdir $out
 
-# Agreement of the model's port slacks with flat timing, and the checks compared at each corner:
-# setup where it is signed off, hold at the corners that bind it.
+# Liberty of a mode and corner, as flow/views.tcl names it
+proc library {mode corner} {
+    global name
+    return [expr {$mode eq "func" ? "${name}_$corner" : "${name}_${mode}_$corner"}]
+}
+
+# Agreement of the model's port slacks with flat timing, for setup and hold at every corner:
+# the chip top times hold at ss, tt and ff in both modes, and setup from the same Liberty.
 set tolerance 0.020
-set compared {ss_100C_1v60 setup tt_025C_1v80 hold ff_n40C_1v95 hold}
 
 # Ports left out of the comparison, with the reason
 # rst_n is bounded by set_max_delay -ignore_clock_latency and has no hold check. A model's
@@ -38,8 +45,8 @@ proc finish {what} {
 # ---------------------------------------------------------------------------------------------
 # LEF abstract
 # The abstract must be the die, carry every port with its geometry and layers on the same side
-# of the die, and block met1 to met4, which the block's signals use. Each corner's Liberty must
-# have the same ports.
+# of the die, and block met1 to met4, which the block's signals use. Each corner's and mode's
+# Liberty must have the same ports.
 if {$stage eq "lef"} {
     read_db $::env(CHECK_DB)
     set block [ord::get_db_block]
@@ -171,9 +178,15 @@ if {$stage eq "lef"} {
         }
     }
 
-    # Liberty ports, supplies included, in the longest-path and the shortest-path Liberty
+    # Liberty ports, supplies included, in the longest-path and the shortest-path Liberty of each mode
     set signal_ports [dict keys $layout_pins]
-    foreach library [concat {*}[lmap corner $corners {list ${name}_$corner ${name}_${corner}_min}]] {
+    set libraries {}
+    foreach mode $modes {
+        foreach corner $corners {
+            lappend libraries [library $mode $corner] [library $mode $corner]_min
+        }
+    }
+    foreach library $libraries {
         read_liberty $views/$library.lib
         set liberty_ports {}
         foreach port [get_lib_pins $library/$name/*] {
@@ -199,10 +212,14 @@ if {$stage eq "lef"} {
 }
 
 # ---------------------------------------------------------------------------------------------
-# Port slacks of one corner
+# Port slacks of one corner and mode
 # Each port's slack is the worst of the paths that start or end there: port to register for
 # inputs, register to port for outputs.
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+if {$mode ni $modes} {
+    error "check_views.tcl: unknown CHECK_MODE $mode"
+}
 proc port_slacks {ports} {
     set table {}
     foreach port $ports {
@@ -229,7 +246,7 @@ proc data_ports {} {
 
 # flat timing
 # As sign-off times the block: the routed database flat with its SRAMs by their Liberty, the
-# corner's SPEF, and the block's own SDC in func mode with propagated clocks.
+# corner's SPEF, and the block's own SDC in the mode with propagated clocks.
 if {$stage eq "flat"} {
     set sram_view [dict get {ss_100C_1v60 _slow.lib tt_025C_1v80 "" ff_n40C_1v95 _fast.lib} $corner]
     read_liberty $kit_lib_dir/sky130_fd_sc_hd__$corner.lib
@@ -250,35 +267,36 @@ if {$stage eq "flat"} {
     sta::redirect_string_begin
     report_parasitic_annotation
     puts "check-views: [string trim [sta::redirect_string_end]]"
-    set ::env(SIGNOFF_MODE) func
+    set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     source [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/duffel_mpr.sdc"}]
     set_propagated_clock [all_clocks]
-    set table [open $out/flat_$corner.txt w]
-    puts $table "# port, setup slack (ns), hold slack (ns): flat timing of $::env(CHECK_DB) at $corner, func"
+    set table [open $out/flat_${mode}_$corner.txt w]
+    puts $table "# port, setup slack (ns), hold slack (ns): flat timing of $::env(CHECK_DB) at $corner, $mode"
     dict for {port slacks} [port_slacks [data_ports]] {
         puts $table "$port $slacks"
     }
     close $table
-    puts "check-views: flat port slacks at $corner in $out/flat_$corner.txt"
+    puts "check-views: flat port slacks at $corner, $mode in $out/flat_${mode}_$corner.txt"
     exit
 }
 
 # model in a one-instance wrapper
-# The chip top's view: the corner's Liberty as one cell, its longest-path arcs for max and its
-# shortest-path arcs for min, and the ports-only SDC of func at that corner. The clock ports
+# The chip top's view: the corner's Liberty of the mode as one cell, its longest-path arcs for
+# max and its shortest-path arcs for min, and the mode's ports-only SDC at that corner. The clock ports
 # have no driving cell, as in the views: flat timing's buf_4 on a clock port delays the launch
 # register and the register that the port budgets count from alike, so it cancels there, and
 # the model's arcs and the ports-only SDC's arrivals both leave it out. The wrapper is linked
 # by OpenSTA alone, since OpenROAD links only on a technology.
 if {$stage eq "model"} {
+    set library [library $mode $corner]
     read_liberty $kit_lib_dir/sky130_fd_sc_hd__$corner.lib
-    read_liberty -max $views/${name}_$corner.lib
-    read_liberty -min $views/${name}_${corner}_min.lib
+    read_liberty -max $views/$library.lib
+    read_liberty -min $views/${library}_min.lib
     set declarations {}
     set connections {}
     set names {}
-    foreach port [get_lib_pins ${name}_$corner/$name/*] {
+    foreach port [get_lib_pins $library/$name/*] {
         if {[$port is_bus_bit]} continue
         set port_name [get_name $port]
         set range ""
@@ -289,69 +307,75 @@ if {$stage eq "model"} {
         lappend connections ".$port_name\($port_name\)"
         lappend names $port_name
     }
-    set wrapper [open $out/wrapper_$corner.v w]
+    set wrapper [open $out/wrapper_${mode}_$corner.v w]
     puts $wrapper "module ${name}_wrapper ([join $names {, }]);"
     puts $wrapper [join $declarations \n]
     puts $wrapper "  $name block ([join $connections {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
-    read_verilog $out/wrapper_$corner.v
+    read_verilog $out/wrapper_${mode}_$corner.v
     link_design ${name}_wrapper
-    source $views/${name}_func_$corner.sdc
+    source $views/${name}_${mode}_$corner.sdc
     set_propagated_clock [all_clocks]
     set model [port_slacks [data_ports]]
 
     # comparison
     set flat {}
-    set table [open $out/flat_$corner.txt]
+    set table [open $out/flat_${mode}_$corner.txt]
     foreach line [split [read $table] \n] {
         if {[regexp {^(\S+) (\S+) (\S+)$} $line -> port setup hold]} {
             dict set flat $port [list $setup $hold]
         }
     }
     close $table
-    set check [dict get $compared $corner]
-    set index [expr {$check eq "setup" ? 0 : 1}]
-    set worst_difference 0.0
-    set worst_port ""
-    set count 0
-    set report [open $out/compare_$corner.txt w]
-    puts $report "# port, $check slack flat, model (ns), difference: $corner"
-    foreach port [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict keys $model]]]] {
-        set flat_slack absent
-        if {[dict exists $flat $port]} {
-            set flat_slack [lindex [dict get $flat $port] $index]
+    set report [open $out/compare_${mode}_$corner.txt w]
+    puts $report "# check, port, slack flat, model (ns), difference: $mode at $corner"
+    foreach check {setup hold} {
+        set index [expr {$check eq "setup" ? 0 : 1}]
+        set worst_difference 0.0
+        set worst_port ""
+        set count 0
+        foreach port [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict keys $model]]]] {
+            set flat_slack absent
+            if {[dict exists $flat $port]} {
+                set flat_slack [lindex [dict get $flat $port] $index]
+            }
+            set model_slack absent
+            if {[dict exists $model $port]} {
+                set model_slack [lindex [dict get $model $port] $index]
+            }
+            if {$flat_slack in {INF absent} && $model_slack in {INF absent}} continue
+            if {$port in $not_compared} {
+                puts $report "$check $port $flat_slack $model_slack not compared"
+                puts "check-views: $mode $corner $check: $port not compared: flat $flat_slack ns, model $model_slack ns"
+                continue
+            }
+            if {$flat_slack in {INF absent} || $model_slack in {INF absent}} {
+                puts $report "$check $port $flat_slack $model_slack"
+                fail "$port $check slack at $corner, $mode: flat $flat_slack, model $model_slack"
+                continue
+            }
+            set difference [expr {$model_slack - $flat_slack}]
+            puts $report [format "%s %s %.4f %.4f %+.4f" $check $port $flat_slack $model_slack $difference]
+            incr count
+            if {abs($difference) > abs($worst_difference)} {
+                set worst_difference $difference
+                set worst_port $port
+            }
+            if {abs($difference) > $tolerance} {
+                fail [format "%s %s slack at %s, %s: flat %.4f ns, model %.4f ns, %+.4f ns" $port $check $corner $mode \
+                          $flat_slack $model_slack $difference]
+            }
         }
-        set model_slack absent
-        if {[dict exists $model $port]} {
-            set model_slack [lindex [dict get $model $port] $index]
+        # A mode in which no port is timed has nothing to hand over; that is a broken view or SDC.
+        if {!$count} {
+            fail "$check at $corner, $mode: no port compared"
         }
-        if {$flat_slack in {INF absent} && $model_slack in {INF absent}} continue
-        if {$port in $not_compared} {
-            puts $report "$port $flat_slack $model_slack not compared"
-            puts "check-views: $port not compared: flat $flat_slack ns, model $model_slack ns"
-            continue
-        }
-        if {$flat_slack in {INF absent} || $model_slack in {INF absent}} {
-            puts $report "$port $flat_slack $model_slack"
-            fail "$port $check slack at $corner: flat $flat_slack, model $model_slack"
-            continue
-        }
-        set difference [expr {$model_slack - $flat_slack}]
-        puts $report [format "%s %.4f %.4f %+.4f" $port $flat_slack $model_slack $difference]
-        incr count
-        if {abs($difference) > abs($worst_difference)} {
-            set worst_difference $difference
-            set worst_port $port
-        }
-        if {abs($difference) > $tolerance} {
-            fail [format "%s %s slack at %s: flat %.4f ns, model %.4f ns, %+.4f ns" $port $check $corner $flat_slack $model_slack $difference]
-        }
+        puts [format "check-views: %s %s %s, %d ports compared, worst model minus flat %+.4f ns at %s (at most %.3f)" \
+                  $mode $corner $check $count $worst_difference $worst_port $tolerance]
     }
     close $report
-    puts [format "check-views: %s %s, %d ports compared, worst model minus flat %+.4f ns at %s (at most %.3f)" \
-              $corner $check $count $worst_difference $worst_port $tolerance]
-    finish "Liberty at $corner"
+    finish "$mode Liberty at $corner"
     exit
 }
 
