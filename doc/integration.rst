@@ -345,10 +345,11 @@ What the ports show, from the RTL (``rtl/``) and the specification:
      - after rst_n rises
    * - s_axis_tready
      - 0
-     - 1 from the 4th or 5th clk_host rising edge at the specification's clock
-       rates, once the clk_host domain is out of reset and the clk_smp domain's
-       running flag has crossed its synchroniser. Afterwards 0 only while the
-       inbound FIFO is full.
+     - rises at the 4th or 5th clk_host rising edge after rst_n rises, at the
+       specification's clock rates, once the clk_host domain is out of reset
+       and the clk_smp domain's running flag has crossed its synchroniser. The
+       first transfer is accepted at the 5th or 6th edge. Afterwards 0 only
+       while the inbound FIFO is full.
    * - m_axis_tvalid, m_axis_tlast, m_axis_tdata
      - 0
      - 0 until the block sends a packet (a read answer, or a status packet at a

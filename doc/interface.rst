@@ -33,10 +33,16 @@ Epoch input
 * The block decides in the clk_smp cycle two cycles after the capture edge:
   activation if the inactive buffer is valid and holds epoch ep_num, else a
   missing set.
-* The first new taps reach the output 399 cycles after the capture edge when
-  the engine is idle, and at most 655 cycles when a pass is running
-  (figures of the model's vectors, confirmed by the bench). This includes a
-  new path that takes the slot of a path of the old set with fade_length 0.
+* The first new taps reach the output 401 - p cycles after the capture edge
+  when the engine is idle (386 to 401), p being the frame cycle of the
+  decision cycle. With a pass running the figure is at most 657 cycles: 657
+  when the decision falls in the cycle in which an update pass starts
+  (p = 0), 656 in the cycle after it (p = 1). Cycles count to the edge that
+  samples dac_valid (Verification plan, "Figures"). This includes a new path
+  that takes the slot of a path of the old set with fade_length 0.
+* The frame phase against clk_ref is set by the generator's lock and is free.
+  The project's vectors capture every strobe at frame cycle 0 (p = 2), where
+  the bench measures 399 and 655 cycles (run zero_fade).
 * Every tap keeps its last committed value until the next commit, also across
   frame lock: a set activated before the generator starts renders from lock
   on with the taps of its last commit.
@@ -76,10 +82,19 @@ history: mpr_in write and lane read of one word        cannot meet; the lane win
                                                        its write, and the written satellite's lane reads another
 STATE: binding write-back and the next collection      cannot meet on one word; the engine holds each
                                                        satellite's record fields until its write-back ends
-CONTROL.lane_enable change                             takes effect at the next window start of that lane
-                                                       (frame cycle 4); the frame in flight keeps its setting
+CONTROL.lane_enable change                             sampled at the end of frame cycle 4 for the window
+                                                       that starts at frame cycle 6; the frame in flight
+                                                       keeps its setting
+CONTROL.out_shift change                               read in frame cycle 12 of frame k + 1 for the output
+                                                       of frame k, two cycles before that output leaves;
+                                                       each output uses one value
 two activations before a binding pass starts           the binding uses the last activated buffer; the
                                                        earlier activation has no pass of its own
+activation in any cycle of a binding pass's 5 frames   not supported: a slot that died at that binding
+                                                       (state 3) would meet a second binding, which the
+                                                       binding rules do not cover. Such an activation
+                                                       needs ep_num to name the epoch of the set that
+                                                       the binding replaced
 =====================================================  =========================================================
 
 Register access
@@ -90,16 +105,20 @@ Register access
   ignored. CONTROL bits outside its fields read 0.
 * A register read names a first address and a count of 1 to 4; first address
   plus count minus 1 must be at most 4, else the request is malformed.
-* Counters saturate at 255. Answer and status drops share COUNTERS[23:16] and
-  STATUS.status_dropped. A status packet does not count its own drop.
+* Counters saturate at 255. A dropped status packet counts in COUNTERS[23:16]
+  and sets STATUS.status_dropped like a dropped answer. Its own snapshot,
+  taken at the decision, does not show it.
 
 Reset
 -----
 
 * rst_n resets every domain. Reset of one domain alone is not supported: the
   FIFO pointers of both sides must clear together.
-* After reset, CONTROL returns to 0x0000_10CF (LANES = 4), STATUS and the
+* After reset, CONTROL returns to 0x0000_10C0 + 2^LANES - 1 (0x0000_10C3,
+  0x0000_10C7 and 0x0000_10CF at LANES = 2, 3 and 4), STATUS and the
   counters to 0, both buffers invalid, the engine clears every slot, and the
-  output is zero until the next activation.
-* The first host access after reset is accepted in the first cycle in which
-  s_axis_tready is 1.
+  output is zero until the next activation. lane_enable is CONTROL[LANES-1:0],
+  and bits LANES to 3 read 0.
+* s_axis_tready rises at the 4th or 5th clk_host rising edge after rst_n
+  rises, at the specification's clock rates, so the first transfer is
+  accepted at the 5th or 6th edge.

@@ -381,7 +381,8 @@ Lanes
   starts 5 frames after a binding at the earliest).
 * Lane clock: the lane datapath (read capture, interpolation, gain,
   accumulator) is behind the lane's clock gate. Its enable ``lane_run`` is
-  taken once per frame at window start: CONTROL.lane_enable[L] and the engine's
+  taken once per frame, at the end of frame cycle 4, for the window that
+  starts at frame cycle 6: CONTROL.lane_enable[L] and the engine's
   ``lane_live[L]`` (some slot of the lane not free). A frame whose window ran
   with lane_run = 0 contributes zero in mpr_sum; the stopped accumulator is
   never added.
@@ -476,19 +477,22 @@ word per cycle from each. It works in passes that start on frame boundaries.
     path_id, bound_record = r, and the accumulators load start + n * rate
     (delay and amplitude clamped, phase wrapped). Otherwise the tap is zero.
   - A slot that this visit frees (dying-entry with fade_length 0, or dying
-    whose count reaches 0, below) is free for the same rule in the same
-    visit: the lowest pending birth of its satellite is bound into it at
+    whose count is 0 after the step, below) is free for the same rule in the
+    same visit: the lowest pending birth of its satellite is bound into it at
     once. A path replaced with fade_length 0 therefore gives its slot to the
     new path in the n = 0 pass of the new set, and a birth that waits for a
     fade-out takes the slot in the pass that ends the fade.
-  - live: n = 0: accumulators load the record's starts. n > 0: each
-    accumulator adds its rate (delay and amplitude clamped, phase wrapped),
-    and fade_count = min(fade_count + 1, fade_length).
+  - live: n = 0: accumulators load the record's starts, delay and amplitude
+    clamped like accumulated values, so a start beyond a clamp sets its clamp
+    bit. n > 0: each accumulator adds its rate (delay and amplitude clamped,
+    phase wrapped), and fade_count = min(fade_count + 1, fade_length).
   - dying-entry (3): reads the record's phase_rate in the inactive buffer;
     word 2 becomes {amp_acc[31:16], phase_rate}; state 2; fade_length = 0
     frees the slot at once (state 0, zero tap). Accumulators do not move.
-  - dying (2): fade_count - 1; 0 frees the slot (state 0, zero tap);
-    otherwise phase_acc adds phase_rate << 10 and the delay holds.
+  - dying (2): fade_count - 1, stopping at 0. A count of 0 after the step
+    frees the slot (state 0, zero tap), so a path that dies at fade_count 0,
+    before any n > 0 pass has counted it up, is freed at its first visit as
+    dying. Otherwise phase_acc adds phase_rate << 10 and the delay holds.
   - Any clamp sets the sticky status bits delay_clamp or amplitude_clamp.
 
   Then the tap of the slot is computed (see "Rendering") from the new state.
@@ -507,13 +511,21 @@ word per cycle from each. It works in passes that start on frame boundaries.
   tick_due | strobe_pending | pass_busy, registered one cycle ahead. The tick
   counter, strobe-pending flag and pass sequencer run on ungated clk_smp.
 
-Epoch latency: strobe detected in frame F_s, binding from F_s + 1 (if idle),
-n = 0 update from F_s + 6, commit in F_s + 23, output 30 cycles later: at most
-24 frames plus OUT_DELAY plus capture, about 420 cycles; if a pass of 17
-frames is running at the strobe, about 690 cycles. Limit 1,400. This holds
-for every new tap that finds a free slot, and for one that takes the slot of
-a path of the old set with fade_length 0: that slot is freed and given to the
-birth in the same n = 0 pass.
+Epoch latency counts from the clk_ref capture edge to the edge that samples
+dac_valid (Verification plan, "Figures"). The decision falls two cycles after
+the capture edge, in frame cycle p of frame F_s. The frame phase against
+clk_ref is set by the generator's lock and is free, so p can take any value.
+
+* Engine idle: binding from F_s + 1, n = 0 update from F_s + 6, commit in
+  F_s + 23, output 30 cycles later: 401 - p cycles (386 to 401).
+* Pass running: the binding waits for the pass to end. The worst case is a
+  decision in the cycle in which an update pass starts: 657 cycles at p = 0,
+  656 at p = 1.
+* The project's vectors capture every strobe at frame cycle 0 (p = 2), where
+  the bench measures 399 and 655 cycles (run zero_fade).
+* Limit 1,400. This holds for every new tap that finds a free slot, and for
+  one that takes the slot of a path of the old set with fade_length 0: that
+  slot is freed and given to the birth in the same n = 0 pass.
 
 Host port
 ---------
@@ -532,9 +544,14 @@ bits   header field
   before the first strobe after reset). The first payload write clears
   valid[inactive] and stores buf_epoch = header epoch. The write counter
   stops at the last word. valid is set only when tlast comes with the last
-  word. A short set (tlast early), a long set (no tlast on the last word; the
-  rest up to tlast is dropped) or a rejected header leaves the buffer invalid
-  (a rejected header does not touch it) and counts one malformed packet.
+  word. A short set (tlast early) or a long set (no tlast on the last word;
+  the rest up to tlast is dropped) leaves the buffer invalid and counts one
+  malformed packet.
+* An accepted tap-set header with tlast is a short set: it clears
+  valid[inactive] and counts one malformed packet. Like a payload write, it
+  is held in the strobe cycle and during the engine stall.
+* A rejected tap-set header does not touch the buffer. The packet is dropped
+  up to its tlast and counts one malformed packet.
 * Register write: length 1 to 4, addresses in the map; words are applied only
   when tlast comes with the last word. Otherwise the packet is dropped whole
   and counted as malformed.
@@ -547,10 +564,13 @@ bits   header field
   the missing-set count of this strobe are included; pending births are those
   left from earlier binding passes).
 * Any other packet is dropped whole up to its tlast and counted as malformed.
-* s_axis_tready falls when the inbound FIFO is full. An answer or status
-  packet that does not fit whole in the outbound FIFO is dropped and counted.
 * FIFOs: 16 words x 33 bits (data, last) each way, Gray pointers, two-flop
-  synchronisers.
+  synchronisers. Each FIFO's registered output holds one word beyond its 16.
+* Outbound: 17 words wait while m_axis_tready is low. An answer or status
+  packet is written only if the 16-word FIFO has room for all of it, else it
+  is dropped and counted.
+* Inbound: s_axis_tready falls when 16 words wait behind the word that the
+  parser holds.
 
 Registers
 ---------
@@ -559,8 +579,8 @@ Registers
 addr   name         access  fields                                            reset
 =====  ===========  ======  ================================================  ===========
 0      ID           R       0x4D50_5200 + LANES                                --
-1      CONTROL      RW      [3:0] lane_enable, [8:4] out_shift,               0x0000_10CF
-                            [12] status_enable                                (LANES=4)
+1      CONTROL      RW      [LANES-1:0] lane_enable, [8:4] out_shift,         see below
+                            [12] status_enable; bits LANES to 3 read 0
 2      STATUS       R/W1C   [0] input_error, [1] missing_set,                 0
                             [2] delay_clamp, [3] amplitude_clamp,
                             [4] malformed, [5] status_dropped,
@@ -572,7 +592,8 @@ addr   name         access  fields                                            re
                             [18:17] valid[1:0]
 =====  ===========  ======  ================================================  ===========
 
-The CONTROL reset value gives lane_enable = all lanes, out_shift = 12,
+CONTROL resets to 0x0000_10C0 + 2^LANES - 1 (0x0000_10C3, 0x0000_10C7 and
+0x0000_10CF at LANES = 2, 3 and 4): lane_enable = all lanes, out_shift = 12,
 status_enable = 1.
 
 Epoch input

@@ -126,7 +126,7 @@ same `make signoff`, on the same database and, where they read SPEF, on run
 |---|---|---|---|
 | output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 11, `goals` |
 | input to output latency, zero delay | at most 48 cycles | 46 cycles | run 11, `goals` |
-| epoch strobe to every new tap | at most 1,400 cycles | at most 655 cycles | run 11, `goals` |
+| epoch strobe to every new tap | at most 1,400 cycles | at most 657 cycles at any frame phase, derived from the RTL (specification, "Engine"); 655 measured, with the vectors' strobes captured at frame cycle 0 | run 11, `goals` (655) |
 | bench runs bit-exact with the model | all runs | 18 of 18 items | run 11, `bench` |
 | gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 11, `gatesim` |
 | coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 11, `coverage` |
