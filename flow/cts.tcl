@@ -220,7 +220,8 @@ set macro_cell sky130_fd_sc_hd__clkbuf_4
 # five: at ss each level cost 0.38 to 0.57 ns on the latest path of sign-off
 # run 2 (3.597 ns; pin to mux 0.44, trunk 0.31, five levels 2.34, gate 0.48).
 # Two top cells, each driving two level-4 cells, replace one top cell that drove all four
-# (0.61 pF and 0.57 ns at ss on sign-off run 7); the last trunk inverter drives both.
+# (0.61 pF and 0.57 ns at ss on sign-off run 7); the trunk's last stage drives each from
+# an inverter of its own.
 # Level 4 takes six, so that 16 to 24 level-3 cells give four level-4 cells and two top
 # cells: at four, the first release-1.2 tree's 17 level-3 cells gave five level-4 cells
 # under three level-5 cells (two, two and one) and a sixth level, and level 4's outputs
@@ -504,16 +505,30 @@ foreach {name root} $tree_roots {
     set count [expr {max(1, int(ceil($distance / ($trunk_step * 1000.0))))}]
     set root_inversions [expr {[string match *mux2i* [[$root getMaster] getName]] ? 1 : 0}]
     if {($count + $levels + $root_inversions) % 2} { incr count }
+    # The last stage has one inverter per top cell. On sign-off run 12 one clkinv_16 beside
+    # the mux drove both of clk_smp's top cells, 1,418 um apart, through 570 fF of routed
+    # net, and the farther top cell's input slew read 0.754 ns at ss against the SDC's 0.75.
+    # Moving that inverter up the trunk does not help: on the tree-stage estimate the mux's
+    # own slew rose from 0.58 ns to 1.14 at a quarter of the way and the top cells' slew rose.
     set net $root_net
-    for {set k 0} {$k < $count} {incr k} {
+    for {set k 0} {$k < $count - 1} {incr k} {
         set x [expr {round($root_x + ($top_x - $root_x) * $k / double($count))}]
         set y [expr {round($root_y + ($top_y - $root_y) * $k / double($count))}]
         set inst [new_clock_buffer $trunk_cell ${name}_trunk$k $x $y]
         [$inst findITerm A] connect $net
         set net [output_net $inst]
     }
-    foreach item $items { [lindex $item 0] connect $net }
-    puts "tree: $name trunk has $count buffers over [expr {$distance / 1000}] um"
+    set k [expr {$count - 1}]
+    set x [expr {round($root_x + ($top_x - $root_x) * $k / double($count))}]
+    set y [expr {round($root_y + ($top_y - $root_y) * $k / double($count))}]
+    set i 0
+    foreach item $items {
+        set inst [new_clock_buffer $trunk_cell ${name}_trunk${k}_$i $x $y]
+        [$inst findITerm A] connect $net
+        [lindex $item 0] connect [output_net $inst]
+        incr i
+    }
+    puts "tree: $name trunk has $count stages ([expr {$count - 1 + [llength $items]}] buffers) over [expr {$distance / 1000}] um"
     # lockup taps
     # The dlxtn lockups open on the falling edge of GATE_N, and the tree sizes and balances
     # the rising one. The falling source edge goes through the root's rising output (0.61

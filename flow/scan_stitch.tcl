@@ -7,6 +7,7 @@ foreach {name value} {
   scan_in_port scan_in
   scan_out_port scan_out
   scan_clock_port scan_clk
+  scan_port_clock clk_smp
   scan_balance_limit 5.0
   scan_cut_window 1.5
   scan_column_width 200.0
@@ -28,6 +29,9 @@ foreach {name value} {
 # are walked west to east, strips inside a column up or down in turn.
 # scan_band_margin (um) is how far legalisation may move a cell across the
 # edge of a macro row, so links near an edge are judged both ways.
+# scan_port_clock is the clock that the func SDC times scan_in and scan_out
+# against (specification, "Scan"): the first and last flop of every chain sit
+# on its tree, gated or not, so that no scan port takes a crossing in func.
 # scan_sync_module_pattern matches the module names of synchronisers, whose
 # stages stay together in their own order so that no chain ends on a stage
 # other than the last one.
@@ -241,6 +245,11 @@ proc scan_link_cost {from to} {
   lassign $from domain_a edge_a x_a y_a band_a
   lassign $to domain_b edge_b x_b y_b band_b
   set cost [expr {abs($x_a - $x_b) + abs($y_a - $y_b)}]
+  # A chain end (the port, domain "") next to a register off the port clock: above
+  # a row crossing, below a lost shift cycle.
+  if {($domain_a eq "" && ![scan_on_port_clock $domain_b]) || ($domain_b eq "" && ![scan_on_port_clock $domain_a])} {
+    set cost [expr {$cost + 1e7}]
+  }
   if {$edge_a eq "rise" && $edge_b eq "fall"} {
     set cost [expr {$cost + 1e8}]
   }
@@ -251,6 +260,11 @@ proc scan_link_cost {from to} {
     set cost [expr {$cost + 1e4}]
   }
   return $cost
+}
+
+# True where a domain's root is the port clock (gated branches included).
+proc scan_on_port_clock {domain} {
+  return [expr {[lindex [split $domain " "] 0] eq $::scan_port_clock}]
 }
 
 proc scan_order_cost {order} {
@@ -264,6 +278,10 @@ proc scan_order_cost {order} {
     }
     set cost [expr {$cost + [scan_link_cost $previous [lindex $ends 0]]}]
     set previous [lindex $ends 1]
+  }
+  # the last chain's end at its scan_out port, weighed as scan_link_cost weighs a chain end
+  if {![scan_on_port_clock [lindex $previous 0]]} {
+    set cost [expr {$cost + 1e7}]
   }
   return $cost
 }
@@ -615,6 +633,10 @@ proc scan_stitch_chains {} {
         if {$chain == $chain_count && $boundary != $unit_count} {
           continue
         }
+        # an inner cut ends one chain and starts the next: both on the port clock
+        if {$boundary < $unit_count && !([scan_on_port_clock [lindex $sequence [expr {$boundary - 1}] 1]] && [scan_on_port_clock [lindex $sequence $boundary 1]])} {
+          continue
+        }
         set saving_here [expr {$boundary < $unit_count ? [lindex $penalties [expr {$boundary - 1}]] : 0.0}]
         set first_start [expr {[lsearch -bisect -integer $cumulative [expr {$flops_here - $longest - 1}]] + 1}]
         set last_start [lsearch -bisect -integer $cumulative [expr {$flops_here - $shortest}]]
@@ -643,6 +665,11 @@ proc scan_stitch_chains {} {
   for {set chain $chain_count} {$chain > 0} {incr chain -1} {
     set boundary $best_from($chain,$boundary)
     set boundaries [linsert $boundaries 0 $boundary]
+  }
+  foreach unit [list [lindex $sequence 0] [lindex $sequence end]] {
+    if {![scan_on_port_clock [lindex $unit 1]]} {
+      error "scan_stitch: a chain starts or ends on [lindex $unit 0 0] in [lindex $unit 1], off $::scan_port_clock"
+    }
   }
 
   # Connect the chains
