@@ -609,7 +609,9 @@ DFT
 
 Full scan, 8 chains, balanced within 5 %, stitched by placement; no link spans a
 macro row; a sky130_fd_sc_hd__dlxtn lockup latch at each change of domain; no
-chain ends on a synchroniser's first stage. Clock gates are sdlclkp with
+chain ends on a synchroniser's first stage; each chain's first and last flop
+are on clk_smp's tree (gated or not), the clock that func times scan_in and
+scan_out against, so that no scan port takes a crossing. Clock gates are sdlclkp with
 SCE = scan_en. Reset synchronisers are bypassed when scan_mode = 1.
 
 Full scan means that every register of the synthesised netlist is on a chain,

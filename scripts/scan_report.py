@@ -27,6 +27,9 @@ def arguments():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-clock", default="scan_clk")
+    parser.add_argument("--port-clock", default="clk_smp",
+                        help="clock that the func SDC times scan_in and scan_out against: "
+                             "each chain's first and last flop sit on its tree")
     parser.add_argument("--sync-module", default=r"(^|\\)mpr_(reset_)?sync([^A-Za-z0-9]|$)",
                         help="regular expression for synchroniser module names")
     return parser.parse_args()
@@ -330,6 +333,12 @@ def main():
             last = elements[-1]
             if last.getName() in first_stages:
                 violations.append(f"chain {index} ends on synchroniser first stage {last.getName()}")
+            # A chain end off the port clock makes scan_in or scan_out a crossing in func.
+            flops = [element for element in elements if is_scan_flop(element)]
+            for end, name in ((flops[0], "starts"), (flops[-1], "ends")) if flops else ():
+                domain = design.clock_domain(end)[0]
+                if domain.split(" ")[0] != options.port_clock:
+                    violations.append(f"chain {index} {name} on {end.getName()} in {domain}, off {options.port_clock}")
         for position, element in enumerate(elements):
             if element.getName() in first_stages:
                 following = elements[position + 1] if position + 1 < len(elements) else None
