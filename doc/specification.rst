@@ -608,7 +608,9 @@ DFT
 ---
 
 Full scan, 8 chains, balanced within 5 %, stitched by placement; no link spans a
-macro row; a sky130_fd_sc_hd__dlxtn lockup latch at each change of domain; no
+macro row; a sky130_fd_sc_hd__dlxtn lockup latch at each change of domain,
+clocked from the launching flop's tree ahead of any clock gate on its branch
+(scan_en holds every gate open in shift); no
 chain ends on a synchroniser's first stage; each chain's first and last flop
 are on clk_smp's tree (gated or not), the clock that func times scan_in and
 scan_out against, so that no scan port takes a crossing. Clock gates are sdlclkp with

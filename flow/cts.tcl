@@ -153,12 +153,21 @@ foreach gate $gates {
         if {[$iterm isOutputSignal]} continue
         concat [list $iterm] [sink_location $iterm]
     }]
-    # A lockup latch gets a copy of its own, which the tree hangs higher up (lockup taps).
-    set lockup_sinks [lmap sink $sinks { if {![string match *__dlxtn_* [[[[lindex $sink 0] getInst] getMaster] getName]]} continue; set sink }]
+    # A lockup latch behind a gate moves to the gate's own clock input, where the tree gives it a
+    # leaf buffer on a lockup tap as it does a lockup on an ungated branch. In shift scan_en
+    # holds every gate open (SCE), so both branches carry the same edges; in func the latch
+    # carries no data. A gate copy of its own, the smallest, opened the lockups 0.15 to 0.33 ns
+    # after the clk_smp registers' mean at ss on sign-off run 12 and set scan_clk's skew at
+    # 0.609 ns, against 0.034 ns for the one ungated lockup's leaf buffer.
+    set clock_net [[$gate findITerm CLK] getNet]
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        if {![string match *__dlxtn_* [[[$iterm getInst] getMaster] getName]]} continue
+        $iterm disconnect
+        $iterm connect $clock_net
+    }
     set sinks [lmap sink $sinks { if {[string match *__dlxtn_* [[[[lindex $sink 0] getInst] getMaster] getName]]} continue; set sink }]
     set groups [leaf_groups $sinks $gate_fanout $leaf_span]
-    set plain [llength $groups]
-    foreach sink $lockup_sinks { lappend groups [list $sink] }
     set count [llength $groups]
     set index 0
     foreach group $groups {
@@ -166,7 +175,7 @@ foreach gate $gates {
             set copy $gate
             set net $gated_net
         } else {
-            set suffix [expr {$index < $plain ? "leaf$index" : "lockup$index"}]
+            set suffix leaf$index
             set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$suffix]
             set net [odb::dbNet_create $block ${name}_${suffix}_gclk]
             foreach pin {CLK GATE SCE} {
@@ -200,7 +209,7 @@ foreach {clock inst} $roots { $inst setPlacementStatus LOCKED }
 #   level 1: those leaf buffers, the gate copies (each drives about
 #            gate_fanout registers) and one macro_cell beside each SRAM clock
 #            pin, so that a macro is clocked at leaf depth; each lockup latch has
-#            a leaf buffer or gate copy of its own, hung higher (lockup taps);
+#            a leaf buffer of its own, hung higher (lockup taps);
 #   level 2 and up: groups of the fanouts in branch_fanouts, each driven by a
 #            branch_cell at its centre, until two cells or fewer remain;
 #   then a trunk of trunk_cell from the root mux to those top cells.
@@ -377,7 +386,6 @@ foreach {name root} $tree_roots {
     set registers {}
     set level1 {}
     set lockups {}
-    set gated_lockups {}
     set macros 0
     foreach iterm [$root_net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -390,11 +398,6 @@ foreach {name root} $tree_roots {
             $iterm connect $net
             lappend level1 [list [$buffer findITerm A] $x $y]
             incr macros
-        } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [string match *_lockup* [$inst getName]]} {
-            # A lockup's own gate copy hangs on a lockup tap.
-            dict lappend ::lockup_drivers $name $inst
-            $iterm disconnect
-            lappend gated_lockups [concat [list $iterm] [sink_location $iterm]]
         } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
             lappend level1 [concat [list $iterm] [sink_location $iterm]]
         } elseif {[string match *__dlxtn_* [[$inst getMaster] getName]]} {
@@ -534,11 +537,11 @@ foreach {name root} $tree_roots {
     # the rising one. The falling source edge goes through the root's rising output (0.61
     # ns at ss against 0.29 falling) and the inv_* levels' slower rise: at leaf level the
     # lockups landed 0.3 to 0.4 ns after the registers' mean on a tree-stage trial, and
-    # were the latest sinks. So each lockup's leaf buffer or gate copy hangs two inverting
+    # were the latest sinks. So each lockup's leaf buffer hangs two inverting
     # stages above the level-2 cell nearest to it, on the input net of the cell that drives
     # that level-2 cell (the leaves' polarity), and is sized on the falling edge below.
-    if {[llength [concat $lockups $gated_lockups]] && $levels == 0} { error "tree: $name has lockups but no level 2" }
-    foreach lockup [concat $lockups $gated_lockups] {
+    if {[llength $lockups] && $levels == 0} { error "tree: $name has lockups but no level 2" }
+    foreach lockup $lockups {
         lassign $lockup input x y
         set nearest {}
         foreach item [dict get $level_items 2] {
@@ -701,7 +704,7 @@ proc source_fall_arrival {pin clock} {
     error "sizing: [get_full_name $pin] has no falling $clock arrival"
 }
 
-# Each lockup's leaf buffer or gate copy takes the size of its kind that puts the lockup's
+# Each lockup's leaf buffer takes the size of its kind that puts the lockup's
 # GATE_N, on the falling source edge, nearest the mean rising-edge arrival of the domain's
 # registers at the slow corner.
 proc size_lockups {clock} {

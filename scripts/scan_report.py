@@ -320,10 +320,15 @@ def main():
                     if len(between) != 1:
                         violations.append(f"{link} changes domain with {len(between)} lockups")
                     else:
+                        # The lockup sits on the launching flop's clock tree and edge; a gate
+                        # on the flop's branch may be left out, since scan_en holds every gate
+                        # open in shift (specification, "DFT").
                         lockup_domain = design.clock_domain(between[0])
-                        if lockup_domain != (previous_domain, previous_edge):
+                        if (lockup_domain[0].split(" ")[0] != previous_domain.split(" ")[0]
+                                or lockup_domain[1] != previous_edge
+                                or not previous_domain.startswith(lockup_domain[0])):
                             violations.append(f"{link}: lockup {between[0].getName()} is enabled by "
-                                              f"{lockup_domain[0]}, not the launching domain")
+                                              f"{lockup_domain[0]}, not the launching flop's clock")
                         lockup_rows.append((index, between[0].getName(), previous_domain, domain))
                 elif between:
                     notes.append(f"{link} has {len(between)} lockups inside one domain")
