@@ -283,6 +283,29 @@ proc scan_order_cost {order} {
   if {![scan_on_port_clock [lindex $previous 0]]} {
     set cost [expr {$cost + 1e7}]
   }
+  # A run of islands off the port clock that covers the whole window of a chain end leaves
+  # no cut on the port clock there (sign-off run 12's 611 clk_host flops covered the third
+  # cut's window): weighed as a chain end off the port clock.
+  set flops 0
+  set block_start ""
+  foreach step [concat $order [list {"" 0}]] {
+    lassign $step island reversed
+    set on_port [expr {$island eq "" || [scan_on_port_clock [lindex $::scan_island_ends($island) 0 0]]}]
+    if {!$on_port && $block_start eq ""} {
+      set block_start $flops
+    }
+    if {$on_port && $block_start ne ""} {
+      for {set chain 1} {$chain < $::scan_chain_count} {incr chain} {
+        if {$block_start < $chain * $::scan_cut_shortest && $chain * $::scan_cut_longest < $flops} {
+          set cost [expr {$cost + 1e7}]
+        }
+      }
+      set block_start ""
+    }
+    if {$island ne ""} {
+      set flops [expr {$flops + $::scan_island_flops($island)}]
+    }
+  }
   return $cost
 }
 
@@ -438,6 +461,7 @@ proc scan_stitch_chains {} {
   # walked in a serpentine
   array unset island_units
   array unset ::scan_island_ends
+  array unset ::scan_island_flops
   foreach unit $units {
     lassign $unit members domain edge x y
     lappend domain_units([list $domain $edge]) [linsert $unit end [scan_band $x $y]]
@@ -496,9 +520,17 @@ proc scan_stitch_chains {} {
         lappend ends [list $domain $edge $x $y $band]
       }
       set ::scan_island_ends($island) $ends
+      set ::scan_island_flops($island) 0
+      foreach unit $ordered {
+        incr ::scan_island_flops($island) [llength [lindex $unit 0]]
+      }
     }
   }
   puts "scan_stitch: [llength $units] units in [llength $islands] islands"
+  # Chain lengths in the wider of the two cut windows below, for the order's cost.
+  set mean [expr {double([llength $scan_flops]) / $::scan_chain_count}]
+  set ::scan_cut_shortest [expr {int(floor($mean * (1.0 - $::scan_balance_limit / 200.0)))}]
+  set ::scan_cut_longest [expr {int(ceil($mean * (1.0 + $::scan_balance_limit / 200.0)))}]
 
   # Island order: greedy from the scan ports, falling-edge islands first,
   # then single moves while the cost falls.
