@@ -553,7 +553,13 @@ foreach {name root} $tree_roots {
         if {![string match *inv_* $master]} { error "tree: [$above getName] above a level-2 cell is a $master, not an inverter" }
         set tap [[$above findITerm A] getNet]
         $input connect $tap
-        puts "tree: [[$input getInst] getName] taps [$tap getName], the input of [$above getName]"
+        # The leaf buffer stands beside the cell whose input it taps and drives the wire to its
+        # lockup. Beside the lockup it hung that wire on the tap net as a stub: on a tree-stage
+        # trial (commit ee3b76c) two clkbuf_1 lockup buffers there opened their lockups 0.38 and
+        # 0.26 ns after the registers' mean at ss, with no faster size to choose.
+        lassign [$above getLocation] above_x above_y
+        [$input getInst] setLocation $above_x $above_y
+        puts "tree: [[$input getInst] getName] taps [$tap getName], the input of [$above getName], [expr {(abs($above_x - $x) + abs($above_y - $y)) / 1000.0}] um from its lockup"
     }
 }
 detailed_placement
