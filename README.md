@@ -12,21 +12,34 @@ moves every tap's delay, phase and amplitude every 1,024 clk_smp cycles.
 Above: release 1.2's `7_eco` (sign-off run 11), supplies hidden; SRAMs pink.
 
 **Working tree after release 1.2 (commits 4e95f79 to this one): RTL mends
-not yet signed off.** The engine binds a pending birth into a slot in the
-same update visit that frees it (a path replaced with fade_length 0 reaches
-the output at the n = 0 commit), and the lanes' active tap files have their
-own clock gate, which stops them before frame lock in the lock frame's phase,
-so a lock during an update pass no longer loads the partly rewritten shadow
-file (specification, "Engine" and "Lanes"). Bench runs `zero_fade`,
-`late_lock`, the changed `epochs` and `reset` runs fail on the previous RTL
-and pass on this one; `make mutants` 26 of 30. A new layout of commit
-f6c121c (`make signoff SIGNOFF_FLAGS=--record`, sign-off run 12) is
-**SIGNOFF FAIL**: crossings, slack and electrical fail, 26 checks pass; the
-own checks views, hold-reports and clock-report fail (the views script stops
-on a min path from clk_host to scan_out[2], a chain end that this layout
-puts in clk_host). Release 1.2 below stays the signed-off release; its
-layout does not hold these mends. The shift-mode timing views are not
-written: the Liberty has func arcs only.
+and shift-mode views, not yet signed off.** The engine binds a pending
+birth into a slot in the same update visit that frees it (a path replaced
+with fade_length 0 reaches the output at the n = 0 commit), and the lanes'
+active tap files have their own clock gate, which stops them before frame
+lock in the lock frame's phase, so a lock during an update pass no longer
+loads the partly rewritten shadow file (specification, "Engine" and
+"Lanes"). Bench runs `zero_fade`, `late_lock`, the changed `epochs` and
+`reset` runs fail on the previous RTL and pass on this one; `make mutants`
+26 of 30. The hand-off holds a shift-mode Liberty per corner beside the func
+one, each checked against flat timing (`doc/integration.rst`, "Timing
+views").
+
+- Sign-off run 13 (`runs/signoff-run-13.rst`), the layout of commit
+  d119404: **SIGNOFF FAIL** on clocks and electrical, 27 checks pass.
+  Setup and hold pass in both modes at ss, tt and ff (hold worst +0.071 ns,
+  ff); hold cells 0.03 %; crossings pass; views in both modes within 8.0 ps
+  of flat timing. Fails: the root mux drives two trunk inverters (1.011 ns of
+  slew at ss against 0.75, commit 033abe2), and one lockup buffer 481 um from
+  its lockup (557.51 ps at tt against 150, commit d119404). The own clock
+  report fails: clk_smp and scan_clk lockups open up to 0.73 ns after the
+  registers' mean (scan_clk 3.759 ns and 0.909 ns at ss). Picture:
+  `runs/img/signoff-run-13-routed.png`.
+- Sign-off run 12 (`runs/signoff-run-12.rst`), the layout of commit f6c121c:
+  SIGNOFF FAIL on crossings, slack and electrical. Run 13 passes crossings
+  and slack (chain ends on clk_smp, the scan bound from clk_ref to clk_host);
+  the trunk's split that mended run 12's slew pin broke the root mux's.
+- Release 1.2 below stays the signed-off release; its layout does not hold
+  the RTL mends.
 
 **Release 1.2: commit 71ba793, signed off, every target met.** Sign-off run
 11 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not
@@ -187,15 +200,22 @@ one-piece build's `7_eco` (run 11).
   clock pins 0.97 to 1.31 ns later at ss (tree-stage estimate). The SRAMs
   capture on the rising edge and launch read data on the falling one; the
   read paths' slack is sign-off's.
-- Each dlxtn lockup latch acts on the falling edge. It has a leaf buffer or a
-  gate copy of its own, hung on the net two inverting stages above its
-  nearest level-2 cell and sized on the falling edge to the registers' mean.
+- Each dlxtn lockup latch acts on the falling edge. It has a leaf buffer of
+  its own on the net two inverting stages above its nearest level-2 cell
+  (a lockup behind a clock gate hangs on the gate's clock input, commit
+  c419f69), standing beside the level-3 cell whose input it taps (commit
+  d119404), sized on the falling edge to the registers' mean. On the layout
+  of commit d119404 every clk_smp lockup buffer took clkbuf_16 and still
+  opened its lockup late (`runs/lockup-taps.rst`).
 - Spare flops (release 1.2) are left out of the tree build: the 35 farther
   than 60 um from every planned leaf and gate copy join the registers, the
   other 73 hang on the nearest leaf or gate copy (at most 62.7 um away).
 - clk_smp in release 1.2: 774 leaf buffers, 544 gate copies, branch levels of
   105 (21 split), 20, 4 and 2 cells, one trunk inverter over 1,394 um
-  (release 1.1: 672, 562, 95, 16, 4, 2, 1,369 um).
+  (release 1.1: 672, 562, 95, 16, 4, 2, 1,369 um). Since commit 033abe2 the
+  trunk's last stage has one inverter per top cell (sign-off run 12: one
+  clkinv_16 drove both top cells, 1,418 um apart, and the far one's input
+  slew read 0.754 ns at ss).
 - The ECO leaves clock nets to the tree, apart from leaf cells that it sizes
   up for the clock-pin slew bound (14 in run 11) and, since commit e8e1bcd,
   each lockup driver sized again on sign-off's extraction to its domain's
@@ -359,9 +379,42 @@ which installs what it uses and calls `make ci`.
   (`runs/clock-insertion.rst`; `runs/signoff-run-10.rst`).
 * Scan: 8 chains stitched by location, 3.10 % balance, 7 dlxtn lockups; chain
   report and flush test pass on the ECO database and fail on a broken chain.
+* Chain ends on clk_smp (commits 033abe2, ee3b76c): every chain starts and
+  ends on clk_smp's tree, so no scan port takes a crossing in func; the scan
+  report checks it and fails on sign-off run 12's database (chain 2 ended and
+  chain 3 started on clk_host). Run 13: crossings PASS, scan report PASS,
+  balance 4.95 % (limit 5 %).
+* Func SDC bound on scan links between clk_host and clk_ref in both
+  directions (commit afb48fb); run 13's slack passes at every corner.
+* Shift-mode hand-off Libertys (commit 52f31fe): one per corner, written in a
+  session of their own, checked with the func ones against flat timing at
+  every corner: within 8.0 ps on run 13's database (`make check-views`).
+* RTL mends after release 1.2 (commit 4e95f79): same-visit birth, active-file
+  clock gate; bench runs `zero_fade`, `late_lock`, `reset` and `epochs`.
+* Documents: epoch latency 401 - p idle and at most 657 cycles with a pass
+  running, at any frame phase; the rules on s_axis_tready after reset, FIFO
+  capacity, activation during a binding pass, n = 0 clamps, fade_count 0, a
+  header alone, CONTROL at LANES = 2 and 3, dropped status packets,
+  lane_enable and out_shift sampling (commit e407efa).
 
 ## Open
 
+* The layout with the RTL mends is not signed off (sign-off run 13, SIGNOFF
+  FAIL on clocks and electrical; `runs/signoff-run-13.rst`). Mends written
+  down, not run: the trunk's per-top-cell split after a shared first trunk
+  inverter, so the root mux drives one input; each lockup buffer back beside
+  its lockup; the ECO's lockup sizing held to the clock-pin slew bound.
+* Lockup latches open late: a lockup acts on the falling source edge, which
+  the inverting branch levels carry slower than the rising one. On run 12's
+  tree a clkbuf_1 beside the lockup on the level-4 output opened it 0.08 to
+  0.14 ns after the registers' mean at ss, a gate copy 0.23 to 0.26 ns, a
+  tap one level higher 0.39 to 0.42 ns early even with the slowest delay
+  buffer (`runs/lockup-taps.rst`). No tap found yet meets 3.5 ns and 0.6 ns
+  for scan_clk with margin.
+* Scan chain balance 4.95 % on run 13 against the 5 % limit: the chain-end
+  rule leaves the cut fewer places.
+* The epoch latency bound of 657 cycles at any frame phase is derived from
+  the RTL; the bench measures it at frame cycle 0 only (655).
 * Release 1.2's starting utilization is 47.99 % (47.994 % unrounded, 369 um2
   under 48 %): the timing-driven placement kept 1,341 um2 more repair buffers
   than in release 1.1. The specification's fallback grids (17 x 6, 16 x 6)
