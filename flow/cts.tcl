@@ -242,6 +242,10 @@ set branch_fanouts {16 6 6 2 2 2 2}
 set top_cells 2
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
+# The trunk's last stage, where it stands beside the root mux: one cell for the farthest top
+# cell and one for each other (see the trunk below).
+set split_far_cell sky130_fd_sc_hd__inv_12
+set split_near_cell sky130_fd_sc_hd__clkinv_8
 set trunk_step 1600
 # A branch cell whose load exceeds split_ratio times its level's median is split in two by
 # location. On the release layout the latest level-2 cells drove 0.23 to 0.29 pF of wire
@@ -524,9 +528,22 @@ foreach {name root} $tree_roots {
     set k [expr {$count - 1}]
     set x [expr {round($root_x + ($top_x - $root_x) * $k / double($count))}]
     set y [expr {round($root_y + ($top_y - $root_y) * $k / double($count))}]
+    # Beside the root the stage's inputs are the mux2i_4's whole load: with a clkinv_16 for
+    # each of clk_smp's two top cells its slew read 1.011 ns at ss on sign-off run 13 against
+    # the SDC's 0.75. On that run's extraction a clkinv_8 for the nearer top cell and an
+    # inv_12 for the farther read 0.654 ns at the mux and 0.496 and 0.665 ns at the top
+    # cells' inputs; two clkinv_8 read 0.597 and 0.732, two inv_12 0.712 and 0.666.
+    set farthest -1
+    if {$k == 0 && [llength $items] > 1} {
+        set reach {}
+        foreach item $items { lappend reach [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] }
+        set farthest [lsearch -exact $reach [tcl::mathfunc::max {*}$reach]]
+    }
     set i 0
     foreach item $items {
-        set inst [new_clock_buffer $trunk_cell ${name}_trunk${k}_$i $x $y]
+        set cell $trunk_cell
+        if {$farthest >= 0} { set cell [expr {$i == $farthest ? $split_far_cell : $split_near_cell}] }
+        set inst [new_clock_buffer $cell ${name}_trunk${k}_$i $x $y]
         [$inst findITerm A] connect $net
         [lindex $item 0] connect [output_net $inst]
         incr i
@@ -553,12 +570,14 @@ foreach {name root} $tree_roots {
         if {![string match *inv_* $master]} { error "tree: [$above getName] above a level-2 cell is a $master, not an inverter" }
         set tap [[$above findITerm A] getNet]
         $input connect $tap
-        # The leaf buffer stands beside the cell whose input it taps and drives the wire to its
-        # lockup. Beside the lockup it hung that wire on the tap net as a stub: on a tree-stage
-        # trial (commit ee3b76c) two clkbuf_1 lockup buffers there opened their lockups 0.38 and
-        # 0.26 ns after the registers' mean at ss, with no faster size to choose.
+        # The leaf buffer stays beside its lockup and hangs the wire to it on the tap net. Beside
+        # the tapped cell, driving that wire (sign-off run 13), clkbuf_16 was the size nearest the
+        # mean and the lockups opened 0.22 to 0.73 ns late at ss. Run 13's lockups were late
+        # chiefly through the root mux's slow rising output (1.011 ns of slew; see the trunk):
+        # with the trunk's split sizes on that tree a clkbuf_1 beside the lockup opened it 0.21
+        # to 0.25 ns before the registers' mean at ss on the placement estimate, inside the
+        # reach of the delay buffers that the sizing below chooses from.
         lassign [$above getLocation] above_x above_y
-        [$input getInst] setLocation $above_x $above_y
         puts "tree: [[$input getInst] getName] taps [$tap getName], the input of [$above getName], [expr {(abs($above_x - $x) + abs($above_y - $y)) / 1000.0}] um from its lockup"
     }
 }
@@ -735,13 +754,20 @@ proc size_lockups {clock} {
         # A swap drops the estimated wire of the nets at the cell (a tree-stage trial read a
         # lockup 0.37 ns early after swapping a cell out and back), so each size is timed
         # on a fresh estimate.
+        # Sizes over the leaves' slew bound at the lockup are not taken (sign-off's 150 ps
+        # clock-pin limit at tt), unless none is within it.
+        set sharpest {}
         foreach option $cells {
             $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$option]
             estimate_parasitics -placement
             sta::worst_slack_cmd max
             set arrival [source_fall_arrival $pin $clock]
-            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $option $arrival] }
+            set slew [get_property $pin slew_max]
+            if {$sharpest eq "" || $slew < [lindex $sharpest 2]} { set sharpest [list $option $arrival $slew] }
+            if {$slew > $leaf_slew_limit} continue
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $option $arrival $slew] }
         }
+        if {$best eq ""} { set best $sharpest }
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $best 0]]
         puts "sizing: $clock [$inst getName] is a [lindex $best 0], falling edge at [format %.3f [lindex $best 1]] ns against a register mean of [format %.3f $target] ns at the slow corner"
     }

@@ -277,14 +277,25 @@ foreach inst [$block getInsts] {
     if {[llength $latches] != 1} { error "eco: lockup driver $name drives [llength $latches] lockup latches" }
     set latch [lindex $latches 0]
     set target [dict get $lockup_targets $clock]
+    # A size whose GATE_N slew at ss exceeds clock_slew_limit is not taken: on sign-off run 13
+    # this sizing took a clkbuf_2 for a lockup 481 um from its buffer, and GATE_N read 557.51 ps
+    # at tt against sign-off's 150. With no size inside the limit the sharpest is taken.
     set best {}
+    set sharpest {}
     foreach option [dict get $lockup_kinds $kind] {
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$option]
         sta::worst_slack_cmd max
         set latency [eco_latency $latch $clock]
         if {$latency eq ""} { error "eco: [get_full_name $latch] has no $clock arrival" }
-        if {$best eq "" || abs($latency - $target) < abs([lindex $best 1] - $target)} { set best [list $option $latency] }
+        set slew [get_property $latch slew_max]
         if {$option eq $master} { set before $latency }
+        if {$sharpest eq "" || $slew < [lindex $sharpest 2]} { set sharpest [list $option $latency $slew] }
+        if {$slew > $clock_slew_limit} continue
+        if {$best eq "" || abs($latency - $target) < abs([lindex $best 1] - $target)} { set best [list $option $latency $slew] }
+    }
+    if {$best eq ""} {
+        set best $sharpest
+        puts [format "eco: WARNING lockup %s has no size within %.3f ns of slew at ss; %s at %.3f ns" [get_full_name $latch] $clock_slew_limit {*}[lrange $sharpest 0 0] [lindex $sharpest 2]]
     }
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $best 0]]
     puts [format "eco: lockup %s (%s) %s %.3f ns -> %s %.3f ns, %s register mean %.3f ns at ss" [get_full_name $latch] $name \
