@@ -199,7 +199,14 @@ set next_size {
     sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
     sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
     sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
+# The tree takes delay buffers for leaves that drive few registers; on sign-off run 14 one such
+# leaf (clk_smp_leaf_148, clkdlybuf4s15_1) had no next size here and its five registers read
+# 159.98 ps at tt. Each delay buffer's next size keeps its delay kind.
 set slow_drivers {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] <= $clock_slew_limit} continue

@@ -38,6 +38,7 @@ release 1.2 (dbf56ec)     placed     108,280  +6.114 (fl)  0.000     0.341 (fl) 
 1.2 ECO (71ba793)         eco        108,280  +0.490 (so)  0.000     0.083 (so)  --        0    release-1.2, signoff-run-11
 mends (f6c121c)           eco        107,677  -2.490 (so)  -2.490    0.061 (so)  0         0    signoff-run-12
 chain ends (d119404)      eco        107,677  +0.414 (so)  0.000     0.071 (so)  0         0    signoff-run-13
+split trunk (9d74867)     eco        105,060  +0.340 (so)  0.000     0.058 (so)  0         0    signoff-run-14
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at

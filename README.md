@@ -24,8 +24,19 @@ loads the partly rewritten shadow file (specification, "Engine" and
 one, each checked against flat timing (`doc/integration.rst`, "Timing
 views").
 
+- Sign-off run 14 (`runs/signoff-run-14.rst`), the layout of commit
+  9d74867: **SIGNOFF FAIL** on clocks and electrical, 27 checks pass, and
+  every own check passes, the clock report included (scan_clk 3.464 ns and
+  0.572 ns at ss). Setup and hold pass in both modes at ss, tt and ff (hold
+  worst +0.058 ns, ff); hold cells 0.03 %; views within 7.7 ps of flat
+  timing. Fails: five registers on a clkdlybuf4s15_1 leaf at 159.98 ps of
+  clock-pin slew at tt against 150 (the ECO's clock-pin slew step had no
+  next size for a delay buffer; mend written after the run, not run), and
+  one data net, `net15560` with 20 antenna diodes, at 0.773 ns at ss
+  against 0.75 (cause not traced). The root mux and the lockups no longer
+  fail. Picture: `runs/img/signoff-run-14-routed.png`.
 - Sign-off run 13 (`runs/signoff-run-13.rst`), the layout of commit
-  d119404: **SIGNOFF FAIL** on clocks and electrical, 27 checks pass.
+  d119404: SIGNOFF FAIL on clocks and electrical, 27 checks pass.
   Setup and hold pass in both modes at ss, tt and ff (hold worst +0.071 ns,
   ff); hold cells 0.03 %; crossings pass; views in both modes within 8.0 ps
   of flat timing. Fails: the root mux drives two trunk inverters (1.011 ns of
@@ -201,12 +212,13 @@ one-piece build's `7_eco` (run 11).
   capture on the rising edge and launch read data on the falling one; the
   read paths' slack is sign-off's.
 - Each dlxtn lockup latch acts on the falling edge. It has a leaf buffer of
-  its own on the net two inverting stages above its nearest level-2 cell
-  (a lockup behind a clock gate hangs on the gate's clock input, commit
-  c419f69), standing beside the level-3 cell whose input it taps (commit
-  d119404), sized on the falling edge to the registers' mean. On the layout
-  of commit d119404 every clk_smp lockup buffer took clkbuf_16 and still
-  opened its lockup late (`runs/lockup-taps.rst`).
+  its own beside it, on the net two inverting stages above its nearest
+  level-2 cell (a lockup behind a clock gate hangs on the gate's clock
+  input, commit c419f69), sized on the falling edge to the registers' mean
+  within the clock-pin slew bound, by the tree and again by the ECO on the
+  extraction (commit 9d74867). Run 14: clkdlybuf4s15_1 to s50_1, the
+  lockups open 2.883 to 3.052 ns at ss against register means of 2.934 to
+  3.042 ns.
 - Spare flops (release 1.2) are left out of the tree build: the 35 farther
   than 60 um from every planned leaf and gate copy join the registers, the
   other 73 hang on the nearest leaf or gate copy (at most 62.7 um away).
@@ -215,7 +227,10 @@ one-piece build's `7_eco` (run 11).
   (release 1.1: 672, 562, 95, 16, 4, 2, 1,369 um). Since commit 033abe2 the
   trunk's last stage has one inverter per top cell (sign-off run 12: one
   clkinv_16 drove both top cells, 1,418 um apart, and the far one's input
-  slew read 0.754 ns at ss).
+  slew read 0.754 ns at ss). Beside the root mux that stage is a clkinv_8
+  for the nearer top cell and an inv_12 for the farther (commit 9d74867;
+  run 13's two clkinv_16 gave the mux 1.011 ns of slew at ss). Its cost:
+  scan_clk's latest register 3.464 ns at ss on run 14, 36 ps inside 3.5.
 - The ECO leaves clock nets to the tree, apart from leaf cells that it sizes
   up for the clock-pin slew bound (14 in run 11) and, since commit e8e1bcd,
   each lockup driver sized again on sign-off's extraction to its domain's
@@ -388,7 +403,12 @@ which installs what it uses and calls `make ci`.
   directions (commit afb48fb); run 13's slack passes at every corner.
 * Shift-mode hand-off Libertys (commit 52f31fe): one per corner, written in a
   session of their own, checked with the func ones against flat timing at
-  every corner: within 8.0 ps on run 13's database (`make check-views`).
+  every corner: within 8.0 ps on run 13's database and 7.7 ps on run 14's
+  (`make check-views`).
+* Root mux slew and lockup timing (commit 9d74867): on run 14 sign-off's
+  electrical and clocks items list neither the root mux nor a lockup, and
+  the own clock report passes in every domain at every corner (scan_clk
+  3.464 ns and 0.572 ns at ss, lockups 2.883 to 3.052 ns).
 * RTL mends after release 1.2 (commit 4e95f79): same-visit birth, active-file
   clock gate; bench runs `zero_fade`, `late_lock`, `reset` and `epochs`.
 * Documents: epoch latency 401 - p idle and at most 657 cycles with a pass
@@ -399,19 +419,25 @@ which installs what it uses and calls `make ci`.
 
 ## Open
 
-* The layout with the RTL mends is not signed off (sign-off run 13, SIGNOFF
-  FAIL on clocks and electrical; `runs/signoff-run-13.rst`). Mends written
-  down, not run: the trunk's per-top-cell split after a shared first trunk
-  inverter, so the root mux drives one input; each lockup buffer back beside
-  its lockup; the ECO's lockup sizing held to the clock-pin slew bound.
-* Lockup latches open late: a lockup acts on the falling source edge, which
-  the inverting branch levels carry slower than the rising one. On run 12's
-  tree a clkbuf_1 beside the lockup on the level-4 output opened it 0.08 to
-  0.14 ns after the registers' mean at ss, a gate copy 0.23 to 0.26 ns, a
-  tap one level higher 0.39 to 0.42 ns early even with the slowest delay
-  buffer (`runs/lockup-taps.rst`). No tap found yet meets 3.5 ns and 0.6 ns
-  for scan_clk with margin.
-* Scan chain balance 4.95 % on run 13 against the 5 % limit: the chain-end
+* The layout with the RTL mends is not signed off (sign-off run 14, SIGNOFF
+  FAIL on clocks and electrical; `runs/signoff-run-14.rst`):
+  * clock-pin slew 159.98 ps at tt on the five registers of
+    `clk_smp_leaf_148`, a clkdlybuf4s15_1 that the ECO's slew step could not
+    size up. Mend written after the run (delay buffers step to their _2
+    size in `flow/eco.tcl`), not run on a layout.
+  * data slew 0.773 ns at ss on `net15560` (buf_16 repair buffer
+    `wire15563`, two buffer loads and 20 antenna diodes); the ECO's long-net
+    split did not take it. Cause not traced; no mend written.
+* scan_clk insertion at ss is 3.464 ns on run 14, 36 ps inside 3.5 ns; the
+  trunk split sizes that mend the root mux's slew cost about 0.16 ns of
+  mean insertion on the tree-stage estimate.
+* The tree-stage estimate reads scan_clk over both clock limits on run 14's
+  tree (3.703 ns, 0.718 ns at ss) where the extraction passes (3.464 ns,
+  0.572 ns): the estimate cannot judge the tree's margin.
+* The cells column of the run table holds 107,677 for runs 12 and 13, a
+  figure whose source their records do not give; run 14's is sign-off's size
+  count (105,060, buffers and ties aside).
+* Scan chain balance 4.95 % on runs 13 and 14 against the 5 % limit: the chain-end
   rule leaves the cut fewer places.
 * The epoch latency bound of 657 cycles at any frame phase is derived from
   the RTL; the bench measures it at frame cycle 0 only (655).
