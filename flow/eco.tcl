@@ -476,43 +476,59 @@ puts "eco: [llength [regexp -all -inline VIOLATED [exec cat $reports/eco_round2_
 # net was 24 % short as well. So the driver of each net with a pin over the
 # slew bound less the estimate margin on the global-route estimate takes the next
 # stronger cell of its family, up to driver_rounds times, re-estimated each time.
-# The estimate margin covers that gap: 0.75 ns / (1.065 / 0.81) = 0.57 ns, so the
-# bound is 0.75 x (1 - 30 %) = 0.525 ns; the repair margin of 20 % (0.6 ns) let a
-# net at 0.6 ns on the estimate reach 0.79 ns in extraction.
+# The estimate margin covers that gap: 0.75 ns / (1.065 / 0.81) = 0.57 ns on run 5A. On
+# sign-off run 14, net15560 (920 um of wire) read 0.53 ns on the estimate with a buf_12 and
+# 0.773 ns in sign-off's extraction with a buf_16, so the bound is 0.75 x (1 - 35 %) =
+# 0.4875 ns.
+# A net still over the bound in the last round is slow by its wire, not by its driver: its
+# driver keeps its size and its loads over the bound get the halfway split. On run 14,
+# net15560's driver wire15563 went from buf_6 to buf_16 in the three rounds, and no check
+# followed the third.
 set driver_rounds 3
-set estimate_margin 30
-set pins_before [net_pins]
-set places_before [placements]
-global_route -start_incremental
-set swapped 0
-set strongest {}
-set_max_transition [expr {$slew_bound * (1 - $estimate_margin / 100.0)}] [current_design]
-for {set round 1} {$round <= $driver_rounds} {incr round} {
-    report_check_types -max_slew -max_capacitance -violators > $reports/eco_round3_$round.rpt
+set estimate_margin 35
+# Drivers of the non-clock nets that a violator report lists, each with its load pins in
+# the report: clock nets are the tree's, judged on extraction and not on this estimate (in
+# run 9 the estimate put clk_smp's mux2i_4 root net over the bound, 0.566 ns on the
+# extraction of 6_final, and the buffer that the split put behind the root delayed
+# clk_smp's tree alone, which took scan_clk's skew from 0.567 to 0.627 ns).
+proc over_bound_drivers {file} {
     set drivers {}
-    foreach line [split [exec cat $reports/eco_round3_$round.rpt] \n] {
+    foreach line [split [exec cat $file] \n] {
         if {![string match *VIOLATED* $line]} continue
         set pin [get_pins -quiet [lindex $line 0]]
         if {$pin eq ""} continue
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-        # Clock nets are the tree's. Their slew is judged on extraction, not on this estimate:
-        # in run 9 the estimate put clk_smp's mux2i_4 root net over the bound (0.566 ns on
-        # the extraction of 6_final), and the buffer that the split put behind the root
-        # delayed clk_smp's tree alone, which took scan_clk's skew from 0.567 to 0.627 ns.
         if {[$net getSigType] eq "CLOCK"} continue
         set driver [[$net getFirstOutput] getInst]
         if {[[$driver getMaster] isBlock]} continue
         if {[$pin is_load]} { dict lappend drivers [$driver getName] $pin } else { dict lappend drivers [$driver getName] }
     }
+    return $drivers
+}
+set pins_before [net_pins]
+set places_before [placements]
+global_route -start_incremental
+set swapped 0
+set to_split {}
+set_max_transition [expr {$slew_bound * (1 - $estimate_margin / 100.0)}] [current_design]
+for {set round 1} {$round <= $driver_rounds} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco_round3_$round.rpt
+    set drivers [over_bound_drivers $reports/eco_round3_$round.rpt]
     set changed 0
     foreach name [dict keys $drivers] {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
         set next [stronger_cell $master]
+        set pins [dict get $drivers $name]
         if {$next eq ""} {
             puts "eco: driver $name is a $master, the strongest of its family"
-            dict set strongest $name [dict get $drivers $name]
+            dict set to_split $name $pins
+            continue
+        }
+        if {$round == $driver_rounds && [llength $pins]} {
+            puts "eco: driver $name, a $master, still over the bound in round $round"
+            dict set to_split $name $pins
             continue
         }
         $inst swapMaster [[ord::get_db] findMaster $next]
@@ -525,10 +541,10 @@ for {set round 1} {$round <= $driver_rounds} {incr round} {
     estimate_parasitics -global_routing
 }
 # insert_buffer stops with EST-0104 on the global-route estimate, so the split runs on the
-# placement estimate, with the loads found over the bound in the last driver round.
-if {[dict size $strongest]} {
+# placement estimate, with the loads found over the bound in the last report that lists them.
+if {[dict size $to_split]} {
     estimate_parasitics -placement
-    dict for {name pins} $strongest {
+    dict for {name pins} $to_split {
         set buffers [split_far_loads [$block findInst $name] $pins 3]
         puts "eco: $buffers buffers halfway from $name to its loads over the bound"
         incr swapped $buffers
