@@ -180,3 +180,142 @@ Open, with reasons
   detailed route leaves them is not measured.
 - The starting utilization is 369 um2 under 48 %; the fallback grids were
   not needed and are not tried.
+
+Targets and results of release 1.2
+----------------------------------
+
+The README's targets table while release 1.2 was the signed-off release;
+**run 11** = sign-off run 11, **own checks** = the own checks of the same
+``make signoff`` on its database and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - run
+   * - output interval, all 64 taps live
+     - 16 cycles, 64 taps
+     - 16 cycles, 64 taps
+     - run 11, ``goals``
+   * - input to output latency, zero delay
+     - at most 48 cycles
+     - 46 cycles
+     - run 11, ``goals``
+   * - epoch strobe to every new tap
+     - at most 1,400 cycles
+     - at most 657 cycles at any frame phase, derived from the RTL (specification, "Engine"); 655 measured, with the vectors' strobes captured at frame cycle 0
+     - run 11, ``goals`` (655)
+   * - bench runs bit-exact with the model
+     - all runs
+     - 18 of 18 items
+     - run 11, ``bench``
+   * - gate-level runs, synthesised and final netlist
+     - 3 random starts and all ones
+     - 24 of 24 items
+     - run 11, ``gatesim``
+   * - coverage, lines and branches
+     - 90 %
+     - 99.41 % lines, 98.02 % branches
+     - run 11, ``coverage``
+   * - mutants, all and control
+     - 85 % of 30, 70 % of 20
+     - 27 of 30, 20 of 20
+     - run 11, ``mutants``
+   * - cells in the synthesised netlist
+     - corrected plan 108,300; sign-off ceiling 114,000
+     - 108,280 (105,639 without buffers and ties)
+     - run 11, ``size``
+   * - final netlist against the RTL
+     - proved
+     - 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs)
+     - run 11, ``rtl``
+   * - final netlist equal to the synthesised one
+     - proved
+     - 6 of 6 items
+     - run 11, ``equiv``
+   * - die area (locked goal)
+     - 6,432,600 to 6,432,800 um2
+     - 6,432,698 um2
+     - run 11, ``goals``
+   * - starting utilization
+     - 45 to 48 %
+     - 47.99 % (spares included)
+     - own checks, ``make util``
+   * - setup, every mode and corner
+     - met
+     - worst +0.490 ns (func, ss); tt +2.574, ff +3.052; shift +8.812 at ss
+     - run 11, ``slack``
+   * - hold at ss, tt, ff, both modes
+     - met
+     - func: ss +0.513, tt +0.209, ff +0.083 ns; shift: ss +0.484, tt +0.188, ff +0.097 ns
+     - run 11, ``slack``
+   * - hold cells
+     - under 8 % of standard-cell area
+     - 26 cells, 262.8 um2 of 1,037,929 um2, 0.03 %; tt hold +0.209 ns (func), +0.188 ns (shift)
+     - own checks, ``make hold-share``
+   * - clock-pin slew at tt, port-register skew
+     - 150 ps; sign-off's bound
+     - pass: 144.16 ps at tt; port skew at most 0.097 ns (scan_clk, limit 1.2; clk_smp, limit 0.5)
+     - run 11, ``clocks``
+   * - slew, capacitance, fanout, port buffers
+     - Liberty and 0.75 ns; a buffer at each port
+     - pass: 0 pins over at every corner and mode
+     - run 11, ``electrical``
+   * - clock insertion delay per domain
+     - at most 3.5 ns
+     - met in every domain at every corner: ss scan_clk 3.467 ns, clk_smp 3.246, clk_ref 3.036, clk_host 2.938; tt at most 1.989; ff at most 1.311
+     - own checks, ``make clock-report``
+   * - clock skew per domain
+     - at most 0.6 ns
+     - met: ss clk_smp 0.516 ns, scan_clk 0.515, clk_host 0.117, clk_ref 0.040; at most 0.352 at tt, 0.236 at ff
+     - own checks, ``make clock-report``
+   * - clk_ref to clk_smp crossing pairs
+     - at most 0.6 ns
+     - 0.181 ns at ss (17 pairs; paths to scan data inputs and lockups left out)
+     - own checks, ``make clock-report``
+   * - clk_ref phase window
+     - 0.25 ns either way at every corner, in the SDC
+     - met: least slack left +0.083 ns at the early end (ff, epoch/strobe_epoch[8] hold), +8.144 ns at the late end (ss)
+     - run 11, ``slack``; ``make window-slacks`` on its SPEF
+   * - spare cells
+     - 108 groups, each type within 150 um of every centre-band cell, tied, open, FIRM, off chains and tree builds
+     - pass: 108 of 108 groups, 1,188 cells, worst 132.8 um (buf_4); the broken copy fails on each of its 9 faults
+     - own checks, ``make check-spares check-spares-broken``
+   * - global route
+     - no overflow
+     - no overflow; 23.73 % of met1 to met4 resources (router totals of the written guides)
+     - the build's ``5_1_grt`` log
+   * - detailed route, DRC, LVS
+     - clean
+     - 0 router violations, 4,469,512 um of wire, met5 none; DRC 0 markers; LVS pass
+     - run 11, ``routing``, ``drc``, ``lvs``
+   * - antenna
+     - clean
+     - pass: 0 nets
+     - run 11, ``antenna``
+   * - static IR drop
+     - 3 % per rail
+     - 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins
+     - run 11, ``ir``
+   * - power
+     - reported
+     - 201.0 mW at tt, func, workload run (SRAMs 64.0 mW)
+     - run 11, ``power``
+   * - scan chains on the final database
+     - 8, within 5 %, flush passes
+     - 8 chains, 3.10 %, 7 lockups, spare flops off the chains; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain
+     - own checks, ``make scan``
+   * - four-state check
+     - no unknown control output
+     - XCHECK PASS, 2,000 cycles
+     - own checks, ``make xcheck``
+   * - hand-off views against flat timing
+     - within 20 ps
+     - worst model minus flat +7.7 ps (setup, ss), +4.0 ps (hold, tt), +2.5 ps (hold, ff); LEF pass
+     - own checks, ``make check-views``
+   * - hold endpoints under 0.1 ns
+     - reported
+     - 0 at ss and tt; 4 (func) and 1 (shift) at ff, none below zero
+     - own checks, ``make hold-reports``

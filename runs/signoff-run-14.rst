@@ -87,7 +87,8 @@ estimate, 4 threads): scan_clk 3.703 ns latest and 0.718 ns of skew at ss,
 over both limits; the extraction reads 0.24 ns less latest. The estimate is
 pessimistic on this tree as on run 13's (3.515 against 3.314 ns).
 
-Cells: 105,060 on sign-off's size count (buffers and ties aside).
+Cells: 107,677 in the synthesised netlist (sign-off's ``synth_cells``);
+105,055 without buffers and ties (``logic_cells``).
 
 Excerpts
 --------

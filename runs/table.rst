@@ -38,7 +38,8 @@ release 1.2 (dbf56ec)     placed     108,280  +6.114 (fl)  0.000     0.341 (fl) 
 1.2 ECO (71ba793)         eco        108,280  +0.490 (so)  0.000     0.083 (so)  --        0    release-1.2, signoff-run-11
 mends (f6c121c)           eco        107,677  -2.490 (so)  -2.490    0.061 (so)  0         0    signoff-run-12
 chain ends (d119404)      eco        107,677  +0.414 (so)  0.000     0.071 (so)  0         0    signoff-run-13
-split trunk (9d74867)     eco        105,060  +0.340 (so)  0.000     0.058 (so)  0         0    signoff-run-14
+split trunk (9d74867)     eco        107,677  +0.340 (so)  0.000     0.058 (so)  0         0    signoff-run-14
+release 1.3 (8603528)     eco        107,677  +0.337 (so)  0.000     0.058 (so)  0         0    release-1.3, signoff-run-15
 ========================  =========  =======  ===========  ========  ==========  ========  ===  ============================
 
 (so): sign-off's figure, extracted wires, worst over modes and corners (hold at
@@ -51,6 +52,7 @@ falling edge put clk_smp and scan_clk skew over 0.6 ns). The lockup-taps eco
 row: sign-off run 9, FAIL on one slew pin; its record was written before the
 run ended and gives no slack table. The long-net ECO row: the same
 ``6_final`` with the ECO of commit cf7515e, sign-off run 10, SIGNOFF PASS.
+Cells: the synthesised netlist's count (sign-off's ``synth_cells``).
 
 Areas: 2.69 mm2 (stock adder map) and 2.81 mm2 (delay mapping), macros
 included. The second row was stopped in repair; it decided the scan_en tree.

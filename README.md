@@ -9,50 +9,41 @@ moves every tap's delay, phase and amplitude every 1,024 clk_smp cycles.
 
 ![Routed layout](doc/img/routed.png)
 
-Above: release 1.2's `7_eco` (sign-off run 11), supplies hidden; SRAMs pink.
+Above: release 1.3's `7_eco` (sign-off run 15), supplies hidden; SRAMs pink.
 
-**Working tree after release 1.2 (commits 4e95f79 to this one): RTL mends
-and shift-mode views, not yet signed off.** The engine binds a pending
-birth into a slot in the same update visit that frees it (a path replaced
-with fade_length 0 reaches the output at the n = 0 commit), and the lanes'
-active tap files have their own clock gate, which stops them before frame
-lock in the lock frame's phase, so a lock during an update pass no longer
-loads the partly rewritten shadow file (specification, "Engine" and
-"Lanes"). Bench runs `zero_fade`, `late_lock`, the changed `epochs` and
-`reset` runs fail on the previous RTL and pass on this one; `make mutants`
-26 of 30. The hand-off holds a shift-mode Liberty per corner beside the func
-one, each checked against flat timing (`doc/integration.rst`, "Timing
-views").
+**Release 1.3: commit 8603528, signed off, every target met.** Sign-off run
+15 of its ECO database is **SIGNOFF PASS** (29 checks pass, 5 not
+applicable, none failed, empty pending list), and the same `make signoff`
+passed every own check on that database (`runs/release-1.3.rst`,
+`runs/signoff-run-15.rst`). The database was built in pieces (synthesis to
+placement at commit d119404, the tree to `6_final` at 9d74867, the ECO at
+8603528); a `make signoff` of 8603528 from an empty `build/` has not run.
+The targets table below is run 15's. `runs/signoff.csv` holds run 15.
+Release 1.3 adds to release 1.2:
 
-- Sign-off run 14 (`runs/signoff-run-14.rst`), the layout of commit
-  9d74867: **SIGNOFF FAIL** on clocks and electrical, 27 checks pass, and
-  every own check passes, the clock report included (scan_clk 3.464 ns and
-  0.572 ns at ss). Setup and hold pass in both modes at ss, tt and ff (hold
-  worst +0.058 ns, ff); hold cells 0.03 %; views within 7.7 ps of flat
-  timing. Fails: five registers on a clkdlybuf4s15_1 leaf at 159.98 ps of
-  clock-pin slew at tt against 150 (the ECO's clock-pin slew step had no
-  next size for a delay buffer; mend written after the run, not run), and
-  one data net, `net15560` with 20 antenna diodes, at 0.773 ns at ss
-  against 0.75 (cause not traced). The root mux and the lockups no longer
-  fail. Picture: `runs/img/signoff-run-14-routed.png`.
-- Sign-off run 13 (`runs/signoff-run-13.rst`), the layout of commit
-  d119404: SIGNOFF FAIL on clocks and electrical, 27 checks pass.
-  Setup and hold pass in both modes at ss, tt and ff (hold worst +0.071 ns,
-  ff); hold cells 0.03 %; crossings pass; views in both modes within 8.0 ps
-  of flat timing. Fails: the root mux drives two trunk inverters (1.011 ns of
-  slew at ss against 0.75, commit 033abe2), and one lockup buffer 481 um from
-  its lockup (557.51 ps at tt against 150, commit d119404). The own clock
-  report fails: clk_smp and scan_clk lockups open up to 0.73 ns after the
-  registers' mean (scan_clk 3.759 ns and 0.909 ns at ss). Picture:
-  `runs/img/signoff-run-13-routed.png`.
-- Sign-off run 12 (`runs/signoff-run-12.rst`), the layout of commit f6c121c:
-  SIGNOFF FAIL on crossings, slack and electrical. Run 13 passes crossings
-  and slack (chain ends on clk_smp, the scan bound from clk_ref to clk_host);
-  the trunk's split that mended run 12's slew pin broke the root mux's.
-- Release 1.2 below stays the signed-off release; its layout does not hold
-  the RTL mends.
+- Engine: a pending birth binds into a slot in the same update visit that
+  frees it, so a path replaced with fade_length 0 reaches the output at the
+  n = 0 commit of its set (specification, "Engine"). Bench run `zero_fade`
+  fails on release 1.2's RTL and passes on this one.
+- Lanes: the active tap files have their own clock gate, which stops them
+  before frame lock in the lock frame's phase, so a lock during an update
+  pass keeps the last committed taps until the pass's commit
+  (specification, "Lanes"). Bench run `late_lock` and the changed `reset`
+  and `epochs` runs fail on release 1.2's RTL and pass on this one.
+- Hand-off: a shift-mode Liberty per corner beside the func one, with
+  scan_clk arcs on scan_in, scan_out and every port timed in shift, each
+  checked against flat timing within 7.7 ps (`doc/integration.rst`,
+  "Timing views").
+- Scan chains start and end on clk_smp; a func SDC bound on the scan links
+  between clk_host and clk_ref; the root mux's trunk split; lockup buffers
+  beside their lockups; the ECO's clock-pin slew step for delay buffers and
+  its long-net split after the last driver round.
+- Failed layouts on the way: sign-off runs 12, 13 and 14
+  (`runs/signoff-run-12.rst` to `runs/signoff-run-14.rst`), each cause
+  mended in the flow.
 
-**Release 1.2: commit 71ba793, signed off, every target met.** Sign-off run
+**Release 1.2: commit 71ba793, signed off, every target met** (the
+signed-off release before 1.3). Sign-off run
 11 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not
 applicable, none failed, empty pending list), the release run beside the
 locked limits is SIGNOFF PASS with 30 checks (lock and record compared),
@@ -61,8 +52,8 @@ check on that database (`runs/release-1.2.rst`, `runs/signoff-run-11.rst`).
 That make ran every stage from an empty `build/` and an empty HOME in one
 piece (3 h 30 min); its checkout was fast-forwarded from commit 2edd170 to
 71ba793 before the ECO stage (the ECO's lockup step), with no change to a
-file that an earlier stage reads. The targets table below is run 11's.
-`runs/signoff.csv` holds run 11. Release 1.2 adds to release 1.1:
+file that an earlier stage reads. Its targets table is in
+`runs/release-1.2.rst`. Release 1.2 adds to release 1.1:
 
 - 108 spare-cell groups (1,188 cells, 8,243 um2) for metal-only changes,
   FIRM and dont_touch, off the chains, checked by `make check-spares`
@@ -76,8 +67,8 @@ file that an earlier stage reads. The targets table below is run 11's.
   (`runs/wire-correlation.rst`); a congestion check of like with like; the
   ECO sizes each lockup latch's driver on the extraction.
 
-**Release 1.1: commit 0d01c89, signed off, every target met** (the
-signed-off release before 1.2). Sign-off run 10 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not applicable,
+**Release 1.1: commit 0d01c89, signed off, every target met** (before
+1.2). Sign-off run 10 of its ECO database is **SIGNOFF PASS** (28 checks pass, 6 not applicable,
 none failed, empty pending list), the release run beside the locked limits is
 SIGNOFF PASS with 30 checks (lock and record compared,
 `runs/release-1.1.rst`), and the same `make signoff`
@@ -102,6 +93,12 @@ on; the current flow meets both.
 
 ## Status
 
+- Release 1.3 (`runs/release-1.3.rst`): sign-off run 15 of the ECO database
+  built with the flow files of commit 8603528: SIGNOFF PASS, 29 checks, empty
+  pending list; `make signoff SIGNOFF_FLAGS=--record`, empty HOME, ECO and
+  sign-off 05:13 to 07:01 UTC, `make signoff: every check passed`. Earlier
+  stages came from the builds of commits d119404 (synthesis to placement)
+  and 9d74867 (tree to `6_final`) by their content stamps.
 - Release 1.2 build (`runs/release-1.2.rst`): `make signoff
   SIGNOFF_FLAGS=--record` in a clean clone, empty `build/` under
   `/var/cache`, empty HOME, default settings, started at commit 2edd170 and
@@ -139,58 +136,55 @@ on; the current flow meets both.
 
 ## Targets and results
 
-Runs: **run 11** = whole sign-off run 11 of release 1.2's ECO database
-(`7_eco` of the one-piece build, flow files of commit 71ba793,
-`runs/signoff-run-11.rst`); **own checks** = the project's own checks of the
-same `make signoff`, on the same database and, where they read SPEF, on run
-11's SPEF. Release 1.1's figures (run 10): `runs/release-1.1.rst`; release
-1.0's (run 6): `runs/release-1.0.rst`.
+Runs: **run 15** = whole sign-off run 15 of release 1.3's ECO database
+(`7_eco`, flow files of commit 8603528, `runs/signoff-run-15.rst`); **own
+checks** = the project's own checks of the same `make signoff`, on the same
+database and, where they read SPEF, on run 15's SPEF. Release 1.2's figures
+(run 11): `runs/release-1.2.rst`; release 1.1's (run 10):
+`runs/release-1.1.rst`; release 1.0's (run 6): `runs/release-1.0.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 11, `goals` |
-| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 11, `goals` |
-| epoch strobe to every new tap | at most 1,400 cycles | at most 657 cycles at any frame phase, derived from the RTL (specification, "Engine"); 655 measured, with the vectors' strobes captured at frame cycle 0 | run 11, `goals` (655) |
-| bench runs bit-exact with the model | all runs | 18 of 18 items | run 11, `bench` |
-| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 11, `gatesim` |
-| coverage, lines and branches | 90 % | 99.41 % lines, 98.02 % branches | run 11, `coverage` |
-| mutants, all and control | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | run 11, `mutants` |
-| cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 108,280 (105,639 without buffers and ties) | run 11, `size` |
-| final netlist against the RTL | proved | 7 of 7 items (15,649 of 16,033 next states proved, the rest in 64 random runs) | run 11, `rtl` |
-| final netlist equal to the synthesised one | proved | 6 of 6 items | run 11, `equiv` |
-| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 11, `goals` |
-| starting utilization | 45 to 48 % | 47.99 % (spares included) | own checks, `make util` |
-| setup, every mode and corner | met | worst +0.490 ns (func, ss); tt +2.574, ff +3.052; shift +8.812 at ss | run 11, `slack` |
-| hold at ss, tt, ff, both modes | met | func: ss +0.513, tt +0.209, ff +0.083 ns; shift: ss +0.484, tt +0.188, ff +0.097 ns | run 11, `slack` |
-| hold cells | under 8 % of standard-cell area | 26 cells, 262.8 um2 of 1,037,929 um2, 0.03 %; tt hold +0.209 ns (func), +0.188 ns (shift) | own checks, `make hold-share` |
-| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 144.16 ps at tt; port skew at most 0.097 ns (scan_clk, limit 1.2; clk_smp, limit 0.5) | run 11, `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 11, `electrical` |
-| clock insertion delay per domain | at most 3.5 ns | met in every domain at every corner: ss scan_clk 3.467 ns, clk_smp 3.246, clk_ref 3.036, clk_host 2.938; tt at most 1.989; ff at most 1.311 | own checks, `make clock-report` |
-| clock skew per domain | at most 0.6 ns | met: ss clk_smp 0.516 ns, scan_clk 0.515, clk_host 0.117, clk_ref 0.040; at most 0.352 at tt, 0.236 at ff | own checks, `make clock-report` |
-| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.181 ns at ss (17 pairs; paths to scan data inputs and lockups left out) | own checks, `make clock-report` |
-| clk_ref phase window | 0.25 ns either way at every corner, in the SDC | met: least slack left +0.083 ns at the early end (ff, epoch/strobe_epoch[8] hold), +8.144 ns at the late end (ss) | run 11, `slack`; `make window-slacks` on its SPEF |
+| output interval, all 64 taps live | 16 cycles, 64 taps | 16 cycles, 64 taps | run 15, `goals` |
+| input to output latency, zero delay | at most 48 cycles | 46 cycles | run 15, `goals` |
+| epoch strobe to every new tap | at most 1,400 cycles | at most 657 cycles at any frame phase, derived from the RTL (specification, "Engine"), a path replaced with fade_length 0 included; 655 measured, with the vectors' strobes captured at frame cycle 0 | run 15, `goals` (655) |
+| bench runs bit-exact with the model | all runs | 18 of 18 items | run 15, `bench` |
+| gate-level runs, synthesised and final netlist | 3 random starts and all ones | 24 of 24 items | run 15, `gatesim` |
+| coverage, lines and branches | 90 % | 99.42 % lines, 98.53 % branches | run 15, `coverage` |
+| mutants, all and control | 85 % of 30, 70 % of 20 | 26 of 30, 20 of 20 | run 15, `mutants` |
+| cells in the synthesised netlist | corrected plan 108,300; sign-off ceiling 114,000 | 107,677 (105,055 without buffers and ties) | run 15, `size` |
+| final netlist against the RTL | proved | 7 of 7 items (15,650 of 16,034 next states proved, the rest in 64 random runs) | run 15, `rtl` |
+| final netlist equal to the synthesised one | proved | 6 of 6 items | run 15, `equiv` |
+| die area (locked goal) | 6,432,600 to 6,432,800 um2 | 6,432,698 um2 | run 15, `goals` |
+| starting utilization | 45 to 48 % | 48.00 % (spares included) | own checks, `make util` |
+| setup, every mode and corner | met | worst +0.337 ns (func, ss); tt +2.793, ff +3.205; shift +9.122 at ss | run 15, `slack` |
+| hold at ss, tt, ff, both modes | met | func and shift: ss +0.364, tt +0.128, ff +0.058 ns | run 15, `slack` |
+| hold cells | under 8 % of standard-cell area | 28 cells, 290.3 um2 of 1,052,861 um2, 0.03 %; tt hold +0.128 ns (func and shift) | own checks, `make hold-share` |
+| clock-pin slew at tt, port-register skew | 150 ps; sign-off's bound | pass: 148.78 ps at tt; port skew at most 0.238 ns (clk_smp, limit 0.5; scan_clk 0.236, limit 1.2) | run 15, `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and 0.75 ns; a buffer at each port | pass: 0 pins over at every corner and mode | run 15, `electrical` |
+| clock insertion delay per domain | at most 3.5 ns | met in every domain at every corner: ss scan_clk 3.464 ns, clk_smp 3.239, clk_host 3.088, clk_ref 3.046; tt at most 1.908; ff at most 1.254 | own checks, `make clock-report` |
+| clock skew per domain | at most 0.6 ns | met: ss clk_smp 0.570 ns, scan_clk 0.570, clk_host 0.270, clk_ref 0.022; at most 0.295 at tt, 0.184 at ff | own checks, `make clock-report` |
+| clk_ref to clk_smp crossing pairs | at most 0.6 ns | 0.187 ns at ss (17 pairs; paths to scan data inputs and lockups left out) | own checks, `make clock-report` |
+| clk_ref phase window | 0.25 ns either way at every corner, in the SDC | met: least slack left +0.067 ns at the early end (ff, epoch/strobe_epoch[10] hold), +8.180 ns at the late end (ss); the scan link from clk_smp into clk_ref +1.773 ns (ss) | run 15, `slack`; `make window-slacks` on its SPEF |
 | spare cells | 108 groups, each type within 150 um of every centre-band cell, tied, open, FIRM, off chains and tree builds | pass: 108 of 108 groups, 1,188 cells, worst 132.8 um (buf_4); the broken copy fails on each of its 9 faults | own checks, `make check-spares check-spares-broken` |
-| global route | no overflow | no overflow; 23.73 % of met1 to met4 resources (router totals of the written guides) | the build's `5_1_grt` log |
-| detailed route, DRC, LVS | clean | 0 router violations, 4,469,512 um of wire, met5 none; DRC 0 markers; LVS pass | run 11, `routing`, `drc`, `lvs` |
-| antenna | clean | pass: 0 nets | run 11, `antenna` |
-| static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 11, `ir` |
-| power | reported | 201.0 mW at tt, func, workload run (SRAMs 64.0 mW) | run 11, `power` |
-| scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 3.10 %, 7 lockups, spare flops off the chains; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain | own checks, `make scan` |
+| global route | no overflow | no overflow; 24.56 % of met1 to met4 resources (router totals of the written guides) | the build's `5_1_grt` log (run 14's route) |
+| detailed route, DRC, LVS | clean | 0 router violations, 4,624,486 um of wire, met5 none; DRC 0 markers; LVS pass | run 15, `routing`, `drc`, `lvs` |
+| antenna | clean | pass: 0 nets | run 15, `antenna` |
+| static IR drop | 3 % per rail | 0.031 % (vccd1, 0.55 mV) and 0.043 % (vssd1, 0.766 mV), static, ideal supplies at the met5 pins | run 15, `ir` |
+| power | reported | 204.8 mW at tt, func, workload run (SRAMs 64.0 mW) | run 15, `power` |
+| scan chains on the final database | 8, within 5 %, flush passes | 8 chains, 4.95 %, 8 lockups, spare flops off the chains, every chain starts and ends on clk_smp; flush passes all 8 chains on the ECO netlist; report and flush fail on a broken chain | own checks, `make scan` |
 | four-state check | no unknown control output | XCHECK PASS, 2,000 cycles | own checks, `make xcheck` |
-| hand-off views against flat timing | within 20 ps | worst model minus flat +7.7 ps (setup, ss), +4.0 ps (hold, tt), +2.5 ps (hold, ff); LEF pass | own checks, `make check-views` |
-| hold endpoints under 0.1 ns | reported | 0 at ss and tt; 4 (func) and 1 (shift) at ff, none below zero | own checks, `make hold-reports` |
+| hand-off views against flat timing, func and shift | within 20 ps | worst model minus flat +7.7 ps (func setup, ss); shift at most +7.1 ps; LEF pass | own checks, `make check-views` |
+| hold endpoints under 0.1 ns | reported | 0 at ss and tt; 25 (func) and 29 (shift) at ff, none below zero | own checks, `make hold-reports` |
 
 ![Global-route congestion](doc/img/congestion.png)
 
 Congestion above: usage over capacity per global-routing cell, all layers,
-from the congestion map of release 1.2's global route (trial 5's `5_1_grt`,
-byte-equal to the one-piece build's): no overflow, 23.73 % of met1 to met4;
-SRAMs dark blue. The congestion check compares the map with the router's
-totals of the written guides, which the global-route stage prints (commit
-3567eec, bound 0.1 point): within 0.02 point on every layer on that route
-(`runs/release-1.2-build.rst`). Release 1.1's layout stays unjudged by it:
-its log has only the first route's totals. Routed picture at the top: the
-one-piece build's `7_eco` (run 11).
+from the congestion map of release 1.3's global route (run 14's `5_1_grt`,
+which run 15's build kept): no overflow, 24.56 % of met1 to met4; SRAMs dark
+blue. The congestion check compares the map with the router's totals of the
+written guides: within 0.02 point on every layer (`make congestion-map`).
+Routed picture at the top: `7_eco` of run 15.
 
 ## Clock trees
 
@@ -216,7 +210,7 @@ one-piece build's `7_eco` (run 11).
   level-2 cell (a lockup behind a clock gate hangs on the gate's clock
   input, commit c419f69), sized on the falling edge to the registers' mean
   within the clock-pin slew bound, by the tree and again by the ECO on the
-  extraction (commit 9d74867). Run 14: clkdlybuf4s15_1 to s50_1, the
+  extraction (commit 9d74867). Run 15: clkdlybuf4s15_1 to s50_1, the
   lockups open 2.883 to 3.052 ns at ss against register means of 2.934 to
   3.042 ns.
 - Spare flops (release 1.2) are left out of the tree build: the 35 farther
@@ -230,18 +224,19 @@ one-piece build's `7_eco` (run 11).
   slew read 0.754 ns at ss). Beside the root mux that stage is a clkinv_8
   for the nearer top cell and an inv_12 for the farther (commit 9d74867;
   run 13's two clkinv_16 gave the mux 1.011 ns of slew at ss). Its cost:
-  scan_clk's latest register 3.464 ns at ss on run 14, 36 ps inside 3.5.
+  scan_clk's latest register 3.464 ns at ss on run 15, 36 ps inside 3.5.
 - The ECO leaves clock nets to the tree, apart from leaf cells that it sizes
-  up for the clock-pin slew bound (14 in run 11) and, since commit e8e1bcd,
+  up for the clock-pin slew bound (17 in run 15; a clkdlybuf4s*_1 takes its
+  _2 size since commit e63717d) and, since commit e8e1bcd,
   each lockup driver sized again on sign-off's extraction to its domain's
   register mean at ss (on release 1.2's `6_final` the clk_host and clk_ref
   lockups had come 0.31 and 0.30 ns early, and scan_clk skew read 0.672 ns;
   0.515 ns after).
 - clk_ref and clk_host have trees of their own, brought to the mean arrival of
   clk_smp by delay cells, since scan_clk runs all three in shift; clk_ref is
-  set 0.05 ns after its capture registers for the phase window. On run 11's
-  SPEF clk_ref's mean comes 0.098 ns after clk_smp's and clk_host's 0.039 ns
-  before it at ss.
+  set 0.05 ns after its capture registers for the phase window. On run 15's
+  SPEF clk_ref's mean comes 0.105 ns after clk_smp's and clk_host's 0.044 ns
+  after it at ss.
 - Figures per domain and corner, trials and earlier trees:
   `runs/clock-insertion.rst`; `runs/routed-design.rst`,
   `runs/uniform-clock-tree.rst`.
@@ -264,7 +259,7 @@ one-piece build's `7_eco` (run 11).
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages, floorplan to GDS |
 | `scripts/` | utilization, floorplan, clock, hold-share, hold reports, view check, scan, spare-cell check, phase-window slacks, wire correlation, congestion and sign-off excerpt reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | run table, run records, `signoff.csv`, pictures of runs 8, 9, 10 and release 1.2 (`runs/img/`) |
+| `runs/` | run table, run records, `signoff.csv`, pictures of runs 8, 9, 10, 13, 14, 15 and release 1.2 (`runs/img/`) |
 
 ## Tools
 
@@ -309,10 +304,35 @@ which installs what it uses and calls `make ci`.
 
 ## Closed
 
+* Release 1.3 signed off: sign-off run 15 SIGNOFF PASS with an empty pending
+  list, every own check of its `make signoff` passing
+  (`runs/release-1.3.rst`, `runs/signoff-run-15.rst`). It holds the RTL
+  mends, the shift-mode Libertys and every flow change after release 1.2.
+* A path replaced with fade_length 0 reaches the output within the epoch
+  latency: the engine binds a pending birth in the visit that frees its
+  slot; bench run `zero_fade` (idle engine and a pass running) fails on
+  release 1.2's RTL and passes on release 1.3's, on the RTL and in the
+  gate-level runs (run 15, `bench`, `gatesim`).
+* A frame lock during an update pass keeps the last committed taps until
+  the pass's commit: the active files' own clock gate; bench run
+  `late_lock` fails on release 1.2's RTL and passes on release 1.3's (run
+  15).
+* Shift-mode timing views for the chip top: a Liberty per corner with
+  scan_clk arcs, checked against flat timing within 7.1 ps on release 1.3
+  and handed over with the func views (`make views check-views`).
+* ECO clock-pin slew for delay buffers (commit e63717d): each
+  clkdlybuf4s*_1 steps to its _2; run 14's five registers at 159.98 ps
+  on `clk_smp_leaf_148` are within bound on run 15 (worst pin 148.78 ps at
+  tt).
+* ECO long nets after the driver rounds (commit 8603528): a net still over
+  the bound in the last round keeps its driver and gets the halfway split;
+  run 14's net15560 (0.773 ns at ss) split on run 15, 0 pins over.
+* Run table cells column: 107,677 for runs 12 to 15 is sign-off's
+  `synth_cells` of the synthesised netlist (run 15's report).
 * Release 1.2 plan: specification sections "Floorplan" with "Spare cells"
   and "clk_ref phase window"; a third review of the change (S1 to S15 in the
   design review), each finding with its fix and the run that covers it.
-* Release 1.2 signed off: sign-off run 11 SIGNOFF PASS with an empty
+* Release 1.2 signed off (the release before 1.3): sign-off run 11 SIGNOFF PASS with an empty
   pending list, every own check of its `make signoff` passing, from one make
   of every stage; release run SIGNOFF PASS with 30 checks, lock and record
   compared (`runs/release-1.2.rst`).
@@ -419,43 +439,39 @@ which installs what it uses and calls `make ci`.
 
 ## Open
 
-* The layout with the RTL mends is not signed off (sign-off run 14, SIGNOFF
-  FAIL on clocks and electrical; `runs/signoff-run-14.rst`):
-  * clock-pin slew 159.98 ps at tt on the five registers of
-    `clk_smp_leaf_148`, a clkdlybuf4s15_1 that the ECO's slew step could not
-    size up. Mend written after the run (delay buffers step to their _2
-    size in `flow/eco.tcl`), not run on a layout.
-  * data slew 0.773 ns at ss on `net15560` (buf_16 repair buffer
-    `wire15563`, two buffer loads and 20 antenna diodes); the ECO's long-net
-    split did not take it. Cause not traced; no mend written.
-* scan_clk insertion at ss is 3.464 ns on run 14, 36 ps inside 3.5 ns; the
-  trunk split sizes that mend the root mux's slew cost about 0.16 ns of
-  mean insertion on the tree-stage estimate.
-* The tree-stage estimate reads scan_clk over both clock limits on run 14's
-  tree (3.703 ns, 0.718 ns at ss) where the extraction passes (3.464 ns,
-  0.572 ns): the estimate cannot judge the tree's margin.
-* The cells column of the run table holds 107,677 for runs 12 and 13, a
-  figure whose source their records do not give; run 14's is sign-off's size
-  count (105,060, buffers and ties aside).
-* Scan chain balance 4.95 % on runs 13 and 14 against the 5 % limit: the chain-end
+* Release 1.3 was not built in one piece: its stages came from three
+  builds (commits d119404, 9d74867, 8603528) by their content stamps. A
+  `make signoff` of commit 8603528 from an empty `build/` has not run.
+* Margins left on run 15: clock-pin slew at tt 148.78 ps against 150 ps (a
+  clk_host register, `host/u_outbound_fifo/read_data[32]`); scan_clk
+  insertion at ss 3.464 ns against 3.5 ns; clk_smp and scan_clk skew 0.570
+  ns against 0.6 ns; hold at ff +0.058 ns (a scan link inside lane 2); the
+  phase window's early end +0.067 ns at ff.
+* Setup at ss is +0.337 ns on run 15 against +0.490 ns on release 1.2, on
+  the gen_valid input to `input_stage/hist_fill[5]` against its port
+  budget; the cause of the difference is not traced.
+* The ECO's estimate margin (35 %) rests on two nets: the ratio of
+  extraction to global-route estimate was 1.31 on run 5A's net; run 14's
+  net15560 read 0.53 ns on the estimate with a buf_12 and 0.773 ns in
+  extraction with a buf_16, and the ECO's own estimate with the buf_16 read
+  under 0.4875 ns (a ratio over 1.58). The last-round split does not depend on it, but
+  a net under the bound on the estimate is not split, and only sign-off's
+  extraction judges it.
+* The trunk split sizes that mend the root mux's slew cost about 0.16 ns of
+  mean insertion on the tree-stage estimate (scan_clk 3.464 ns at ss on
+  runs 14 and 15).
+* The tree-stage estimate reads scan_clk over both clock limits on the
+  tree of runs 14 and 15 (3.703 ns, 0.718 ns at ss) where the extraction
+  passes (3.464 ns, 0.570 ns): the estimate cannot judge the tree's margin.
+* Scan chain balance 4.95 % on runs 13 to 15 against the 5 % limit: the chain-end
   rule leaves the cut fewer places.
 * The epoch latency bound of 657 cycles at any frame phase is derived from
   the RTL; the bench measures it at frame cycle 0 only (655).
-* Release 1.2's starting utilization is 47.99 % (47.994 % unrounded, 369 um2
-  under 48 %): the timing-driven placement kept 1,341 um2 more repair buffers
-  than in release 1.1. The specification's fallback grids (17 x 6, 16 x 6)
-  are not tried.
+* Release 1.3's starting utilization is 48.00 % (47.997 % unrounded, 216 um2
+  under 48 %; release 1.2: 47.994 %). The specification's fallback grids
+  (17 x 6, 16 x 6) are not tried.
 * Spare check gaps: the one free site each side of a spare and the placement
   legality are not judged by `scripts/check_spares.tcl`.
-* Margins left in run 11: clock insertion at ss 3.467 ns against 3.5 ns
-  (scan_clk; release 1.1: 3.119 ns). Its latest sinks are the lockups
-  scan_lockup_0_2 and scan_lockup_7_0 behind the lane 3 and lane 2 gate
-  copies, already at the smallest size (sdlclkp_1), 0.166 ns after the
-  latest register; the registers reach 3.301 ns, since release 1.2's tree
-  comes 0.15 ns later at the leaves than release 1.1's (spare flops among
-  the sinks, a level-4 cell with six loads; `runs/release-1.2-build.rst`).
-  clk_smp skew 0.516 ns and scan_clk 0.515 ns against 0.6 ns; clock-pin slew
-  at tt 144.16 ps against 150 ps; hold at ff +0.083 ns (func).
 * Signal wire estimate: commit dbf56ec sets each layer's capacitance to
   sign-off's extraction (met1 to met4 at 1.08, 1.11, 0.96 and 1.20 of the
   platform's values, `runs/wire-correlation.rst`). The long nets that the ECO
@@ -504,18 +520,20 @@ which installs what it uses and calls `make ci`.
   totals. Release 1.2's route agrees within 0.02 point on every layer. The map's capacities read 22 to 116 tracks a layer below the
   router's resources on release 1.1's database; the cause is not found.
 
-* Mutant survivors in the draw of runs 6, 7, 10 and 11: 11 (a history macro's
-  csb1 held active, power only) and 20 (`engine.first_slot[0]` inverted),
-  equivalent by the specification (`doc/verification.rst`), and 28 (extra
-  epoch-memory reads), which breaks the specification's rule on EPOCH reads.
-  A bench check of those reads caught 28 but bound monitors into the SRAM
-  models, which sign-off's `design` check fails; it is withdrawn, and 28 is
-  still uncaught.
-* The rtl proof is not complete: 384 of 47,577 compare points rest on random
-  cycles (runs 6, 7, 10 and 11, `rtl` note).
-* Hold at ff: +0.083 ns (func, the epoch crossing at the window's early
-  end) and +0.097 ns (shift), run 11; 4 endpoints under 0.1 ns in func, 1 in
-  shift (`make hold-reports`).
+* Mutant survivors in run 15's draw (26 of 30 caught): 4 (a second copy of
+  each commit into the active file, which holds the same values), 12 (a
+  history macro's csb1 held active, power only) and 20
+  (`engine.first_slot[0]` inverted), equivalent by the specification, and
+  28 (extra epoch-memory reads), which breaks the specification's rule on
+  EPOCH reads (verification plan, "Mutant survivors"). A bench check of
+  those reads caught 28 but bound monitors into the SRAM models, which
+  sign-off's `design` check fails; it is withdrawn, and 28 is still
+  uncaught. The lanes' assertion that catches 4 in RTL simulation is not
+  kept in the Yosys netlist on which the mutants run.
+* The rtl proof is not complete: 384 of 47,580 compare points rest on random
+  cycles (run 15, `rtl` note; 47,577 in runs 6, 7, 10 and 11).
+* Hold at ff: 25 endpoints under 0.1 ns in func and 29 in shift, none below
+  zero (run 15, `make hold-reports`).
 * The NPC abutment step runs in the ECO only: placement and the tree step can
   still make a bad pair, which the ECO then moves (one in the release build).
 * `LANES` = 3 is not placed or timed; its 4:1 data select ahead of the lane
