@@ -10,40 +10,47 @@ per corner, a Liberty pair and a ports-only SDC per corner and mode
 views are written by ``make views`` from the ECO database, one OpenROAD
 session per corner and mode. Their check (``make check-views``) compares the
 LEF with the layout and each Liberty pair with flat timing of its mode (see
-"Timing views"). Release 1.2's views have the func Libertys only. They
-passed the check as it then stood (func, setup at ss, hold at tt and ff).
+"Timing views"). Release 1.3's views hold the func and the shift Libertys.
+Both pass the check at every corner, setup and hold.
 
 Where the figures come from
 ---------------------------
 
 Limits, budgets and protocols are those of the specification and the SDC.
-Measured figures come from the *release layout*: release 1.2, the ECO
-database of the one-piece build of commit 71ba793 and sign-off run 11
-(``runs/release-1.2.rst``). Release 1.1's layout (commit 0d01c89, sign-off run
-10) and its figures stand in ``runs/release-1.1.rst``, release 1.0's (commit
-be85472, sign-off run 6) in ``runs/release-1.0.rst``.
+Measured figures come from the *release layout*: release 1.3, the ECO
+database ``7_eco`` built with the flow files of commit 8603528 and sign-off
+run 15 (``runs/release-1.3.rst``). Release 1.2's layout (commit 71ba793,
+sign-off run 11) and its figures stand in ``runs/release-1.2.rst``, release
+1.1's (commit 0d01c89, sign-off run 10) in ``runs/release-1.1.rst``, release
+1.0's (commit be85472, sign-off run 6) in ``runs/release-1.0.rst``.
 
-* Layout: the ECO database ``7_eco`` of ``make signoff SIGNOFF_FLAGS=--record``
-  from an empty ``build/`` at commit 71ba793. Database
-  ``build/flow/7_eco.odb``.
-* Parasitics and sign-off figures: sign-off run 11, with its SPEF per corner
-  in ``build/signoff/duffel_mpr/parasitics`` (``runs/signoff-run-11.rst``).
+* Layout: the ECO database ``7_eco`` built with the flow files of commit
+  8603528, sign-off run 15 SIGNOFF PASS (``runs/signoff-run-15.rst``).
+  Database ``build/flow/7_eco.odb``. It holds the RTL mends after release
+  1.2 (same-visit birth in the engine; the active tap files' clock gate) and
+  the shift-mode Libertys.
+* The database was not built in one piece. Synthesis, floorplan and
+  placement come from the build of commit d119404, the tree stage to
+  ``6_final`` from the build of commit 9d74867, the ECO from commit 8603528.
+  The content stamps show each stage's inputs equal to those of commit
+  8603528.
+* Parasitics and sign-off figures: sign-off run 15, with its SPEF per corner
+  in ``build/signoff/duffel_mpr/parasitics``.
 * Insertion delay and crossing pairs: the project's clock report
-  (``scripts/clock_report.tcl``) on ``7_eco`` with run 11's SPEF
+  (``scripts/clock_report.tcl``) on ``7_eco`` with run 15's SPEF
   (``build/flow/reports/clock_report_7_eco.txt``).
-* Phase-window slacks: ``make window-slacks`` on ``7_eco`` with run 11's SPEF
+* Phase-window slacks: ``make window-slacks`` on ``7_eco`` with run 15's SPEF
   (``scripts/window_slacks.tcl``, one session a corner).
 * Hand-off views, view check and hold reports: ``make views``, ``make
   check-views`` and ``make hold-reports`` on ``7_eco`` in the same ``make
   signoff``. Each views session extracts its corner's SPEF.
 * Scan chains: the chain report of ``7_eco`` (``build/flow/scan_chains.json``).
-* Shift timing views: release 1.2 has none. Their figures come from the
-  *build of commit 4e95f79*, which is not a release (see "Timing views").
+* Shift timing views: release 1.3's, from ``make views`` and ``make
+  check-views`` in the same ``make signoff`` (see "Timing views").
 
-Every table below is of the release layout, apart from the table of
-"Timing views". The limits, budgets, pin sides and
+Every table below is of the release layout. The limits, budgets, pin sides and
 layers, reset rules and the test protocol do not change with the layout.
-On the release layout scan_clk has its port buffer (clkbuf_4) and every SRAM
+On the release layout scan_clk has its port buffer (buf_8) and every SRAM
 signal pin a buffer beside it (``flow/sram_buffers.tcl``).
 
 Clocks
@@ -69,41 +76,44 @@ synchronisers). All clock pins sit in the south centre gap (see "Pins").
 The project's clock report measures insertion delay from each clock port to
 every register and SRAM clock pin. A sink's figure is its latest arrival, with
 the SDC's 5 % late derate, on the edge it acts on: the rising edge for
-registers and SRAMs, the falling edge for the seven dlxtn lockup latches of the
+registers and SRAMs, the falling edge for the eight dlxtn lockup latches of the
 scan chains. Insertion delay below: the release layout's ``7_eco`` on sign-off
-run 11's SPEF.
+run 15's SPEF.
 
 *Release layout*: insertion delay per clock and corner, in ns.
 
 ==========  ==============  ======  =====  =====  =====  =====
 clock       corner          sinks   mean   min    max    skew
 ==========  ==============  ======  =====  =====  =====  =====
-clk_smp     ss_100C_1v60    13,899  2.917  2.729  3.246  0.516
-clk_smp     tt_025C_1v80    13,899  1.646  1.520  1.872  0.352
-clk_smp     ff_n40C_1v95    13,899  1.092  1.001  1.237  0.236
-clk_ref     ss_100C_1v60    20      3.015  2.996  3.036  0.040
-clk_ref     tt_025C_1v80    20      1.705  1.691  1.733  0.042
-clk_ref     ff_n40C_1v95    20      1.122  1.110  1.142  0.031
-clk_host    ss_100C_1v60    612     2.878  2.821  2.938  0.117
-clk_host    tt_025C_1v80    612     1.622  1.590  1.656  0.066
-clk_host    ff_n40C_1v95    612     1.090  1.068  1.113  0.045
-scan_clk    ss_100C_1v60    14,531  3.138  2.952  3.467  0.515
-scan_clk    tt_025C_1v80    14,531  1.771  1.646  1.989  0.343
-scan_clk    ff_n40C_1v95    14,531  1.178  1.087  1.311  0.224
+clk_smp     ss_100C_1v60    13,901  2.932  2.668  3.239  0.570
+clk_smp     tt_025C_1v80    13,901  1.632  1.486  1.781  0.295
+clk_smp     ff_n40C_1v95    13,901  1.079  0.983  1.167  0.184
+clk_ref     ss_100C_1v60    20      3.037  3.024  3.046  0.022
+clk_ref     tt_025C_1v80    20      1.720  1.706  1.768  0.062
+clk_ref     ff_n40C_1v95    20      1.143  1.132  1.166  0.034
+clk_host    ss_100C_1v60    612     2.976  2.818  3.088  0.270
+clk_host    tt_025C_1v80    612     1.673  1.578  1.739  0.162
+clk_host    ff_n40C_1v95    612     1.117  1.049  1.162  0.113
+scan_clk    ss_100C_1v60    14,533  3.159  2.893  3.464  0.570
+scan_clk    tt_025C_1v80    14,533  1.761  1.613  1.908  0.295
+scan_clk    ff_n40C_1v95    14,533  1.168  1.070  1.254  0.184
 ==========  ==============  ======  =====  =====  =====  =====
 
 The specification's limits are 3.5 ns of insertion delay at every corner and
 0.6 ns of skew per domain.
 
 * Every clock is within both at every corner. The latest sink is scan_clk's at
-  ss, 3.467 ns (0.033 ns to spare); the largest skew is clk_smp's at ss,
-  0.516 ns (scan_clk 0.515 ns).
-* The latest sinks of clk_smp and scan_clk are the lockups scan_lockup_7_0
-  and scan_lockup_0_2 on the falling edge, behind the lane 2 and lane 3 gate
-  copies at their smallest size (at ss 3.246 and 3.467 ns; the latest
-  registers 3.078 and 3.301 ns). The lockups of clk_ref and clk_host are
-  sized by the ECO on sign-off's extraction to their domains' means (2.996
-  and 2.846 ns at ss).
+  ss, 3.464 ns (0.036 ns to spare); the largest skew is clk_smp's and
+  scan_clk's at ss, 0.570 ns (0.030 ns to spare).
+* The latest sinks of clk_smp and scan_clk are engine/bank_slot registers on
+  the rising edge (at ss 3.239 and 3.464 ns). The latest lockups on the
+  falling edge come earlier: scan_lockup_6_2 on clk_smp at 2.983 ns,
+  scan_lockup_2_1 on scan_clk at 3.279 ns (names from an OpenROAD read of
+  ``7_eco`` on run 15's SPEF at ss; figures in the clock report).
+* The ECO sizes the driver of each of the eight lockups on sign-off's
+  extraction to its domain's register mean. The lockups of clk_ref and
+  clk_host, scan_lockup_2_1 and scan_lockup_2_2, reach 3.046 and 2.938 ns at
+  ss against means of 3.037 and 2.976 ns.
 * The 108 spare flops (``spare_g*_dff``) are clk_smp sinks and are counted
   in its figures.
 * clk_host is balanced up to the clk_smp mean because scan_clk runs every tree
@@ -112,9 +122,9 @@ The specification's limits are 3.5 ns of insertion delay at every corner and
 The clock's falling edge at register and SRAM clock pins comes later after the
 rising one than at the ports: the high phase inside the block is longer than
 the port's and the low phase shorter, by the tree's rise-fall difference (at
-the SRAM clock pins 0.97 to 1.31 ns at ss on the tree-stage estimate,
-``runs/clock-insertion.rst``, Fourth change). The SRAMs launch read data on the
-falling edge; the block's own timing covers it. The chip top sees no
+the 20 SRAM clock pins 0.710 to 1.105 ns at ss, late arrivals of clk_smp from
+an OpenROAD read of ``7_eco`` on run 15's SPEF). The SRAMs launch read data
+on the falling edge; the block's own timing covers it. The chip top sees no
 difference at the ports.
 
 Port budgets count from each domain's mean clock arrival at its registers,
@@ -124,15 +134,15 @@ interface's and the host bridge's registers the same insertion delay, so that
 the budgets below are the whole time outside the block.
 
 *Release layout*: mean clock arrival at the port registers (budget
-reference), in ns, from the ``clocks`` check of sign-off run 11.
+reference), in ns, from the ``clocks`` check of sign-off run 15.
 
 ==========  ======  ============  ============  ============
 clock       mode    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==========  ======  ============  ============  ============
-clk_smp     func    2.773         1.563         1.036
-clk_ref     func    2.867         1.620         1.066
-clk_host    func    2.736         1.541         1.035
-scan_clk    shift   2.983         1.682         1.117
+clk_smp     func    2.788         1.550         1.024
+clk_ref     func    2.889         1.635         1.086
+clk_host    func    2.832         1.590         1.062
+scan_clk    shift   3.004         1.673         1.108
 ==========  ======  ============  ============  ============
 
 clk_ref and clk_smp
@@ -144,7 +154,7 @@ ep_num registered on clk_ref in mpr_epoch, read on clk_smp) is timed with a
 setup relation of one clk_smp period and hold at the common edge. It has no
 synchroniser.
 
-Phase window (release 1.2; specification, "clk_ref phase window"):
+Phase window (specification, "clk_ref phase window"):
 
 * Each clk_ref edge may reach its pin from 0.25 ns before to 0.25 ns after the
   clk_smp rising edge that it goes with, at every corner: the rising edge with
@@ -160,46 +170,48 @@ Phase window (release 1.2; specification, "clk_ref phase window"):
   the 17 crossing register pairs are within the specification's 0.6 ns.
 
 *Release layout*: slack left at each end of the window, per corner, in ns
-(``make window-slacks``, run 11's SPEF, mode ``func``). Early end: clk_ref
+(``make window-slacks``, run 15's SPEF, mode ``func``). Early end: clk_ref
 0.25 ns before clk_smp; late end: 0.25 ns after. Function paths are the epoch
 crossing's 17 endpoints (epoch/strobe_seen and epoch/strobe_epoch). The scan
-paths are the chain links through lockups: scan_lockup_0_3 on clk_ref to the
-scan input of engine/pass_cycle[3], and scan_lockup_0_2 on clk_smp to the
-scan input of clkrst/ref_reset/first_stage. scan_en = 0 deselects them in
-function, but they are timed all the same. No function path runs from
-clk_smp to clk_ref.
+path is the chain link through a lockup from scan_lockup_2_0 on clk_smp to
+the scan input of epoch/epoch_ref[14]. scan_en = 0 deselects it in function,
+but it is timed all the same. No chain link runs from clk_ref to clk_smp:
+chain 2's clk_ref segment hands over to clk_host through scan_lockup_2_1. No
+function path runs from clk_smp to clk_ref.
 
 ==============  =====  ==============  =====  ================  ================
 corner          end    paths           check  clk_ref->clk_smp  clk_smp->clk_ref
 ==============  =====  ==============  =====  ================  ================
-ss_100C_1v60    early  function        hold   +0.964            none
-ss_100C_1v60    early  scan            hold   +2.077            --
-ss_100C_1v60    early  scan            setup  --                +1.408
-ss_100C_1v60    late   function        setup  +8.325            none
-ss_100C_1v60    late   scan            setup  +8.144            --
-ss_100C_1v60    late   scan            hold   --                +7.142
-tt_025C_1v80    early  function        hold   +0.309            none
-tt_025C_1v80    early  scan            hold   +0.893            --
-tt_025C_1v80    early  scan            setup  --                +2.574
-tt_025C_1v80    late   function        setup  +9.987            none
-tt_025C_1v80    late   scan            setup  +9.833            --
-tt_025C_1v80    late   scan            hold   --                +6.518
-ff_n40C_1v95    early  function        hold   +0.083            none
-ff_n40C_1v95    early  scan            hold   +0.488            --
-ff_n40C_1v95    early  scan            setup  --                +3.052
-ff_n40C_1v95    late   function        setup  +10.573           none
-ff_n40C_1v95    late   scan            setup  +10.468           --
-ff_n40C_1v95    late   scan            hold   --                +6.286
+ss_100C_1v60    early  function        hold   +0.908            none
+ss_100C_1v60    early  scan            hold   none              --
+ss_100C_1v60    early  scan            setup  --                +1.773
+ss_100C_1v60    late   function        setup  +8.180            none
+ss_100C_1v60    late   scan            setup  none              --
+ss_100C_1v60    late   scan            hold   --                +6.825
+tt_025C_1v80    early  function        hold   +0.289            none
+tt_025C_1v80    early  scan            hold   none              --
+tt_025C_1v80    early  scan            setup  --                +2.792
+tt_025C_1v80    late   function        setup  +9.902            none
+tt_025C_1v80    late   scan            setup  none              --
+tt_025C_1v80    late   scan            hold   --                +6.328
+ff_n40C_1v95    early  function        hold   +0.067            none
+ff_n40C_1v95    early  scan            hold   none              --
+ff_n40C_1v95    early  scan            setup  --                +3.205
+ff_n40C_1v95    late   function        setup  +10.521           none
+ff_n40C_1v95    late   scan            setup  none              --
+ff_n40C_1v95    late   scan            hold   --                +6.150
 ==============  =====  ==============  =====  ================  ================
 
 * The window holds at every corner. The least slack is at the early end at
-  ff: epoch/strobe_epoch[8] hold +0.083 ns, so a clk_ref edge may come up to
-  0.333 ns before the clk_smp edge there. That path is also the block's worst
-  hold in ``func`` at ff.
-* At the late end the least slack is +8.144 ns (ss, the lockup scan path);
-  the epoch crossing's own is +8.325 ns (epoch/strobe_epoch[4]).
-* The lockup path from clk_ref into the clk_smp scan input keeps +0.488 ns of
-  hold at ff beyond the window (release 1.1: +0.165 ns with no window).
+  ff: epoch/strobe_epoch[10] hold +0.067 ns, so a clk_ref edge may come up to
+  0.317 ns before the clk_smp edge there. That path is the worst
+  register-to-register hold in ``func`` at ff (hold report); the block's
+  worst hold there is a chain link inside lane 2, +0.058 ns (sign-off run
+  15).
+* At the late end the least slack from clk_ref to clk_smp is +8.180 ns (ss,
+  epoch/strobe_seen), the epoch crossing's own.
+* The lockup link from clk_smp into the clk_ref scan input keeps +1.773 ns of
+  setup at the early end (ss) and +6.150 ns of hold at the late end (ff).
 
 *Release layout*: the clk_ref and clk_smp trees at the crossing, in ns, from
 the clock report (17 pairs; paths to scan data inputs and lockups left out).
@@ -207,72 +219,14 @@ the clock report (17 pairs; paths to scan data inputs and lockups left out).
 ==============  ============  ============  ===============
 corner          clk_ref mean  clk_smp mean  worst pair skew
 ==============  ============  ============  ===============
-ss_100C_1v60    3.015         2.917         0.181
-tt_025C_1v80    1.705         1.646         0.107
-ff_n40C_1v95    1.122         1.092         0.072
+ss_100C_1v60    3.037         2.932         0.187
+tt_025C_1v80    1.720         1.632         0.149
+ff_n40C_1v95    1.143         1.079         0.120
 ==============  ============  ============  ===============
 
 The tree brings clk_ref's mean 0.05 ns after its capture registers' at both
 flow corners (``flow/cts.tcl``, domain balance), so that the early end of the
-window meets hold with the flow's hold repair on top. Release 1.1 (no window)
-left the chip top 0.068 ns early and 9.324 ns late; release 1.0 0.310 ns
-early.
-
-*Release 1.1* (commit 0d01c89, no window in its SDC): the clk_ref to clk_smp
-paths per corner, in ns. Mean
-arrivals and pair skew come from release 1.1's clock report (17 pairs; paths to
-scan data inputs and lockups left out). Slacks come from ``find_timing_paths
--from [get_clocks clk_ref] -to [get_clocks clk_smp]`` (OpenROAD 26Q2, one
-thread) on sign-off run 10's database of ``7_eco`` in mode ``func``, with the
-libraries, SPEF and effective SDC of sign-off run 10 per corner; 18 paths per
-corner. The epoch crossing has 17 endpoints (epoch/strobe_seen and
-epoch/strobe_epoch). The 18th path starts at the scan lockup latch
-scan_lockup_6_2 on clk_ref and ends at the scan input of
-lanes[3].lane_unit/product_i[1][17]. scan_en = 0 deselects it in function, but
-it is timed all the same.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - clk_ref mean
-     - clk_smp mean
-     - worst pair skew
-     - epoch crossing setup slack
-     - epoch crossing hold slack
-     - lockup path hold slack
-   * - ss_100C_1v60
-     - 2.520
-     - 2.711
-     - 0.156
-     - 9.324
-     - 0.447
-     - 0.592
-   * - tt_025C_1v80
-     - 1.414
-     - 1.526
-     - 0.110
-     - 10.631
-     - 0.157
-     - 0.273
-   * - ff_n40C_1v95
-     - 0.933
-     - 1.010
-     - 0.079
-     - 11.103
-     - 0.068
-     - 0.165
-
-A phase offset between the two pins moves these slacks one for one. A clk_ref
-edge that reaches its pin before the clk_smp edge uses up hold slack, and one
-that comes after it uses up setup slack. With release 1.1's layout the chip top
-must keep the clk_ref edge at the pin within 0.068 ns before and 9.324 ns after
-the clk_smp edge, including the PLL's own phase error and the routing of both
-clocks to the block. The early bound is epoch/strobe_seen at ff, the block's
-worst hold path in ``func``; the worst epoch/strobe_epoch bit allows 0.223 ns
-and the lockup path 0.165 ns. The late bound is epoch/strobe_epoch[11] at ss.
-Release 1.0's layout allowed 0.310 ns early: its clk_ref tree came 0.1 ns after
-clk_smp's at ff, release 1.1's 0.08 ns before it.
+window meets hold with the flow's hold repair on top.
 
 Test modes and the capture-clock protocol
 -----------------------------------------
@@ -361,10 +315,10 @@ What the ports show, from the RTL (``rtl/``) and the specification:
    * - dac_i, dac_q
      - 0
      - 0 until the first tap set has been activated and committed
-   * - scan_out[0]
-     - 0 (its chain's last register, host/word_index[5], resets to 0)
+   * - scan_out[2]
+     - 0 (its chain's last register, host/buffer_epoch[30], resets to 0)
      - that register, with no meaning in func
-   * - scan_out[7:1]
+   * - scan_out[1:0], scan_out[7:3]
      - unknown (the last register of each of those chains has no reset)
      - the same registers, with no meaning in func
 
@@ -377,10 +331,11 @@ rises.
 
 The chains are stitched by placement, so their last registers belong to the
 *release layout*. Those above come from its chain report
-(``build/flow/scan_chains.json``): 8 chains of 1,772 to 1,827 registers, 7
-lockup latches. The last registers are host/word_index[5] (chain 0, sdfrtp
-with reset), lane registers (chains 1 to 6) and engine/index_delay[0][12]
-(chain 7), the last seven scan flops without reset (sdfxtp, sedfxtp).
+(``build/flow/scan_chains.json``): 8 chains of 1,756 to 1,843 registers, 8
+lockup latches. The last registers are host/buffer_epoch[30] (chain 2, sdfrtp
+with reset), lane registers (chains 0, 1 and 3 to 6) and
+engine/bank_slot[1][59] (chain 7), the last seven scan flops without reset
+(sdfxtp, sedfxtp).
 
 Port timing
 -----------
@@ -434,9 +389,10 @@ same reference, so an input must not change before that mean arrival.
 * Every input is driven by a sky130_fd_sc_hd__buf_4 and every output sees a
   10 fF load in the SDC.
 * The slew limit is 0.75 ns on every pin.
-* In the *release layout* a sky130_fd_sc_hd__clkbuf_4 stands at the scan_clk
-  pin (``flow/port_buffers.tcl``) and sign-off's port-buffer item passes
-  (run 11).
+* In the *release layout* a sky130_fd_sc_hd__buf_8 stands at the scan_clk
+  pin: placement puts a clkbuf_4 there (``flow/port_buffers.tcl``) and the
+  tree stage makes it a buf_8 (``flow/cts.tcl``). Sign-off's port-buffer item
+  passes (run 15).
 
 Timing views
 ------------
@@ -478,38 +434,34 @@ block's pin. The shift SDC holds scan_mode and scan_en at 1 by case analysis,
 so neither has an arc. rst_n keeps only its 12.2 ns bound from the SDC, as in
 func.
 
-*Build of commit 4e95f79* (not a release): shift views per corner, in ns, from
-``make views check-views`` on that build's ECO database ``7_eco``, with each
+*Release layout*: shift views per corner, in ns, from ``make views
+check-views`` on ``7_eco`` in sign-off run 15's ``make signoff``, with each
 views session's own extraction. Reference arrival: scan_clk at the register
 nearest the mean, early/late. Port slacks: flat timing with the SDC's shift
 budgets (10 ns each way, minimum 0 ns), least per group. Model minus flat:
-the worst difference over the 149 compared ports, against the check's 20 ps.
+the worst difference over the 151 compared ports, against the check's 20 ps.
 
 =========================  ============  ============  ============
 figure                     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========================  ============  ============  ============
-reference arrival          2.763/3.064   1.538/1.709   1.009/1.124
-hold, scan_in              0.390         0.210         0.123
-hold, functional inputs    0.920         0.397         0.185
-hold, scan_out             1.818         0.908         0.557
-hold, functional outputs   1.354         0.670         0.421
-setup, least of all ports  22.815        25.666        27.061
-model minus flat, setup    +0.0072       +0.0038       +0.0025
-model minus flat, hold     +0.0071       +0.0039       +0.0025
+reference arrival          2.781/3.084   1.549/1.721   1.026/1.142
+hold, scan_in              0.532         0.211         0.097
+hold, functional inputs    0.695         0.289         0.133
+hold, scan_out             1.548         0.779         0.481
+hold, functional outputs   1.599         0.785         0.482
+setup, least of all ports  22.942        25.726        27.051
+model minus flat, setup    +0.0071       +0.0038       +0.0025
+model minus flat, hold     +0.0071       +0.0038       +0.0024
 =========================  ============  ============  ============
 
-* The least hold is scan_in[0]'s at every corner and s_axis_tdata[7]'s among
-  the functional inputs. The least setup is s_axis_tvalid's.
+* The least hold is scan_in[5]'s at every corner and s_axis_tdata[7]'s among
+  the functional inputs. The least setup is s_axis_tvalid's at ss and tt and
+  gen_valid's at ff.
 * The shift check passes at every corner.
-* The func check of the same run fails at two chain ends whose register is on
-  clk_host: scan_in[3] (model setup slack 2.675 ns above flat at ss, 1.515 ns
-  at tt, 1.015 ns at ff) and scan_out[2] (0.109 ns at ss, 0.029 ns at tt).
-  In func their budget is on clk_smp, so the path is bounded by the host
-  crossing's ``set_max_delay -ignore_clock_latency``, which a Liberty arc cannot
-  hold. Those chain ends carry no data in func. Every other func port is within
-  7.7 ps of flat timing, setup and hold, at every corner.
-* The same crossing has no hold check, so the func min Liberty takes
-  scan_out[2]'s shortest path unconstrained.
+* The func check of the same make passes at every corner. Every func port is
+  within 7.7 ps of flat timing, setup and hold.
+* Every chain starts and ends on a clk_smp register, the clock of the func
+  budget on scan_in and scan_out.
 
 Pins
 ----
@@ -573,14 +525,14 @@ drop is measured with ideal supplies at its met5 pins. The chip top's grid
 adds its own drop up to those pins, so the sum of both is what the chip's
 budget must cover.
 
-*Release layout*: power and static IR drop from sign-off run 11.
+*Release layout*: power and static IR drop from sign-off run 15.
 
 =========  ==================  ==================================================
 item       figure              note
 =========  ==================  ==================================================
-power      201.0 mW            tt_025C_1v80, func, activity of the ``workload``
+power      204.8 mW            tt_025C_1v80, func, activity of the ``workload``
                                bench run. The 10 SRAMs draw 64.0 mW by their
-                               Liberty; the clock network 30.8 mW.
+                               Liberty; the clock network 34.3 mW.
 vccd1      0.031 %, 0.550 mV   worst at lanes[3].lane_unit/history[0].copy_a
 vssd1      0.043 %, 0.766 mV   worst at engine/epoch_memory
 =========  ==================  ==================================================
@@ -607,6 +559,6 @@ sky130_sram_2kbyte_1rw1r_32x512_8) a Liberty view at TT, 1.8 V, 25 C only.
   macro faces and the hold at the macro inputs.
 * The flow places a buffer beside every SRAM signal pin
   (``flow/sram_buffers.tcl``). On the *release layout* no pin is over its
-  capacitance limit at any corner (sign-off run 11). The most loaded SRAM
-  output, engine/epoch_memory ``dout1[5]``, sees 7.07 fF against 27.56 fF at
-  tt (run 11's ``max_capacitance.rpt``, func, tt).
+  capacitance limit at any corner (sign-off run 15). The most loaded SRAM
+  output, engine/epoch_memory ``dout1[5]``, sees 7.48 fF against 27.56 fF at
+  tt (run 15's ``max_capacitance.rpt``, func, tt).

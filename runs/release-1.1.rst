@@ -139,3 +139,64 @@ checks = the project's own checks of the same ``make signoff``.
    | four-state check | no unknown control output | XCHECK PASS, 2,000 cycles | own checks, `make xcheck` |
    | hand-off views against flat timing | within 20 ps | worst model minus flat +7.6 ps (setup, ss), +4.0 ps (hold, tt), +2.5 ps (hold, ff); LEF pass | own checks, `make check-views` |
    | hold endpoints under 0.1 ns | reported | 0 at ss and tt; 2 (func) and 4 (shift) at ff, none below zero | own checks, `make hold-reports` |
+
+clk_ref to clk_smp paths (integration notes of release 1.2)
+-----------------------------------------------------------
+
+Kept from the integration notes while release 1.2 was the release layout.
+
+*Release 1.1* (commit 0d01c89, no window in its SDC): the clk_ref to clk_smp
+paths per corner, in ns. Mean
+arrivals and pair skew come from release 1.1's clock report (17 pairs; paths to
+scan data inputs and lockups left out). Slacks come from ``find_timing_paths
+-from [get_clocks clk_ref] -to [get_clocks clk_smp]`` (OpenROAD 26Q2, one
+thread) on sign-off run 10's database of ``7_eco`` in mode ``func``, with the
+libraries, SPEF and effective SDC of sign-off run 10 per corner; 18 paths per
+corner. The epoch crossing has 17 endpoints (epoch/strobe_seen and
+epoch/strobe_epoch). The 18th path starts at the scan lockup latch
+scan_lockup_6_2 on clk_ref and ends at the scan input of
+lanes[3].lane_unit/product_i[1][17]. scan_en = 0 deselects it in function, but
+it is timed all the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_ref mean
+     - clk_smp mean
+     - worst pair skew
+     - epoch crossing setup slack
+     - epoch crossing hold slack
+     - lockup path hold slack
+   * - ss_100C_1v60
+     - 2.520
+     - 2.711
+     - 0.156
+     - 9.324
+     - 0.447
+     - 0.592
+   * - tt_025C_1v80
+     - 1.414
+     - 1.526
+     - 0.110
+     - 10.631
+     - 0.157
+     - 0.273
+   * - ff_n40C_1v95
+     - 0.933
+     - 1.010
+     - 0.079
+     - 11.103
+     - 0.068
+     - 0.165
+
+A phase offset between the two pins moves these slacks one for one. A clk_ref
+edge that reaches its pin before the clk_smp edge uses up hold slack, and one
+that comes after it uses up setup slack. With release 1.1's layout the chip top
+must keep the clk_ref edge at the pin within 0.068 ns before and 9.324 ns after
+the clk_smp edge, including the PLL's own phase error and the routing of both
+clocks to the block. The early bound is epoch/strobe_seen at ff, the block's
+worst hold path in ``func``; the worst epoch/strobe_epoch bit allows 0.223 ns
+and the lockup path 0.165 ns. The late bound is epoch/strobe_epoch[11] at ss.
+Release 1.0's layout allowed 0.310 ns early: its clk_ref tree came 0.1 ns after
+clk_smp's at ff, release 1.1's 0.08 ns before it.
