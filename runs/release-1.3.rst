@@ -57,7 +57,13 @@ Verdicts
   check-views, check-spares (with its broken copy), clock-report,
   hold-share: each passes; the make ends with "make signoff: every check
   passed".
-- Release run: see ``runs/signoff-release-1.3.rst``.
+- Release run: ``signoff run signoff/duffel_mpr.toml --release -j 11 --out
+  /var/cache/signoff_release_1.3`` in a clean clone of commit 12fd7a8 (which
+  holds run 15's ``runs/signoff.csv``) beside the locked limits, ``build/`` a
+  link to run 15's build, empty HOME: SIGNOFF PASS, 30 checks pass (lock: 0
+  of 1 locked files changed; record: 19 of 19 items, each figure as
+  recorded), not applicable frozen, rebuilt, levels, faults
+  (``runs/signoff-release-1.3.rst``).
 
 Figures against release 1.2
 ---------------------------

@@ -13,8 +13,10 @@ Above: release 1.3's `7_eco` (sign-off run 15), supplies hidden; SRAMs pink.
 
 **Release 1.3: commit 8603528, signed off, every target met.** Sign-off run
 15 of its ECO database is **SIGNOFF PASS** (29 checks pass, 5 not
-applicable, none failed, empty pending list), and the same `make signoff`
-passed every own check on that database (`runs/release-1.3.rst`,
+applicable, none failed, empty pending list), the release run beside the
+locked limits is SIGNOFF PASS with 30 checks (lock and record compared,
+`runs/signoff-release-1.3.rst`), and the same `make signoff` passed every
+own check on that database (`runs/release-1.3.rst`,
 `runs/signoff-run-15.rst`). The database was built in pieces (synthesis to
 placement at commit d119404, the tree to `6_final` at 9d74867, the ECO at
 8603528); a `make signoff` of 8603528 from an empty `build/` has not run.
@@ -99,6 +101,10 @@ on; the current flow meets both.
   sign-off 05:13 to 07:01 UTC, `make signoff: every check passed`. Earlier
   stages came from the builds of commits d119404 (synthesis to placement)
   and 9d74867 (tree to `6_final`) by their content stamps.
+- Release run 1.3 (`--release`, clean clone of commit 12fd7a8 beside the
+  locked limits, own `--out`, `build/` a link to run 15's build): SIGNOFF
+  PASS, 30 checks, lock compared with the locked limits, record compared
+  with run 15's figures (19 of 19 items) (`runs/signoff-release-1.3.rst`).
 - Release 1.2 build (`runs/release-1.2.rst`): `make signoff
   SIGNOFF_FLAGS=--record` in a clean clone, empty `build/` under
   `/var/cache`, empty HOME, default settings, started at commit 2edd170 and
@@ -305,8 +311,9 @@ which installs what it uses and calls `make ci`.
 ## Closed
 
 * Release 1.3 signed off: sign-off run 15 SIGNOFF PASS with an empty pending
-  list, every own check of its `make signoff` passing
-  (`runs/release-1.3.rst`, `runs/signoff-run-15.rst`). It holds the RTL
+  list, every own check of its `make signoff` passing; release run SIGNOFF
+  PASS with 30 checks, lock and record compared (`runs/release-1.3.rst`,
+  `runs/signoff-run-15.rst`, `runs/signoff-release-1.3.rst`). It holds the RTL
   mends, the shift-mode Libertys and every flow change after release 1.2.
 * A path replaced with fade_length 0 reaches the output within the epoch
   latency: the engine binds a pending birth in the visit that frees its
