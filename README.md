@@ -470,6 +470,10 @@ which installs what it uses and calls `make ci`.
 * The tree-stage estimate reads scan_clk over both clock limits on the
   tree of runs 14 and 15 (3.703 ns, 0.718 ns at ss) where the extraction
   passes (3.464 ns, 0.570 ns): the estimate cannot judge the tree's margin.
+* Not measured again on release 1.3: the integration notes' reset rules
+  derived from the RTL (s_axis_tready edge counts, the 5-frame clearing
+  pass) and the rule that clk_ref's tree comes 0.05 ns after its capture
+  registers at both flow corners.
 * Scan chain balance 4.95 % on runs 13 to 15 against the 5 % limit: the chain-end
   rule leaves the cut fewer places.
 * The epoch latency bound of 657 cycles at any frame phase is derived from
