@@ -781,6 +781,7 @@ RELOCK_STROBE = RELOCK_SET + 120
 RELOCK_N0_COMMIT = mpr.BIND_FRAMES + mpr.UPDATE_FRAMES + 1
 RELOCK_N1_START = 1 + mpr.BIND_FRAMES + mpr.TICK_FRAMES
 RELOCK_N1_COMMIT = RELOCK_N1_START + mpr.UPDATE_FRAMES
+# One record per lane of satellite 1; a run of LANES = N takes the first N.
 RELOCK_RECORDS = [Path(1 + tap, (tap << 10) | ((32 + 64 * tap) << 2), 0, 0x2000 + 0x3000 * tap, 32767, 0x2000, 0, 0)
                   for tap in range(LANES)]
 
@@ -805,10 +806,11 @@ def relock_segments(run, reset_frame, segments, first_epoch, quiet_status=False)
         for position in range(reset_frame * mpr.FRAME_CYCLES, lock * mpr.FRAME_CYCLES):
             run.overrides[position] = 0
         if quiet_status:
-            run.write(reset_frame + RELOCK_SET, mpr.REG_CONTROL, [(12 << 4) | ((1 << LANES) - 1)], after_reset=True)
+            run.write(reset_frame + RELOCK_SET, mpr.REG_CONTROL, [(12 << 4) | ((1 << run.lanes) - 1)],
+                      after_reset=True)
         # The reset ends the previous activation, so the set may follow its strobe within 45 frames.
-        run.tap_set(reset_frame + RELOCK_SET, first_epoch + number, {1: RELOCK_RECORDS}, after_reset=True,
-                    after_strobe=True)
+        run.tap_set(reset_frame + RELOCK_SET, first_epoch + number, {1: RELOCK_RECORDS[:run.lanes]},
+                    after_reset=True, after_strobe=True)
         run.strobe(strobe, first_epoch + number)
         lines.append("  reset at frame %d cycle %d, %d cycles: phase %d, strobe %d, lock %d (%s)"
                      % (reset_frame, cycle, length, phase, strobe, lock, point))
@@ -929,6 +931,10 @@ again.
     return run
 
 
+# First frame of the lane runs' relock segments: after the last strobe's activation (frame 1348) and output.
+LANE_RELOCK_FRAME = 1600
+
+
 def lane_range(lanes):
     # A run of the design elaborated with LANES = lanes (tests/lanes/bench_lanes.sh builds it).
     if lanes == 3:
@@ -940,8 +946,15 @@ def lane_range(lanes):
             "falls at a commit. Set 2 brings new paths into the free slots. Sets 3 and 4 give random births, "
             "deaths, waiting births and record orders. Lane enables are written in mid-traffic (lane 1 off, "
             "only lane 1 on, all off, all on); the frames around each write are not compared. ID and CONTROL "
-            "are read." % (lanes, lanes, lanes, 16 * lanes, lanes - 1, emptied, lanes - 1))
-    run = Run("lanes%d" % lanes, 1600, textwrap.fill(text, 80), seed=30 + lanes, lanes=lanes)
+            "are read. Two relock segments follow, those of the reset run with the first %d of its records on "
+            "satellite 1: a lock 6 frames into the n = 1 update pass (phase 7) and a lock in the frame of the "
+            "n = 0 commit (phase 12), each with live taps while the history refills, so samples older than "
+            "hist_fill - 1 frames must read as zero in the lanes; CONTROL is written with status packets off "
+            "after each reset." % (lanes, lanes, lanes, 16 * lanes, lanes - 1, emptied, lanes - 1, lanes))
+    end, lines = relock_segments(Run("probe", 1, "", seed=30 + lanes, lanes=lanes), LANE_RELOCK_FRAME,
+                                 RESET_RELOCKS, 0x0C00, True)
+    run = Run("lanes%d" % lanes, end + 8, textwrap.fill(text, 80) + "\n" + "\n".join(lines), seed=30 + lanes,
+              lanes=lanes)
     rng = run.rng
     sets = full_sets(rng, 2, lanes=lanes)
     first = sets[0]
@@ -969,6 +982,7 @@ def lane_range(lanes):
         run.read(frame + 12, mpr.REG_CONTROL, 1)
     run.read(520, mpr.REG_ID, 1)
     run.read(530, mpr.REG_CONTROL, 4)
+    relock_segments(run, LANE_RELOCK_FRAME, RESET_RELOCKS, 0x0C00, quiet_status=True)
     return run
 
 

@@ -82,7 +82,7 @@ extra-runs:
 	done; exit $$status
 
 # The test command of README.md: RTL checks, then the flow through placement and its checks
-ci: model-test vectors-check lanes bench reset-bench extra-runs coverage mutants synth xcheck place util early check-floorplan spares-placed congestion-cases
+ci: model-test vectors-check lanes lanes-bench lanes-mutants bench reset-bench extra-runs coverage mutants synth xcheck place util early check-floorplan spares-placed congestion-cases
 
 # The spare check on the placed design, and on its broken copy (specification, "Spare cells").
 .PHONY: spares-placed congestion-cases
@@ -98,6 +98,12 @@ congestion-cases:
 .PHONY: lanes-bench
 lanes-bench:
 	LANES_OUT=$(VERIFY_OUT)/lanes tests/lanes/bench_lanes.sh 3 2
+
+# One-line RTL faults in logic that only LANES = 3 or 2 elaborates, each of which the lanes-bench runs must catch
+# at the ports (tests/cases/lanes_mutants, tests/lanes/mutants_lanes.sh); sign-off's mutants build LANES = 4 only.
+.PHONY: lanes-mutants
+lanes-mutants:
+	MUTANTS_OUT=$(VERIFY_OUT)/lanes_mutants tests/lanes/mutants_lanes.sh
 
 # The default LANES = 4 elaborated from the working tree against a revision (SAME_REV, for example the one
 # whose netlist a layout run uses): the same flip-flops and named wires and cells.

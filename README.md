@@ -283,10 +283,10 @@ count is a setting, so every stage runs at `THREADS` = 8 (detailed route at 14).
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model self-check, vector reproduction, LANES elaboration, bench, reset bench, extra runs, coverage, mutants, synthesis, four-state check, placement, utilization, early sign-off, floorplan and chain check, spare check on the placed design and its broken copy, congestion check cases |
+| `make ci` | the test command: model self-check, vector reproduction, LANES elaboration, LANES = 3 and 2 bench runs and their lane-count mutants, bench, reset bench, extra runs, coverage, mutants, synthesis, four-state check, placement, utilization, early sign-off, floorplan and chain check, spare check on the placed design and its broken copy, congestion check cases |
 | `make signoff` | every stage to the ECO database `build/flow/7_eco.*`; the whole sign-off run with utilization, scan, four-state check, hold reports, views and view check beside it; then clock report and hold share on its SPEF; fails when any fails. A recording run is `SIGNOFF_FLAGS=--record`, a release run `SIGNOFF_FLAGS=--release` after it (sign-off refuses the two together) |
 | `make vectors` | regenerates `tests/cases/` from the model and `tb/extra_cases.py` |
-| `make bench`, `make reset-bench extra-runs lanes-bench` | sign-off's bench groups; the reset bench, the extra runs, LANES = 3 and 2 against the model |
+| `make bench`, `make reset-bench extra-runs lanes-bench lanes-mutants` | sign-off's bench groups; the reset bench, the extra runs, LANES = 3 and 2 against the model, the listed LANES = 3 faults that those runs must catch |
 | `make synth floorplan place` | the flow through placement, databases in `build/flow/` |
 | `make util early check-floorplan image` | utilization, early sign-off in both modes, floorplan and scan checks, placed picture |
 | `make cts groute droute finish` | clock trees, global route, detailed route, fill and GDS: `build/flow/6_final.*` |
@@ -369,8 +369,13 @@ which installs what it uses and calls `make ci`.
   sdlclkp gates per lane and for the engine, reset synchronisers with scan
   bypass, scan ports. `LANES` = 3 (lane t renders tap t of every satellite
   over four shared history banks) and `LANES` = 2 pass their own bench runs
-  against the model (`make lanes-bench`); `LANES` = 3 synthesises to 91,037
-  cells (`runs/lane-range.rst`).
+  against the model (`make lanes-bench`, in `make ci`); each run ends with
+  two relock segments whose taps are live while the history refills, so the
+  age mask reaches the output. `make lanes-mutants` (in `make ci`) applies
+  the listed one-line faults of the LANES = 3 lane and requires a failed
+  port check: the masked interpolation input reading +1 instead of zero
+  fails `lanes3` in 5 frames (verification plan, "Lane counts"). `LANES` = 3
+  synthesises to 91,037 cells (`runs/lane-range.rst`).
 * Resets: rst_n at its minimum length in mid-traffic, over every cycle of the
   clk_host to clk_smp crossing and of the strobe capture, with port reads from
   the first cycle after release (`make reset-bench`, 7 runs); from a random
@@ -547,6 +552,9 @@ which installs what it uses and calls `make ci`.
   zero (run 15, `make hold-reports`).
 * The NPC abutment step runs in the ECO only: placement and the tree step can
   still make a bad pair, which the ECO then moves (one in the release build).
+* The lane-count mutant list (`tests/cases/lanes_mutants/`) is written by
+  hand and holds one fault of `mpr_shared_lane`. No random draw of faults
+  runs at `LANES` = 3 or 2; sign-off's draw builds `LANES` = 4 only.
 * `LANES` = 3 is not placed or timed; its 4:1 data select ahead of the lane
   multipliers and 3:1 address select ahead of each bank are untimed, and its
   256 shared capture flops run on ungated clk_smp.
